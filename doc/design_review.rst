@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who had only the requirements and the plan. Each finding below came with
+a failing case worked through the plan. The plan was fixed for every one, and
+each fix has a bench run, an RTL assertion or a flow run that covers it.
+Bench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - One window holding register against an error latency of 6 or more
+       cycles. The pick at cycle 4 overwrites the window of the pick at
+       cycle 0 before its error arrives, so every record pairs an error with
+       the wrong window and the taps never converge.
+     - serious
+     - L is fixed at 7 and windows wait in a FIFO of ceil((L+2)/4) = 3
+       entries (specification, "Gradient store").
+     - ``workload``: outputs compared with the model every cycle over many
+       blocks of adaptation, so any mispaired record changes the taps and
+       the outputs.
+   * - 2
+     - SRAM write and read meet at every block boundary. With L = 6,
+       records 62 and 63 of block b are written in cycles 254 to 261 while
+       the plan started reading that SRAM at cycle 256.
+     - serious
+     - The block mark travels down the error pipeline. Writes of block b
+       take cycles 256b+8 to 256b+263 and its reads 256(b+1)+8 to
+       256(b+2)+7.
+     - RTL assertion in ``aeq_sram_256x64`` (read and write in one cycle is
+       an error) in every run; ``workload`` gradients through the outputs.
+   * - 3
+     - The first update after a reset reads an SRAM that was never written,
+       or one that holds a block from before the reset. In simulation the
+       gradients go X; in silicon the taps take a random step.
+     - serious
+     - A written flag per SRAM, cleared by core reset and by a committed
+       re-initialization. No stream, tap or step change while it is clear.
+       The first used block only sets the reference energy.
+     - ``core_reset``: core reset in mid-traffic, outputs compared with the
+       model before and after.
+   * - 4
+     - Configuration crossing without an acknowledge. Back-to-back writes
+       change the held data inside the core's capture window, and a fabric
+       reset with the toggle at 1 looks like a request.
+     - serious
+     - ``APPLY`` loads a snapshot held until a four-phase handshake
+       completes. Both sides re-arm on reset.
+     - ``registers`` (back-to-back writes and ``APPLY``), ``fabric_reset``
+       (fabric reset alone in mid-traffic, outputs unchanged).
+   * - 5
+     - Tap readback across a reset on one side. A core reset clears the
+       acknowledge while a request waits, so the access ends OKAY with stale
+       data. A short fabric reset leaves the acknowledge set.
+     - serious
+     - Four-phase handshake whose flops are also cleared by the other
+       side's synchronized reset, ERROR on a core reset seen during the wait,
+       no new request before the acknowledge falls.
+     - ``taps`` (back-to-back readback), ``core_reset`` (readback during the
+       reset and in the first cycles after it), ``fabric_reset``.
+   * - 6
+     - Configuration applied register by register. A change to 64QAM spans a
+       block boundary in about one case in five, and that block runs with
+       mixed tables.
+     - serious
+     - The whole set crosses once at ``APPLY``, goes to tile shadow
+       registers and is committed by one strobe at a block boundary aligned
+       with the sample pipeline.
+     - ``format64``: format change in mid-traffic, outputs compared with the
+       model on both sides of the commit.
+   * - 7
+     - AHB-Lite ports registered at the edge. The slave sees the address
+       phase a cycle late and cannot drive ``ahb_hreadyout`` or a two-cycle
+       ERROR in time.
+     - serious
+     - The address phase is decoded straight into the response flops. The
+       1.37 ns left after the 1.1 ns input delay covers the route to TOP.
+     - ``registers`` (back-to-back, ERROR and wait-state accesses); port
+       budgets in the top's timing runs.
+   * - 8
+     - The tile outline misses 54%. The plan's 105 x 80 um is at 57% before
+       scan, tree, repair and hold, and about 68% routed.
+     - serious
+     - The outline is sized from the placed, scanned area and utilization is
+       measured on the routed tile.
+     - The tile's first placement and the utilization check
+       (``scripts/check_floorplan.tcl``).
+   * - 9
+     - The sample bus shares a channel with a tile bus: about 510 wires
+       against 437 tracks of M4 and M6 in a 12 um channel.
+     - serious
+     - Each polarization's taps form one trunk on M7 that drops onto the pin
+       groups, and the samples are split over the channel mouths by a track
+       budget.
+     - Track budget in :doc:`floorplan`; global route overflow of the top.
+   * - 10
+     - Identical tiles cannot reset to their own initial taps.
+     - minor
+     - Tile taps reset to zero and the top broadcasts the initial taps in
+       the first cycle after reset.
+     - Every run compares outputs from beat 0 on; ``core_reset``.
+   * - 11
+     - Gradient accumulators reused before the stream has left.
+     - minor
+     - An output register bank in each tile.
+     - ``workload`` gradients through the outputs.
+   * - 12
+     - Roundings wrap: a tap accumulator at 511.5 LSB rounds to -512, and so
+       does the FIR output.
+     - minor
+     - Both roundings saturate and the accumulator is clamped.
+     - ``saturation``.
+   * - 13
+     - Input gaps bias the step: energy summed over a block with a 64-cycle
+       gap falls by 25% and the step shrinks.
+     - minor
+     - The step compares the mean energy per valid record, and a block with
+       none changes nothing.
+     - ``gaps`` (single, long and block-crossing gaps).
+   * - 14
+     - The top grid feeds no top cells: TOP and the channels had only M7
+       straps and the M8 and M9 mesh.
+     - minor
+     - Rails and M5 and M6 straps in TOP and the channels, counted in the
+       track budgets.
+     - The grid check of the top's placement database.

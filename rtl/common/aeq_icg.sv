@@ -1,0 +1,16 @@
+// Integrated clock gate with the scan enable as test override.
+module aeq_icg (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .GCLK (gated_clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .CLK  (clk)
+  );
+
+endmodule
