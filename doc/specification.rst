@@ -12,8 +12,11 @@ tap update, the AHB-Lite registers and the clock-domain crossings. The
 partition ``aeq_tile`` is hardened once and placed eight times. Each tile
 serves one symbol lane (0 to 3) and one output polarization (X or Y).
 
-``TAPS`` (written N below) is the number of taps of each complex FIR. It is 4.
-The RTL accepts 3 to 5, and throughput does not depend on it.
+``TAPS`` (written N below) is the number of taps of each complex FIR. It is 3.
+The RTL accepts 3 to 5, and throughput does not depend on it. N was set from
+the first synthesis of the tile, which gave 45,575 cells at N=3, 51,133 at N=4
+and 57,398 at N=5; N=3 comes nearest the planned size (see
+``runs/runs.rst``).
 
 Ports, registers and the bus protocol are in :doc:`interface`. This document
 gives the function, the arithmetic and the timing that the reference model
@@ -254,7 +257,7 @@ For a stream that is used (see below):
      - working tap registers in every FIR
 
 In beats, the taps from block b are used by the FIR from beat
-256(b+2) + 23 + 2N on (beat 256b+543 at N=4).
+256(b+2) + 23 + 2N on (beat 256b+541 at N=3).
 
 Step rule
 ---------

@@ -1,6 +1,6 @@
 // Working taps and the X and Y complex FIRs of one output polarization, summed.
 module aeq_fir #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic                clk,
   input  logic                reset,

@@ -1,6 +1,6 @@
 // Gradient engine: partial gradients, error energy and count of one block, and their stream.
 module aeq_grad_engine #(
-  parameter int TAPS = 4,
+  parameter int TAPS = 3,
   parameter int INDEX_WIDTH = $clog2(2 * TAPS)
 ) (
   input  logic                   clk,

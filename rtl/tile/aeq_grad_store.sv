@@ -1,6 +1,6 @@
 // Gradient store: picks, window FIFO, SRAM write and read schedule and written flags.
 module aeq_grad_store #(
-  parameter int TAPS = 4,
+  parameter int TAPS = 3,
   parameter int INDEX_WIDTH = $clog2(2 * TAPS)
 ) (
   input  logic                   clk,

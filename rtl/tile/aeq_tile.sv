@@ -1,6 +1,6 @@
 // Equalizer partition of one symbol lane and one output polarization.
 module aeq_tile #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic                clk,
   input  logic                rst_n,

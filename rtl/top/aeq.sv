@@ -1,6 +1,6 @@
 // Calabar-AEQ top: port registers, window distribution, tap update, registers and the eight tiles.
 module aeq #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic          clk,
   input  logic          rst_n,

@@ -1,6 +1,6 @@
 // Core side of the configuration and tap readback handshakes, shadow writes and commit.
 module aeq_core_cfg #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic                 clk,
   input  logic                 clear,

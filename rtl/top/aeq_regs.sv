@@ -1,6 +1,6 @@
 // AHB-Lite slave, register file, snapshot and fabric side of the handshakes.
 module aeq_regs #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic                 hclk,
   input  logic                 rst_n,

@@ -1,6 +1,6 @@
 // Tap update of one output polarization: gradient sums, step rule, tap accumulators and broadcast.
 module aeq_tap_update #(
-  parameter int TAPS       = 4,
+  parameter int TAPS       = 3,
   parameter int INIT_INDEX = 1   // tap index of the 1.0 centre spike
 ) (
   input  logic                  clk,

@@ -1,6 +1,6 @@
 // Beat counter and the four lane windows of the sample stream.
 module aeq_window #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic                   clk,
   input  logic                   clear,
