@@ -3,7 +3,7 @@ design = "designs/aeq_tile.json"
 patience = 3
 
 [files]
-synth = "build/aeq_tile/1_synth.v"
+synth = "build/aeq_tile/synth.v"
 odb = "build/aeq_tile/6_final.odb"
 gds = "build/aeq_tile/6_final.gds"
 

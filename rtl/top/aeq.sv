@@ -41,12 +41,46 @@ module aeq #(
     .rst_n       (core_sync_n)
   );
 
-  // Core reset register; every top register resets from it.
+  // Core reset register, with one copy for each unit so that every reset
+  // net stays local. All copies load from the synchronizer on the same edge.
+  logic reset_in_n;
+  logic reset_tap_x_n;
+  logic reset_tap_y_n;
+  logic reset_cfg_n;
+  logic reset_out_x_n;
+  logic reset_out_y_n;
+  logic reset_slot_n [8];
+
   always_ff @(posedge clk) begin
     core_rst_n <= core_sync_n;
   end
 
   assign core_clear = ~core_rst_n;
+
+  aeq_pipe #(.WIDTH(1)) u_reset_in (
+    .clk (clk), .clear (1'b0), .d (core_sync_n), .q (reset_in_n)
+  );
+  aeq_pipe #(.WIDTH(1)) u_reset_tap_x (
+    .clk (clk), .clear (1'b0), .d (core_sync_n), .q (reset_tap_x_n)
+  );
+  aeq_pipe #(.WIDTH(1)) u_reset_tap_y (
+    .clk (clk), .clear (1'b0), .d (core_sync_n), .q (reset_tap_y_n)
+  );
+  aeq_pipe #(.WIDTH(1)) u_reset_cfg (
+    .clk (clk), .clear (1'b0), .d (core_sync_n), .q (reset_cfg_n)
+  );
+  aeq_pipe #(.WIDTH(1)) u_reset_out_x (
+    .clk (clk), .clear (1'b0), .d (core_sync_n), .q (reset_out_x_n)
+  );
+  aeq_pipe #(.WIDTH(1)) u_reset_out_y (
+    .clk (clk), .clear (1'b0), .d (core_sync_n), .q (reset_out_y_n)
+  );
+
+  for (genvar t = 0; t < 8; t++) begin : gen_reset_slot
+    aeq_pipe #(.WIDTH(1)) u_reset_slot (
+      .clk (clk), .clear (1'b0), .d (core_sync_n), .q (reset_slot_n[t])
+    );
+  end
 
   aeq_reset_sync u_reset_sync_fabric (
     .clk         (hclk),
@@ -60,14 +94,14 @@ module aeq #(
 
   aeq_pipe #(.WIDTH(257), .CLEARED(1)) u_port_in (
     .clk   (clk),
-    .clear (core_clear),
+    .clear (~reset_in_n),
     .d     ({in_data, in_valid}),
     .q     (in_port)
   );
 
   aeq_pipe #(.WIDTH(257), .CLEARED(1)) u_xport_in (
     .clk   (clk),
-    .clear (core_clear),
+    .clear (~reset_in_n),
     .d     (in_port),
     .q     (in_xport)
   );
@@ -132,10 +166,10 @@ module aeq #(
 
   // TILE X0
   aeq_pipe #(.WIDTH(1)) u_xport_rst_x0 (
-    .clk (clk), .clear (1'b0), .d (core_rst_n), .q (tile_rst_n[0])
+    .clk (clk), .clear (1'b0), .d (reset_slot_n[0]), .q (tile_rst_n[0])
   );
   aeq_pipe #(.WIDTH(4), .CLEARED(4)) u_xport_ctl_x0 (
-    .clk (clk), .clear (core_clear), .d (slot_ctl[0]), .q (tile_ctl[0])
+    .clk (clk), .clear (~reset_slot_n[0]), .d (slot_ctl[0]), .q (tile_ctl[0])
   );
   aeq_pipe #(.WIDTH(SLOT)) u_xport_win_x0 (
     .clk (clk), .clear (1'b0), .d (slot_win[0]), .q (tile_win[0])
@@ -163,18 +197,18 @@ module aeq #(
   );
 
   aeq_pipe #(.WIDTH(21), .CLEARED(1)) u_xport_sym_x0 (
-    .clk (clk), .clear (core_clear), .d ({tile_sym_data[0], tile_sym_valid[0]}), .q (sym_xport[0])
+    .clk (clk), .clear (~reset_slot_n[0]), .d ({tile_sym_data[0], tile_sym_valid[0]}), .q (sym_xport[0])
   );
   aeq_pipe #(.WIDTH(50), .CLEARED(1)) u_xport_grad_x0 (
-    .clk (clk), .clear (core_clear), .d ({tile_grad_data[0], tile_grad_valid[0]}), .q (grad_xport[0])
+    .clk (clk), .clear (~reset_slot_n[0]), .d ({tile_grad_data[0], tile_grad_valid[0]}), .q (grad_xport[0])
   );
 
   // TILE X1
   aeq_pipe #(.WIDTH(1)) u_xport_rst_x1 (
-    .clk (clk), .clear (1'b0), .d (core_rst_n), .q (tile_rst_n[1])
+    .clk (clk), .clear (1'b0), .d (reset_slot_n[1]), .q (tile_rst_n[1])
   );
   aeq_pipe #(.WIDTH(4), .CLEARED(4)) u_xport_ctl_x1 (
-    .clk (clk), .clear (core_clear), .d (slot_ctl[1]), .q (tile_ctl[1])
+    .clk (clk), .clear (~reset_slot_n[1]), .d (slot_ctl[1]), .q (tile_ctl[1])
   );
   aeq_pipe #(.WIDTH(SLOT)) u_xport_win_x1 (
     .clk (clk), .clear (1'b0), .d (slot_win[1]), .q (tile_win[1])
@@ -202,18 +236,18 @@ module aeq #(
   );
 
   aeq_pipe #(.WIDTH(21), .CLEARED(1)) u_xport_sym_x1 (
-    .clk (clk), .clear (core_clear), .d ({tile_sym_data[1], tile_sym_valid[1]}), .q (sym_xport[1])
+    .clk (clk), .clear (~reset_slot_n[1]), .d ({tile_sym_data[1], tile_sym_valid[1]}), .q (sym_xport[1])
   );
   aeq_pipe #(.WIDTH(50), .CLEARED(1)) u_xport_grad_x1 (
-    .clk (clk), .clear (core_clear), .d ({tile_grad_data[1], tile_grad_valid[1]}), .q (grad_xport[1])
+    .clk (clk), .clear (~reset_slot_n[1]), .d ({tile_grad_data[1], tile_grad_valid[1]}), .q (grad_xport[1])
   );
 
   // TILE X2
   aeq_pipe #(.WIDTH(1)) u_xport_rst_x2 (
-    .clk (clk), .clear (1'b0), .d (core_rst_n), .q (tile_rst_n[2])
+    .clk (clk), .clear (1'b0), .d (reset_slot_n[2]), .q (tile_rst_n[2])
   );
   aeq_pipe #(.WIDTH(4), .CLEARED(4)) u_xport_ctl_x2 (
-    .clk (clk), .clear (core_clear), .d (slot_ctl[2]), .q (tile_ctl[2])
+    .clk (clk), .clear (~reset_slot_n[2]), .d (slot_ctl[2]), .q (tile_ctl[2])
   );
   aeq_pipe #(.WIDTH(SLOT)) u_xport_win_x2 (
     .clk (clk), .clear (1'b0), .d (slot_win[2]), .q (tile_win[2])
@@ -241,18 +275,18 @@ module aeq #(
   );
 
   aeq_pipe #(.WIDTH(21), .CLEARED(1)) u_xport_sym_x2 (
-    .clk (clk), .clear (core_clear), .d ({tile_sym_data[2], tile_sym_valid[2]}), .q (sym_xport[2])
+    .clk (clk), .clear (~reset_slot_n[2]), .d ({tile_sym_data[2], tile_sym_valid[2]}), .q (sym_xport[2])
   );
   aeq_pipe #(.WIDTH(50), .CLEARED(1)) u_xport_grad_x2 (
-    .clk (clk), .clear (core_clear), .d ({tile_grad_data[2], tile_grad_valid[2]}), .q (grad_xport[2])
+    .clk (clk), .clear (~reset_slot_n[2]), .d ({tile_grad_data[2], tile_grad_valid[2]}), .q (grad_xport[2])
   );
 
   // TILE X3
   aeq_pipe #(.WIDTH(1)) u_xport_rst_x3 (
-    .clk (clk), .clear (1'b0), .d (core_rst_n), .q (tile_rst_n[3])
+    .clk (clk), .clear (1'b0), .d (reset_slot_n[3]), .q (tile_rst_n[3])
   );
   aeq_pipe #(.WIDTH(4), .CLEARED(4)) u_xport_ctl_x3 (
-    .clk (clk), .clear (core_clear), .d (slot_ctl[3]), .q (tile_ctl[3])
+    .clk (clk), .clear (~reset_slot_n[3]), .d (slot_ctl[3]), .q (tile_ctl[3])
   );
   aeq_pipe #(.WIDTH(SLOT)) u_xport_win_x3 (
     .clk (clk), .clear (1'b0), .d (slot_win[3]), .q (tile_win[3])
@@ -280,18 +314,18 @@ module aeq #(
   );
 
   aeq_pipe #(.WIDTH(21), .CLEARED(1)) u_xport_sym_x3 (
-    .clk (clk), .clear (core_clear), .d ({tile_sym_data[3], tile_sym_valid[3]}), .q (sym_xport[3])
+    .clk (clk), .clear (~reset_slot_n[3]), .d ({tile_sym_data[3], tile_sym_valid[3]}), .q (sym_xport[3])
   );
   aeq_pipe #(.WIDTH(50), .CLEARED(1)) u_xport_grad_x3 (
-    .clk (clk), .clear (core_clear), .d ({tile_grad_data[3], tile_grad_valid[3]}), .q (grad_xport[3])
+    .clk (clk), .clear (~reset_slot_n[3]), .d ({tile_grad_data[3], tile_grad_valid[3]}), .q (grad_xport[3])
   );
 
   // TILE Y0
   aeq_pipe #(.WIDTH(1)) u_xport_rst_y0 (
-    .clk (clk), .clear (1'b0), .d (core_rst_n), .q (tile_rst_n[4])
+    .clk (clk), .clear (1'b0), .d (reset_slot_n[4]), .q (tile_rst_n[4])
   );
   aeq_pipe #(.WIDTH(4), .CLEARED(4)) u_xport_ctl_y0 (
-    .clk (clk), .clear (core_clear), .d (slot_ctl[4]), .q (tile_ctl[4])
+    .clk (clk), .clear (~reset_slot_n[4]), .d (slot_ctl[4]), .q (tile_ctl[4])
   );
   aeq_pipe #(.WIDTH(SLOT)) u_xport_win_y0 (
     .clk (clk), .clear (1'b0), .d (slot_win[4]), .q (tile_win[4])
@@ -319,18 +353,18 @@ module aeq #(
   );
 
   aeq_pipe #(.WIDTH(21), .CLEARED(1)) u_xport_sym_y0 (
-    .clk (clk), .clear (core_clear), .d ({tile_sym_data[4], tile_sym_valid[4]}), .q (sym_xport[4])
+    .clk (clk), .clear (~reset_slot_n[4]), .d ({tile_sym_data[4], tile_sym_valid[4]}), .q (sym_xport[4])
   );
   aeq_pipe #(.WIDTH(50), .CLEARED(1)) u_xport_grad_y0 (
-    .clk (clk), .clear (core_clear), .d ({tile_grad_data[4], tile_grad_valid[4]}), .q (grad_xport[4])
+    .clk (clk), .clear (~reset_slot_n[4]), .d ({tile_grad_data[4], tile_grad_valid[4]}), .q (grad_xport[4])
   );
 
   // TILE Y1
   aeq_pipe #(.WIDTH(1)) u_xport_rst_y1 (
-    .clk (clk), .clear (1'b0), .d (core_rst_n), .q (tile_rst_n[5])
+    .clk (clk), .clear (1'b0), .d (reset_slot_n[5]), .q (tile_rst_n[5])
   );
   aeq_pipe #(.WIDTH(4), .CLEARED(4)) u_xport_ctl_y1 (
-    .clk (clk), .clear (core_clear), .d (slot_ctl[5]), .q (tile_ctl[5])
+    .clk (clk), .clear (~reset_slot_n[5]), .d (slot_ctl[5]), .q (tile_ctl[5])
   );
   aeq_pipe #(.WIDTH(SLOT)) u_xport_win_y1 (
     .clk (clk), .clear (1'b0), .d (slot_win[5]), .q (tile_win[5])
@@ -358,18 +392,18 @@ module aeq #(
   );
 
   aeq_pipe #(.WIDTH(21), .CLEARED(1)) u_xport_sym_y1 (
-    .clk (clk), .clear (core_clear), .d ({tile_sym_data[5], tile_sym_valid[5]}), .q (sym_xport[5])
+    .clk (clk), .clear (~reset_slot_n[5]), .d ({tile_sym_data[5], tile_sym_valid[5]}), .q (sym_xport[5])
   );
   aeq_pipe #(.WIDTH(50), .CLEARED(1)) u_xport_grad_y1 (
-    .clk (clk), .clear (core_clear), .d ({tile_grad_data[5], tile_grad_valid[5]}), .q (grad_xport[5])
+    .clk (clk), .clear (~reset_slot_n[5]), .d ({tile_grad_data[5], tile_grad_valid[5]}), .q (grad_xport[5])
   );
 
   // TILE Y2
   aeq_pipe #(.WIDTH(1)) u_xport_rst_y2 (
-    .clk (clk), .clear (1'b0), .d (core_rst_n), .q (tile_rst_n[6])
+    .clk (clk), .clear (1'b0), .d (reset_slot_n[6]), .q (tile_rst_n[6])
   );
   aeq_pipe #(.WIDTH(4), .CLEARED(4)) u_xport_ctl_y2 (
-    .clk (clk), .clear (core_clear), .d (slot_ctl[6]), .q (tile_ctl[6])
+    .clk (clk), .clear (~reset_slot_n[6]), .d (slot_ctl[6]), .q (tile_ctl[6])
   );
   aeq_pipe #(.WIDTH(SLOT)) u_xport_win_y2 (
     .clk (clk), .clear (1'b0), .d (slot_win[6]), .q (tile_win[6])
@@ -397,18 +431,18 @@ module aeq #(
   );
 
   aeq_pipe #(.WIDTH(21), .CLEARED(1)) u_xport_sym_y2 (
-    .clk (clk), .clear (core_clear), .d ({tile_sym_data[6], tile_sym_valid[6]}), .q (sym_xport[6])
+    .clk (clk), .clear (~reset_slot_n[6]), .d ({tile_sym_data[6], tile_sym_valid[6]}), .q (sym_xport[6])
   );
   aeq_pipe #(.WIDTH(50), .CLEARED(1)) u_xport_grad_y2 (
-    .clk (clk), .clear (core_clear), .d ({tile_grad_data[6], tile_grad_valid[6]}), .q (grad_xport[6])
+    .clk (clk), .clear (~reset_slot_n[6]), .d ({tile_grad_data[6], tile_grad_valid[6]}), .q (grad_xport[6])
   );
 
   // TILE Y3
   aeq_pipe #(.WIDTH(1)) u_xport_rst_y3 (
-    .clk (clk), .clear (1'b0), .d (core_rst_n), .q (tile_rst_n[7])
+    .clk (clk), .clear (1'b0), .d (reset_slot_n[7]), .q (tile_rst_n[7])
   );
   aeq_pipe #(.WIDTH(4), .CLEARED(4)) u_xport_ctl_y3 (
-    .clk (clk), .clear (core_clear), .d (slot_ctl[7]), .q (tile_ctl[7])
+    .clk (clk), .clear (~reset_slot_n[7]), .d (slot_ctl[7]), .q (tile_ctl[7])
   );
   aeq_pipe #(.WIDTH(SLOT)) u_xport_win_y3 (
     .clk (clk), .clear (1'b0), .d (slot_win[7]), .q (tile_win[7])
@@ -436,10 +470,10 @@ module aeq #(
   );
 
   aeq_pipe #(.WIDTH(21), .CLEARED(1)) u_xport_sym_y3 (
-    .clk (clk), .clear (core_clear), .d ({tile_sym_data[7], tile_sym_valid[7]}), .q (sym_xport[7])
+    .clk (clk), .clear (~reset_slot_n[7]), .d ({tile_sym_data[7], tile_sym_valid[7]}), .q (sym_xport[7])
   );
   aeq_pipe #(.WIDTH(50), .CLEARED(1)) u_xport_grad_y3 (
-    .clk (clk), .clear (core_clear), .d ({tile_grad_data[7], tile_grad_valid[7]}), .q (grad_xport[7])
+    .clk (clk), .clear (~reset_slot_n[7]), .d ({tile_grad_data[7], tile_grad_valid[7]}), .q (grad_xport[7])
   );
 
   // TAP UPDATE
@@ -467,7 +501,7 @@ module aeq #(
 
   aeq_tap_update #(.TAPS(TAPS), .INIT_INDEX(1)) u_tap_update_x (
     .clk        (clk),
-    .clear      (core_clear),
+    .clear      (~reset_tap_x_n),
     .scan_en    (scan_en),
     .grad_valid (grad_valid_x),
     .grad_data  (grad_data_x),
@@ -483,7 +517,7 @@ module aeq #(
 
   aeq_tap_update #(.TAPS(TAPS), .INIT_INDEX(TAPS + 1)) u_tap_update_y (
     .clk        (clk),
-    .clear      (core_clear),
+    .clear      (~reset_tap_y_n),
     .scan_en    (scan_en),
     .grad_valid (grad_valid_y),
     .grad_data  (grad_data_y),
@@ -498,10 +532,10 @@ module aeq #(
   );
 
   aeq_pipe #(.WIDTH(TAP_BITS + 1), .CLEARED(1)) u_xport_tap_x (
-    .clk (clk), .clear (core_clear), .d ({tap_data_x, tap_load_x}), .q (tap_xport_x)
+    .clk (clk), .clear (~reset_tap_x_n), .d ({tap_data_x, tap_load_x}), .q (tap_xport_x)
   );
   aeq_pipe #(.WIDTH(TAP_BITS + 1), .CLEARED(1)) u_xport_tap_y (
-    .clk (clk), .clear (core_clear), .d ({tap_data_y, tap_load_y}), .q (tap_xport_y)
+    .clk (clk), .clear (~reset_tap_y_n), .d ({tap_data_y, tap_load_y}), .q (tap_xport_y)
   );
 
   // OUTPUT
@@ -533,13 +567,13 @@ module aeq #(
   end
 
   aeq_pipe #(.WIDTH(80), .CLEARED(80)) u_port_out_x (
-    .clk (clk), .clear (core_clear | ~out_live), .d (out_next_x), .q (out_data[79:0])
+    .clk (clk), .clear (~reset_out_x_n | ~out_live), .d (out_next_x), .q (out_data[79:0])
   );
   aeq_pipe #(.WIDTH(80), .CLEARED(80)) u_port_out_y (
-    .clk (clk), .clear (core_clear | ~out_live), .d (out_next_y), .q (out_data[159:80])
+    .clk (clk), .clear (~reset_out_y_n | ~out_live), .d (out_next_y), .q (out_data[159:80])
   );
   aeq_pipe #(.WIDTH(1), .CLEARED(1)) u_port_out_valid (
-    .clk (clk), .clear (core_clear), .d (&sym_valid_all), .q (out_valid)
+    .clk (clk), .clear (~reset_out_x_n), .d (&sym_valid_all), .q (out_valid)
   );
 
   // CONFIGURATION AND READBACK, CORE SIDE
@@ -564,7 +598,7 @@ module aeq #(
 
   aeq_core_cfg #(.TAPS(TAPS)) u_core_cfg (
     .clk            (clk),
-    .clear          (core_clear),
+    .clear          (~reset_cfg_n),
     .scan_en        (scan_en),
     .fabric_rst_n   (fabric_rst_n),
     .reset_status   (reset_status),
