@@ -55,7 +55,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=format64",
+      "+test=gaps",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=registers",
+      "+test=taps",
+      "+test=saturation",
+      "+test=rings",
+      "+test=step"
     ],
     "timescale": "1ns/1ps"
   },

@@ -192,8 +192,10 @@ has no wait state. Only word transfers (``ahb_hsize`` = 2) are supported.
 Registers
 ^^^^^^^^^
 
-Reset values are the defaults. Addresses not listed, writes to read-only
-registers and transfers of another size get ERROR.
+Reset values are the defaults. Addresses not listed, addresses whose bits
+1:0 are not zero, writes to read-only registers and transfers of another size
+get ERROR. Only the listed fields are stored, and other bits read as 0.
+``APPLY`` reads as 0 with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +277,7 @@ Configuration apply
 ^^^^^^^^^^^^^^^^^^^
 
 * ``REINIT`` is a request bit. It reads back as set until an ``APPLY`` takes
-  the snapshot, which clears it.
+  the snapshot, which clears it. Writing 0 does not clear it.
 * ``APPLY`` takes the snapshot of ``CTRL``, ``BAND``, ``WEIGHT``, the step
   registers, ``R2`` and ``EDGE`` and sets ``APPLY_BUSY``. ``APPLY_BUSY`` falls
   when the four-phase handshake is complete, which is after the commit.
@@ -284,6 +286,15 @@ Configuration apply
   waits for the next ``APPLY``.
 * A register write and ``APPLY`` in back-to-back transfers: the snapshot
   holds the written value.
+* After a core reset the core requests the applied set again, and
+  ``APPLY_BUSY`` is set until that set is committed (normally at beat 256).
+  An ``APPLY`` in that time gets ERROR. The set brought back is the snapshot
+  as it was taken, so a ``REINIT`` in it re-initializes again at that commit.
+* An ``APPLY`` written while the core is in reset is answered OKAY and takes
+  the snapshot without setting ``APPLY_BUSY``. The core applies that snapshot
+  when it leaves reset.
+* At power-up ``hresetn`` must stay low for at least two ``hclk`` edges while
+  the core is in reset, so that the snapshot takes its defaults.
 
 Tap readback
 ^^^^^^^^^^^^
