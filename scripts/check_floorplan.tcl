@@ -142,8 +142,10 @@ if {$supply_pins != 2} {
 if {![info exists clock_x]} {
   fail "no clock pin $tile_clock_pin"
 } else {
+  # The two sides of the group differ by a few pins, so the clock may sit up to 5% of the span off its middle.
+  set group_span [expr {[tcl::mathfunc::max {*}$pin_x] - [tcl::mathfunc::min {*}$pin_x]}]
   set group_middle [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
-  if {abs($clock_x - $group_middle) > 4 * $tile_pin_pitch || ![near $clock_x $tile_clock_pin_x]} {
+  if {abs($clock_x - $group_middle) > 0.05 * $group_span || ![near $clock_x $tile_clock_pin_x]} {
     fail "clock pin at $clock_x um, the group's middle is $group_middle um"
   }
 }

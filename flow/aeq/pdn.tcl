@@ -1,0 +1,153 @@
+source $env(AEQ_ROOT)/flow/common/asap7.tcl
+foreach corner $env(ASAP7_CORNERS) {
+  read_liberty -corner $corner $env(TOP_TILE_VIEWS)/aeq_tile_$corner.lib
+}
+read_db $env(TOP_BUILD)/floorplan.odb
+source $env(AEQ_ROOT)/flow/common/asap7_design.tcl
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STRAP POSITIONS
+# The M5 pitch is a fourteenth of the tile column pitch, so a pair of straps runs up the middle of both vertical
+# channels. The M6 pitch is an eighth of the tile row pitch, so a pair runs along the middle of every horizontal
+# channel. Both are then snapped to their tracks.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "aeq_tile"} {
+    lappend tiles $inst
+  }
+}
+set column_lefts [lsort -real -unique [lmap inst $tiles {ord::dbu_to_microns [[$inst getBBox] xMin]}]]
+set row_bottoms [lsort -real -unique [lmap inst $tiles {ord::dbu_to_microns [[$inst getBBox] yMin]}]]
+set tile_width [ord::dbu_to_microns [[[lindex $tiles 0] getMaster] getWidth]]
+set tile_height [ord::dbu_to_microns [[[lindex $tiles 0] getMaster] getHeight]]
+set pitch_x [expr {[lindex $column_lefts 1] - [lindex $column_lefts 0]}]
+set pitch_y [expr {[lindex $row_bottoms 1] - [lindex $row_bottoms 0]}]
+
+set m5_pitch [expr {0.048 * round($pitch_x / 14 / 0.048)}]
+set vertical_channel [expr {[lindex $column_lefts 0] + ($tile_width + $pitch_x) / 2}]
+set m5_offset [expr {fmod($vertical_channel - 0.096 - $core_x, $m5_pitch)}]
+set m6_pitch [expr {0.064 * round($pitch_y / 8 / 0.064)}]
+set horizontal_channel [expr {[lindex $row_bottoms 0] + ($tile_height + $pitch_y) / 2}]
+set m6_offset [expr {fmod($horizontal_channel - 0.192 - $core_y, $m6_pitch)}]
+puts [format "M5 straps every %.3f um from %.3f, M6 every %.3f um from %.3f" $m5_pitch $m5_offset $m6_pitch $m6_offset]
+
+# TOP AND CHANNEL GRID
+# Rails on M1 and M2 and M5 and M6 straps feed the top's own cells. M7 straps over TOP and the channels, and the
+# M8 and M9 mesh above everything, carry the supply from the bumps on M9.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# V6 cuts at the default pitch stand 34 nm apart against the deck's 45, so they are spread.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+# V8 arrays at the default pitch break the GDS spacing rules, so they are spread.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# TILE GRID
+# M7 straps cross each tile and land on its M6 supply pins. They sit on the same pitch as the straps outside, so
+# the M8 mesh meets one pattern everywhere.
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells aeq_tile -grid_over_boundary
+add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid tile -layers {M7 M8}
+
+pdngen
+
+# BUS PASSAGES
+# Every M5 strap that crosses a horizontal channel brings a via stack down to each rail, whose M4 landings block
+# about one M4 track in five. The passages where the buses cross from the tile columns to TOP are kept free of M5
+# and M6 supply: the rails there are fed from TOP and from the straps beyond each passage.
+proc clear_passage {x1 y1 x2 y2} {
+  lassign [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}] x1 y1 x2 y2
+  set removed 0
+  foreach net {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {[[$via getBottomLayer] getName] in {M2 M3 M4 M5} && $x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            odb::dbSBox_destroy $box
+            incr removed
+          }
+          continue
+        }
+        set layer [$box getTechLayer]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$layer getName] in {M3 M4} && $x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+          # landing pad of a via stack
+          odb::dbSBox_destroy $box
+          incr removed
+          continue
+        }
+        if {[$layer getName] ni {M5 M6}} {
+          continue
+        }
+        if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
+          continue
+        }
+        # A strap that runs on beyond the passage keeps its parts outside.
+        set pieces {}
+        if {[$layer getName] eq "M5"} {
+          if {[$box yMin] < $y1} { lappend pieces [list [$box xMin] [$box yMin] [$box xMax] $y1] }
+          if {[$box yMax] > $y2} { lappend pieces [list [$box xMin] $y2 [$box xMax] [$box yMax]] }
+        } else {
+          if {[$box xMin] < $x1} { lappend pieces [list [$box xMin] [$box yMin] $x1 [$box yMax]] }
+          if {[$box xMax] > $x2} { lappend pieces [list $x2 [$box yMin] [$box xMax] [$box yMax]] }
+        }
+        foreach piece $pieces {
+          odb::dbSBox_create $swire $layer {*}$piece STRIPE
+        }
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  puts [format "passage (%.3f %.3f) (%.3f %.3f): %d supply shapes removed" \
+    [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] [ord::dbu_to_microns $x2] [ord::dbu_to_microns $y2] $removed]
+}
+
+set x_column_right [expr {[lindex $column_lefts 0] + $tile_width}]
+set y_column_left [lindex $column_lefts 1]
+set y_column_right_left [lindex $column_lefts 2]
+set row_1_top [expr {[lindex $row_bottoms 1] + $tile_height}]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set top_bottom [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] / 2 - $core_y}]
+set pin_group_middle [expr {$y_column_left + $tile_width / 4}]
+
+# West channels between the X tiles, from X1 upwards, and the foot of the channel beside TOP
+clear_passage $core_x $row_1_top $y_column_left $core_top
+# Channel between X0 and X1
+clear_passage $core_x [expr {[lindex $row_bottoms 0] + $tile_height}] $x_column_right [lindex $row_bottoms 1]
+# Channel under TOP and the notch, from the Y lane 0 pin group to the Y lane 2 pin group
+clear_passage $pin_group_middle $row_1_top $y_column_right_left $top_bottom
+# Channel between the Y rows, from the Y lane 1 pin group to the Y lane 3 pin group
+clear_passage $pin_group_middle [expr {[lindex $row_bottoms 0] + $tile_height}] \
+  $y_column_right_left [lindex $row_bottoms 1]
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $env(TOP_BUILD)/pdn.odb

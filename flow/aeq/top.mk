@@ -1,0 +1,83 @@
+# AEQ TOP FLOW
+# Run from the repository root. Synthesis is ORFS with the tile as a macro; floorplan, power grid and placement
+# are our own stages.
+AEQ_ROOT ?= $(CURDIR)
+TOP_BUILD ?= build/aeq
+TILE_BUILD ?= build/aeq_tile
+# The tile RTL stays out: slang then takes aeq_tile from its Liberty view, which has no parameters, so the top
+# instantiates the tile with no parameter override.
+TOP_RTL ?= $(sort $(wildcard $(AEQ_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(AEQ_ROOT)/rtl/top/*.sv))
+
+include $(AEQ_ROOT)/flow/common/asap7.mk
+
+# The reset synchronizers need the kit's only flop with an asynchronous reset.
+TOP_SYNTH_DONT_USE = $(filter-out DFFASRHQNx1*,$(ASAP7_SYNTH_DONT_USE))
+
+TOP_DIR = $(AEQ_ROOT)/flow/aeq
+TOP_TILE_DB ?= $(TILE_BUILD)/place.odb
+TOP_TILE_VIEWS ?= $(abspath $(TILE_BUILD))/views
+TOP_ORFS_HOME = $(abspath $(TOP_BUILD))/orfs
+TOP_ORFS_RESULTS = $(TOP_ORFS_HOME)/results/asap7/aeq/base
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_DIR)/config.mk \
+  WORK_HOME=$(TOP_ORFS_HOME) \
+  AEQ_ROOT=$(AEQ_ROOT) \
+  TOP_RTL="$(TOP_RTL)" \
+  TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
+  DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)"
+TOP_THREADS ?= 4
+
+# A stage runs in its own OpenROAD session, logs to build/aeq/logs and records its wall time.
+define top_stage
+	mkdir -p $(TOP_BUILD)/logs
+	cd $(AEQ_ROOT) && AEQ_ROOT=$(AEQ_ROOT) TOP_BUILD=$(abspath $(TOP_BUILD)) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) $(2) \
+	  /usr/bin/time -f "%e s elapsed, %M kB peak" -o $(TOP_BUILD)/logs/$(1).time \
+	  openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(3) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+	  || (tail -n 40 $(TOP_BUILD)/logs/$(1).log; exit 1)
+endef
+
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-report top-clean
+
+# TILE VIEWS
+# Abstract and timing views of the tile, one corner a session.
+$(TOP_TILE_VIEWS)/aeq_tile_%.lib: $(TOP_TILE_DB) $(TOP_DIR)/tile_views.tcl $(AEQ_ROOT)/constraints/aeq_tile_func.sdc
+	$(call top_stage,views_$*,TILE_DB=$(abspath $(TOP_TILE_DB)) TILE_SDC=$(AEQ_ROOT)/constraints/aeq_tile_func.sdc VIEW_CORNER=$* VIEWS_DIR=$(TOP_TILE_VIEWS),$(TOP_DIR)/tile_views.tcl)
+
+$(TOP_TILE_VIEWS)/aeq_tile.lef: $(TOP_TILE_VIEWS)/aeq_tile_SS.lib
+
+top-views: $(TOP_TILE_VIEWS)/aeq_tile.lef $(TOP_TILE_VIEWS)/aeq_tile_SS.lib $(TOP_TILE_VIEWS)/aeq_tile_TT.lib \
+  $(TOP_TILE_VIEWS)/aeq_tile_FF.lib
+
+# SYNTHESIS
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(AEQ_ROOT)/constraints/aeq_func.sdc $(TOP_DIR)/config.mk \
+    $(AEQ_ROOT)/flow/common/asap7.mk $(TOP_TILE_VIEWS)/aeq_tile.lef $(TOP_TILE_VIEWS)/aeq_tile_SS.lib
+	mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ORFS) clean_synth
+	/usr/bin/time -f "%e s elapsed, %M kB peak" -o $(TOP_BUILD)/logs/synth.time $(TOP_ORFS) synth
+	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(TOP_ORFS_HOME)/reports/asap7/aeq/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt
+
+top-synth: $(TOP_BUILD)/1_synth.v
+
+# OWN STAGES
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_DIR)/floorplan.tcl \
+    $(TOP_TILE_VIEWS)/aeq_tile_TT.lib $(TOP_TILE_VIEWS)/aeq_tile_FF.lib $(AEQ_ROOT)/flow/common/asap7.tcl
+	$(call top_stage,floorplan,,$(TOP_DIR)/floorplan.tcl)
+
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(TOP_DIR)/pdn.tcl
+	$(call top_stage,pdn,,$(TOP_DIR)/pdn.tcl)
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb $(TOP_DIR)/place.tcl $(AEQ_ROOT)/constraints/aeq_func.sdc
+	$(call top_stage,place,,$(TOP_DIR)/place.tcl)
+
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-pdn: $(TOP_BUILD)/pdn.odb
+top-place: $(TOP_BUILD)/place.odb
+
+# REPORTS
+top-report: $(TOP_BUILD)/place.odb
+	$(call top_stage,report,QT_QPA_PLATFORM=offscreen,$(TOP_DIR)/report.tcl)
+	cat $(TOP_BUILD)/report.txt
+
+top-clean:
+	rm -rf $(TOP_BUILD)
