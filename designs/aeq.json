@@ -1,6 +1,7 @@
 {
   "top": "aeq",
   "files": [
+    "rtl/common/aeq_pkg.sv",
     "rtl/common/aeq_sync.sv",
     "rtl/common/aeq_reset_sync.sv",
     "rtl/common/aeq_icg.sv",

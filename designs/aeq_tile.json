@@ -1,6 +1,7 @@
 {
   "top": "aeq_tile",
   "files": [
+    "rtl/common/aeq_pkg.sv",
     "rtl/common/aeq_sync.sv",
     "rtl/common/aeq_reset_sync.sv",
     "rtl/common/aeq_icg.sv",
@@ -28,6 +29,7 @@
   "bench": {
     "top": "aeq_tb",
     "files": [
+      "rtl/common/aeq_pkg.sv",
       "rtl/common/aeq_sync.sv",
       "rtl/common/aeq_reset_sync.sv",
       "rtl/common/aeq_icg.sv",

@@ -119,7 +119,7 @@ Output
 * An output beat is ``out_valid`` and ``out_data[159:0]``. Bits ``20*k +: 20``
   hold X symbol k and bits ``80 + 20*k +: 20`` hold Y symbol k, each
   ``{Q[9:0], I[9:0]}`` with 8 fractional bits.
-* The output of beat n leaves the output port register at the ninth rising
+* The output of beat n leaves the output port register at the eleventh rising
   edge after beat n was captured. The latency is fixed and no port has
   backpressure.
 * ``out_valid`` of beat n is ``in_valid`` of beat n, once the tiles hold
@@ -148,9 +148,12 @@ For each symbol y = (yI, yQ) of a tile:
 6. ``eI = sat16((yI * dw + 128) >>> 8)`` and ``eQ`` alike, with 12 fractional
    bits. This is the weighted error e = y (R^2 - |y|^2) w.
 
-The window-to-error latency L is 7: the error of the window that a tile
-registers in cycle t is registered in cycle t+7. The FIR takes three stages
-and the decision four (p; r, d and wf; dw; e).
+The window-to-error latency L is 12: the error of the window that a tile
+registers in cycle t is registered in cycle t+12. The FIR takes five stages,
+so the symbol is in the tile output register in cycle t+5, and the decision
+takes seven (two for p; r; d and wf; dw; two for e). At SS and 0.63 V an
+ASAP7 stage holds about twenty gates, so every multiplier is split over two
+stages.
 
 Gradient store
 --------------
@@ -161,13 +164,13 @@ Gradient store
 * A record is four 64-bit words: word 0 is ``{31'b0, valid, eQ, eI}`` and
   words 1 to 3 hold ``win_data`` from bit 0 up, padded with zeros. Record i
   takes addresses 4i to 4i+3.
-* Windows wait in a FIFO of ceil((L+2)/4) = 3 entries until their errors are
+* Windows wait in a FIFO of ceil((L+2)/4) = 4 entries until their errors are
   ready. Counting in tile cycles, where the tile registers the window of beat
-  n in its cycle n, word w of record i is written at cycle 256b + 4i + 8 + w.
-* Block b goes to SRAM ``b mod 2``. Its write burst takes cycles 256b+8 to
-  256b+263. The SRAM written in block b is read one word per cycle, address
-  r at cycle 256(b+1) + 8 + r, so its reads end at cycle 256(b+2)+7 and the
-  next write burst to it starts at cycle 256(b+2)+8. No SRAM is read and
+  n in its cycle n, word w of record i is written at cycle 256b + 4i + 13 + w.
+* Block b goes to SRAM ``b mod 2``. Its write burst takes cycles 256b+13 to
+  256b+268. The SRAM written in block b is read one word per cycle, address
+  r at cycle 256(b+1) + 13 + r, so its reads end at cycle 256(b+2)+12 and the
+  next write burst to it starts at cycle 256(b+2)+13. No SRAM is read and
   written in one cycle. The tile carries the block mark of each window down
   its error pipeline to switch the SRAM roles on that delayed boundary.
 * Each SRAM has a written flag. It is set at the end of a write burst if no
@@ -199,17 +202,17 @@ follows (``grad_data`` is 49 bits, 0 when ``grad_valid`` is low):
    * - tile cycle
      - ``grad_valid``
      - ``grad_data``
-   * - 256(b+2)+12
+   * - 256(b+2)+19
      - 1
      - ``{1'b1, 15'b0, C[6:0], E[25:0]}``
-   * - 256(b+2)+13, +14
+   * - 256(b+2)+20, +21
      - 0
      - 0
-   * - 256(b+2)+15+s, s = 0..2N-1
+   * - 256(b+2)+22+s, s = 0..2N-1
      - 1
      - ``{1'b0, gQ[s] >>> 8, gI[s] >>> 8}``, 24 bits each
 
-The last partial gradient leaves the tile in cycle 256(b+2)+14+2N.
+The last partial gradient leaves the tile in cycle 256(b+2)+21+2N.
 
 Tap update
 ----------
@@ -257,7 +260,7 @@ For a stream that is used (see below):
      - working tap registers in every FIR
 
 In beats, the taps from block b are used by the FIR from beat
-256(b+2) + 23 + 2N on (beat 256b+541 at N=3).
+256(b+2) + 30 + 2N on (beat 256b+548 at N=3).
 
 Step rule
 ---------

@@ -6,8 +6,8 @@ import numpy as np
 TAPS = 3
 BLOCK = 256
 PICK_SPACING = 4
-OUTPUT_LATENCY = 9           # port edges from the capture of a beat to its output
-TAP_USE_OFFSET = 23          # taps of block b are used from beat 256(b+2) + 23 + 2N
+OUTPUT_LATENCY = 11          # port edges from the capture of a beat to its output
+TAP_USE_OFFSET = 30          # taps of block b are used from beat 256(b+2) + 30 + 2N
 
 DEFAULT_R2 = (512, 2560, 4608, 6144, 6144, 6144, 6144, 6144, 6144)
 DEFAULT_EDGE = (1536, 3584, 5376, 6144, 6144, 6144, 6144, 6144)

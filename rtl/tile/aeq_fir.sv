@@ -8,13 +8,14 @@ module aeq_fir #(
   input  logic                tap_load,     // tile tap input register
   input  logic [40*TAPS-1:0]  tap_data,
   input  logic [32*TAPS-1:0]  window,       // tile input register
-  output logic [19:0]         symbol        // {Q, I}, three cycles after the window
+  output logic [19:0]         symbol        // {Q, I}, five cycles after the window
 );
 
   localparam int TERMS = 2 * TAPS;
-  localparam int PRODUCT_WIDTH = 18;
-  localparam int PART_WIDTH = PRODUCT_WIDTH + $clog2(TAPS * 2);
-  localparam int SUM_WIDTH = PRODUCT_WIDTH + $clog2(TAPS * 4);
+  localparam int HALF_WIDTH = 14;
+  localparam int TERM_WIDTH = 19;
+  localparam int PART_WIDTH = TERM_WIDTH + $clog2(TAPS);
+  localparam int SUM_WIDTH = PART_WIDTH + 1;
   localparam int SHIFTED_WIDTH = SUM_WIDTH - 7;
 
   // WORKING TAPS
@@ -37,22 +38,53 @@ module aeq_fir #(
     end
   end
 
-  // STAGE 1: REAL PRODUCTS
-  logic signed [PRODUCT_WIDTH-1:0] product_ii [TERMS];
-  logic signed [PRODUCT_WIDTH-1:0] product_qq [TERMS];
-  logic signed [PRODUCT_WIDTH-1:0] product_iq [TERMS];
-  logic signed [PRODUCT_WIDTH-1:0] product_qi [TERMS];
+  // STAGE 1: HALF PRODUCTS
+  // Each 10x8 product is split at the sample's nibble boundary and summed in
+  // the next stage: tap times signed upper nibble and tap times unsigned lower nibble.
+  function automatic logic signed [HALF_WIDTH-1:0] upper_product(input logic signed [9:0] tap, input logic signed [3:0] nibble);
+    return HALF_WIDTH'(tap) * HALF_WIDTH'(nibble);
+  endfunction
+
+  function automatic logic signed [HALF_WIDTH-1:0] lower_product(input logic signed [9:0] tap, input logic [3:0] nibble);
+    return HALF_WIDTH'(tap) * $signed(HALF_WIDTH'(nibble));
+  endfunction
+
+  logic signed [HALF_WIDTH-1:0] upper_ii [TERMS];
+  logic signed [HALF_WIDTH-1:0] lower_ii [TERMS];
+  logic signed [HALF_WIDTH-1:0] upper_qq [TERMS];
+  logic signed [HALF_WIDTH-1:0] lower_qq [TERMS];
+  logic signed [HALF_WIDTH-1:0] upper_iq [TERMS];
+  logic signed [HALF_WIDTH-1:0] lower_iq [TERMS];
+  logic signed [HALF_WIDTH-1:0] upper_qi [TERMS];
+  logic signed [HALF_WIDTH-1:0] lower_qi [TERMS];
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < TERMS; s++) begin
-      product_ii[s] <= PRODUCT_WIDTH'($signed(taps[20*s +: 10])) * PRODUCT_WIDTH'($signed(window[16*s +: 8]));
-      product_qq[s] <= PRODUCT_WIDTH'($signed(taps[20*s+10 +: 10])) * PRODUCT_WIDTH'($signed(window[16*s+8 +: 8]));
-      product_iq[s] <= PRODUCT_WIDTH'($signed(taps[20*s +: 10])) * PRODUCT_WIDTH'($signed(window[16*s+8 +: 8]));
-      product_qi[s] <= PRODUCT_WIDTH'($signed(taps[20*s+10 +: 10])) * PRODUCT_WIDTH'($signed(window[16*s +: 8]));
+      upper_ii[s] <= upper_product(taps[20*s +: 10], window[16*s+4 +: 4]);
+      lower_ii[s] <= lower_product(taps[20*s +: 10], window[16*s +: 4]);
+      upper_qq[s] <= upper_product(taps[20*s+10 +: 10], window[16*s+12 +: 4]);
+      lower_qq[s] <= lower_product(taps[20*s+10 +: 10], window[16*s+8 +: 4]);
+      upper_iq[s] <= upper_product(taps[20*s +: 10], window[16*s+12 +: 4]);
+      lower_iq[s] <= lower_product(taps[20*s +: 10], window[16*s+8 +: 4]);
+      upper_qi[s] <= upper_product(taps[20*s+10 +: 10], window[16*s+4 +: 4]);
+      lower_qi[s] <= lower_product(taps[20*s+10 +: 10], window[16*s +: 4]);
     end
   end
 
-  // STAGE 2: SUM OF EACH FIR
+  // STAGE 2: COMPLEX PRODUCT OF EACH TAP
+  logic signed [TERM_WIDTH-1:0] term_i [TERMS];
+  logic signed [TERM_WIDTH-1:0] term_q [TERMS];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < TERMS; s++) begin
+      term_i[s] <= (TERM_WIDTH'(upper_ii[s]) <<< 4) + TERM_WIDTH'(lower_ii[s])
+                 - (TERM_WIDTH'(upper_qq[s]) <<< 4) - TERM_WIDTH'(lower_qq[s]);
+      term_q[s] <= (TERM_WIDTH'(upper_iq[s]) <<< 4) + TERM_WIDTH'(lower_iq[s])
+                 + (TERM_WIDTH'(upper_qi[s]) <<< 4) + TERM_WIDTH'(lower_qi[s]);
+    end
+  end
+
+  // STAGE 3: SUM OF EACH FIR
   logic signed [PART_WIDTH-1:0] part_sum_i [2];
   logic signed [PART_WIDTH-1:0] part_sum_q [2];
   logic signed [PART_WIDTH-1:0] part_i [2];
@@ -63,8 +95,8 @@ module aeq_fir #(
       part_sum_i[f] = '0;
       part_sum_q[f] = '0;
       for (int j = 0; j < TAPS; j++) begin
-        part_sum_i[f] = part_sum_i[f] + PART_WIDTH'(product_ii[f*TAPS+j]) - PART_WIDTH'(product_qq[f*TAPS+j]);
-        part_sum_q[f] = part_sum_q[f] + PART_WIDTH'(product_iq[f*TAPS+j]) + PART_WIDTH'(product_qi[f*TAPS+j]);
+        part_sum_i[f] = part_sum_i[f] + PART_WIDTH'(term_i[f*TAPS+j]);
+        part_sum_q[f] = part_sum_q[f] + PART_WIDTH'(term_q[f*TAPS+j]);
       end
     end
   end
@@ -76,7 +108,16 @@ module aeq_fir #(
     end
   end
 
-  // STAGE 3: BOTH FIRS, ROUNDING AND SATURATION
+  // STAGE 4: BOTH FIRS AND ROUNDING
+  logic signed [SHIFTED_WIDTH-1:0] rounded_i;
+  logic signed [SHIFTED_WIDTH-1:0] rounded_q;
+
+  always_ff @(posedge clk) begin
+    rounded_i <= SHIFTED_WIDTH'((SUM_WIDTH'(part_i[0]) + SUM_WIDTH'(part_i[1]) + SUM_WIDTH'(64)) >>> 7);
+    rounded_q <= SHIFTED_WIDTH'((SUM_WIDTH'(part_q[0]) + SUM_WIDTH'(part_q[1]) + SUM_WIDTH'(64)) >>> 7);
+  end
+
+  // STAGE 5: SATURATION
   function automatic logic [9:0] saturate(input logic signed [SHIFTED_WIDTH-1:0] value);
     if (value > SHIFTED_WIDTH'(511)) begin
       return 10'h1ff;
@@ -86,14 +127,6 @@ module aeq_fir #(
       return value[9:0];
     end
   endfunction
-
-  logic signed [SHIFTED_WIDTH-1:0] rounded_i;
-  logic signed [SHIFTED_WIDTH-1:0] rounded_q;
-
-  always_comb begin
-    rounded_i = SHIFTED_WIDTH'((SUM_WIDTH'(part_i[0]) + SUM_WIDTH'(part_i[1]) + SUM_WIDTH'(64)) >>> 7);
-    rounded_q = SHIFTED_WIDTH'((SUM_WIDTH'(part_q[0]) + SUM_WIDTH'(part_q[1]) + SUM_WIDTH'(64)) >>> 7);
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

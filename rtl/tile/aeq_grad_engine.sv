@@ -21,17 +21,20 @@ module aeq_grad_engine #(
   localparam int LANES = 4;
   localparam int GROUPS = (TERMS + LANES - 1) / LANES;
 
-  // ERROR REGISTERS
+  // ERROR AND SAMPLE REGISTERS
   // Each lane and the energy path get their own copy of the record's error to
   // keep the multiplier operand fanout low. An invalid record is held as a zero
   // error, so it adds nothing anywhere.
   logic signed [15:0] lane_error_i [LANES];
   logic signed [15:0] lane_error_q [LANES];
+  logic        [15:0] lane_sample [LANES];
   logic signed [15:0] energy_error_i;
   logic signed [15:0] energy_error_q;
   logic               error_valid;
   logic               error_first;
   logic               error_new;
+  logic [1:0]         sample_word;
+  logic               sample_first;
 
   always_ff @(posedge clk) begin
     if (read_word_index == 2'd0) begin
@@ -45,29 +48,38 @@ module aeq_grad_engine #(
   end
 
   always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_sample[k] <= read_word[16*k +: 16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
       error_valid <= 1'b0;
       error_first <= 1'b0;
       error_new <= 1'b0;
+      sample_word <= '0;
+      sample_first <= 1'b0;
     end else begin
       error_new <= (read_word_index == 2'd0);
       if (read_word_index == 2'd0) begin
         error_valid <= read_word[32];
         error_first <= read_first_record;
       end
+      sample_word <= read_word_index;
+      sample_first <= read_first_record;
     end
   end
 
   // LANE HALF PRODUCTS
   // Lane k takes window sample 4(w-1)+k of record word w. Each 16x8 product is
-  // split at the sample's nibble boundary and summed in the next stage, because
-  // the whole product does not fit one cycle.
-  function automatic logic signed [19:0] upper_product(input logic signed [15:0] error, input logic signed [3:0] nibble);
-    return 20'(error) * 20'(nibble);
+  // split at the sample's nibble boundary and summed in the next stage.
+  function automatic logic signed [19:0] upper_product(input logic signed [15:0] factor, input logic signed [3:0] nibble);
+    return 20'(factor) * 20'(nibble);
   endfunction
 
-  function automatic logic signed [19:0] lower_product(input logic signed [15:0] error, input logic [3:0] nibble);
-    return 20'(error) * 20'(nibble);
+  function automatic logic signed [19:0] lower_product(input logic signed [15:0] factor, input logic [3:0] nibble);
+    return 20'(factor) * 20'(nibble);
   endfunction
 
   logic signed [19:0] upper_ii [LANES];
@@ -83,14 +95,14 @@ module aeq_grad_engine #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
-      upper_ii[k] <= upper_product(lane_error_i[k], read_word[16*k+4 +: 4]);
-      lower_ii[k] <= lower_product(lane_error_i[k], read_word[16*k +: 4]);
-      upper_qq[k] <= upper_product(lane_error_q[k], read_word[16*k+12 +: 4]);
-      lower_qq[k] <= lower_product(lane_error_q[k], read_word[16*k+8 +: 4]);
-      upper_qi[k] <= upper_product(lane_error_q[k], read_word[16*k+4 +: 4]);
-      lower_qi[k] <= lower_product(lane_error_q[k], read_word[16*k +: 4]);
-      upper_iq[k] <= upper_product(lane_error_i[k], read_word[16*k+12 +: 4]);
-      lower_iq[k] <= lower_product(lane_error_i[k], read_word[16*k+8 +: 4]);
+      upper_ii[k] <= upper_product(lane_error_i[k], lane_sample[k][7:4]);
+      lower_ii[k] <= lower_product(lane_error_i[k], lane_sample[k][3:0]);
+      upper_qq[k] <= upper_product(lane_error_q[k], lane_sample[k][15:12]);
+      lower_qq[k] <= lower_product(lane_error_q[k], lane_sample[k][11:8]);
+      upper_qi[k] <= upper_product(lane_error_q[k], lane_sample[k][7:4]);
+      lower_qi[k] <= lower_product(lane_error_q[k], lane_sample[k][3:0]);
+      upper_iq[k] <= upper_product(lane_error_i[k], lane_sample[k][15:12]);
+      lower_iq[k] <= lower_product(lane_error_i[k], lane_sample[k][11:8]);
     end
   end
 
@@ -99,8 +111,38 @@ module aeq_grad_engine #(
       half_word <= '0;
       half_first <= 1'b0;
     end else begin
-      half_word <= read_word_index;
-      half_first <= error_first;
+      half_word <= sample_word;
+      half_first <= sample_first;
+    end
+  end
+
+  // LANE PRODUCTS
+  logic signed [23:0] product_ii [LANES];
+  logic signed [23:0] product_qq [LANES];
+  logic signed [23:0] product_qi [LANES];
+  logic signed [23:0] product_iq [LANES];
+  logic [GROUPS-1:0]  product_select;
+  logic [GROUPS-1:0]  product_write;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      product_ii[k] <= (24'(upper_ii[k]) <<< 4) + 24'(lower_ii[k]);
+      product_qq[k] <= (24'(upper_qq[k]) <<< 4) + 24'(lower_qq[k]);
+      product_qi[k] <= (24'(upper_qi[k]) <<< 4) + 24'(lower_qi[k]);
+      product_iq[k] <= (24'(upper_iq[k]) <<< 4) + 24'(lower_iq[k]);
+    end
+  end
+
+  // The group decode is registered here, a stage ahead of the lane select.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      product_select <= '0;
+      product_write <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        product_select[g] <= !half_first && (half_word == 2'(g + 1));
+        product_write[g] <= (half_word == 2'(g + 1));
+      end
     end
   end
 
@@ -108,23 +150,23 @@ module aeq_grad_engine #(
   // eI*xI + eQ*xQ and eQ*xI - eI*xQ of one sample.
   logic signed [24:0] product_i [LANES];
   logic signed [24:0] product_q [LANES];
-  logic [1:0]         product_word;
-  logic               product_first;
+  logic [GROUPS-1:0]  sum_select;
+  logic [GROUPS-1:0]  sum_write;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
-      product_i[k] <= (25'(upper_ii[k]) <<< 4) + 25'(lower_ii[k]) + (25'(upper_qq[k]) <<< 4) + 25'(lower_qq[k]);
-      product_q[k] <= (25'(upper_qi[k]) <<< 4) + 25'(lower_qi[k]) - (25'(upper_iq[k]) <<< 4) - 25'(lower_iq[k]);
+      product_i[k] <= 25'(product_ii[k]) + 25'(product_qq[k]);
+      product_q[k] <= 25'(product_qi[k]) - 25'(product_iq[k]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      product_word <= '0;
-      product_first <= 1'b0;
+      sum_select <= '0;
+      sum_write <= '0;
     end else begin
-      product_word <= half_word;
-      product_first <= half_first;
+      sum_select <= product_select;
+      sum_write <= product_write;
     end
   end
 
@@ -141,9 +183,9 @@ module aeq_grad_engine #(
       lane_base_i[k] = '0;
       lane_base_q[k] = '0;
       for (int g = 0; g < GROUPS; g++) begin
-        if ((LANES * g + k < TERMS) && !product_first && (product_word == 2'(g + 1))) begin
-          lane_base_i[k] = gradient_i[LANES*g+k];
-          lane_base_q[k] = gradient_q[LANES*g+k];
+        if (LANES * g + k < TERMS) begin
+          lane_base_i[k] = lane_base_i[k] | ({32{sum_select[g]}} & gradient_i[LANES*g+k]);
+          lane_base_q[k] = lane_base_q[k] | ({32{sum_select[g]}} & gradient_q[LANES*g+k]);
         end
       end
       lane_sum_i[k] = lane_base_i[k] + 32'(product_i[k]);
@@ -153,7 +195,7 @@ module aeq_grad_engine #(
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < TERMS; s++) begin
-      if (product_word == 2'(s / LANES + 1)) begin
+      if (sum_write[s / LANES]) begin
         gradient_i[s] <= lane_sum_i[s % LANES];
         gradient_q[s] <= lane_sum_q[s % LANES];
       end

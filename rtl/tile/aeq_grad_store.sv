@@ -7,7 +7,7 @@ module aeq_grad_store #(
   input  logic                   reset,
   input  logic                   block_start,        // win_block in the tile input register
   input  logic [32*TAPS-1:0]     window,
-  input  logic [31:0]            error,              // {eQ, eI} of the window seven cycles back
+  input  logic [31:0]            error,              // {eQ, eI} of the window twelve cycles back
   input  logic                   error_valid,
   input  logic                   clear,              // committed CLEAR
   output logic [63:0]            read_word,
@@ -20,7 +20,8 @@ module aeq_grad_store #(
 );
 
   localparam int WINDOW_WIDTH = 32 * TAPS;
-  localparam int GRADIENT_FIRST = 6;
+  localparam int LATENCY = 12;
+  localparam int GRADIENT_FIRST = 8;
   localparam int GRADIENT_LAST = GRADIENT_FIRST + 2 * TAPS - 1;
 
   // PICKS
@@ -42,21 +43,21 @@ module aeq_grad_store #(
   end
 
   // WINDOW FIFO
-  // Three entries: the window of a pick is read up to ten cycles later,
-  // after two more picks have arrived.
-  logic [WINDOW_WIDTH-1:0] fifo [3];
+  // Four entries: the window of a pick is read up to fifteen cycles later,
+  // after three more picks have arrived.
+  logic [WINDOW_WIDTH-1:0] fifo [4];
   logic [1:0]              fifo_slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fifo_slot <= '0;
     end else if (pick) begin
-      fifo_slot <= (fifo_slot == 2'd2) ? 2'd0 : fifo_slot + 2'd1;
+      fifo_slot <= fifo_slot + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 3; j++) begin
+    for (int j = 0; j < 4; j++) begin
       if (pick && (fifo_slot == 2'(j))) begin
         fifo[j] <= window;
       end
@@ -64,22 +65,22 @@ module aeq_grad_store #(
   end
 
   // BLOCK MARK AND SLOT DOWN THE ERROR PIPELINE
-  logic [6:0]      mark_pipe;
-  logic [6:0][1:0] slot_pipe;
+  logic [LATENCY-1:0]      mark_pipe;
+  logic [LATENCY-1:0][1:0] slot_pipe;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       mark_pipe <= '0;
       slot_pipe <= '0;
     end else begin
-      mark_pipe <= {mark_pipe[5:0], block_start};
-      slot_pipe <= {slot_pipe[5:0], fifo_slot};
+      mark_pipe <= {mark_pipe[LATENCY-2:0], block_start};
+      slot_pipe <= {slot_pipe[LATENCY-2:0], fifo_slot};
     end
   end
 
   // WRITE SCHEDULE
   // The SRAM inputs are registers. The request in them during cycle X is taken at
-  // the edge that ends X: address k of the burst is in cycle 256b+8+k.
+  // the edge that ends X: address k of the burst is in cycle 256b+13+k.
   logic [7:0]              address;
   logic [7:0]              address_next;
   logic                    write_bank;
@@ -93,8 +94,8 @@ module aeq_grad_store #(
   logic [1:0]              read_select;
 
   always_comb begin
-    address_next = mark_pipe[6] ? 8'd0 : address + 8'd1;
-    write_bank_next = mark_pipe[6] ? ~write_bank : write_bank;
+    address_next = mark_pipe[LATENCY-1] ? 8'd0 : address + 8'd1;
+    write_bank_next = mark_pipe[LATENCY-1] ? ~write_bank : write_bank;
     record_window = 192'(fifo[record_slot]);
     case (address_next[1:0])
       2'd0: write_word_next = {31'd0, error_valid, error};
@@ -114,7 +115,7 @@ module aeq_grad_store #(
       address <= address_next;
       write_bank <= write_bank_next;
       if (address_next[1:0] == 2'd0) begin
-        record_slot <= slot_pipe[6];
+        record_slot <= slot_pipe[LATENCY-1];
       end
       sram_active <= 1'b1;
     end
@@ -175,7 +176,7 @@ module aeq_grad_store #(
   end
 
   // WRITTEN FLAGS
-  // mark_pipe[6] marks the last cycle of a burst. The SRAM of that burst is read
+  // The last stage of mark_pipe marks the last cycle of a burst. The SRAM of that burst is read
   // from the next cycle on, and the reads of the other one have just ended.
   logic       burst_end;
   logic       burst_clean;
@@ -183,7 +184,7 @@ module aeq_grad_store #(
   logic       read_armed;
   logic       stream_armed;
 
-  assign burst_end = mark_pipe[6];
+  assign burst_end = mark_pipe[LATENCY-1];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -202,10 +203,9 @@ module aeq_grad_store #(
   end
 
   // STREAM SCHEDULE
-  // Energy beat in the output register at cycle 256(b+2)+12, gradients from +15.
-  // The bank takes the accumulators at the end of cycle +13, the only cycle in
-  // which all three word groups of the last record are complete and none of
-  // the next block has arrived.
+  // Energy beat in the output register at cycle 256(b+2)+19, gradients from +22.
+  // The bank takes the accumulators at the end of cycle +20, after the last
+  // word group of the last record and before the first of the next block.
   logic at_energy;
   logic at_gradient;
   logic stream_on;
@@ -217,8 +217,8 @@ module aeq_grad_store #(
       at_gradient <= 1'b0;
       gradient_index <= '0;
     end else begin
-      at_energy <= (address_next == 8'd3);
-      bank_load <= (address_next == 8'd5);
+      at_energy <= (address_next == 8'd5);
+      bank_load <= (address_next == 8'd7);
       at_gradient <= (address_next >= 8'(GRADIENT_FIRST)) && (address_next <= 8'(GRADIENT_LAST));
       gradient_index <= INDEX_WIDTH'(address_next - 8'(GRADIENT_FIRST));
     end

@@ -1,7 +1,7 @@
 // Equalizer partition of one symbol lane and one output polarization.
-module aeq_tile #(
-  parameter int TAPS = 3
-) (
+module aeq_tile
+  import aeq_pkg::TAPS;
+(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                win_valid,
@@ -70,7 +70,7 @@ module aeq_tile #(
   // SYMBOL VALID
   // A window is valid once the working taps have been loaded since reset.
   logic       taps_loaded;
-  logic [1:0] valid_pipe;
+  logic [3:0] valid_pipe;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -79,8 +79,8 @@ module aeq_tile #(
       sym_valid <= 1'b0;
     end else begin
       taps_loaded <= taps_loaded | tap_load_q;
-      valid_pipe <= {valid_pipe[0], win_valid_q & taps_loaded};
-      sym_valid <= valid_pipe[1];
+      valid_pipe <= {valid_pipe[2:0], win_valid_q & taps_loaded};
+      sym_valid <= valid_pipe[3];
     end
   end
 

@@ -1,7 +1,7 @@
 // Calabar-AEQ top: port registers, window distribution, tap update, registers and the eight tiles.
-module aeq #(
-  parameter int TAPS = 3
-) (
+module aeq
+  import aeq_pkg::TAPS;
+(
   input  logic          clk,
   input  logic          rst_n,
   input  logic          in_valid,
@@ -141,9 +141,8 @@ module aeq #(
 
   // TILE SLOTS
   // Slot t is lane t mod 4, polarization X for t < 4 and Y above. The tile
-  // is a hardened block and is instantiated without a parameter override,
-  // so its own TAPS default must match this one; the port widths show a
-  // mismatch at elaboration.
+  // is a hardened block, instantiated without a parameter override; it takes
+  // TAPS from aeq_pkg like the top.
   logic [3:0]      slot_ctl [8];
   logic [SLOT-1:0] slot_win [8];
   logic            tile_rst_n [8];
@@ -539,7 +538,7 @@ module aeq #(
   );
 
   // OUTPUT
-  // The output port holds 0 until the output of beat 0 arrives, nine
+  // The output port holds 0 until the output of beat 0 arrives, eleven
   // cycles after the first beat is captured.
   logic [3:0]  out_delay;
   logic        out_live;
@@ -555,7 +554,7 @@ module aeq #(
     end
   end
 
-  assign out_live = out_delay == 4'd9;
+  assign out_live = out_delay == 4'd11;
 
   for (genvar k = 0; k < 4; k++) begin : gen_out_bus
     assign out_next_x[20*k +: 20] = sym_xport[k][20:1];

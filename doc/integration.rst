@@ -1,0 +1,92 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ``aeq`` beside its
+subcarrier demultiplexer, its carrier-recovery block and the fabric. The
+block's function and registers are in :doc:`specification` and
+:doc:`interface`, and its floorplan in :doc:`floorplan`.
+
+Clocks and resets
+-----------------
+
+* ``clk`` is the 1.1 GHz core clock and ``hclk`` the 400 MHz fabric clock.
+  They are asynchronous to each other. In scan shift both ports carry the
+  100 MHz shift clock.
+* ``rst_n`` and ``hresetn`` may be asserted and released at any time,
+  separately. Each is synchronized inside the block. At power-up hold
+  ``hresetn`` low for at least two ``hclk`` edges while ``rst_n`` is low, so
+  that the configuration snapshot takes its defaults.
+* After ``rst_n`` rises, the first input beat is taken at the fourth rising
+  edge of ``clk`` at which ``rst_n`` is high. Beats before that are ignored.
+* The first AHB-Lite address phase is taken at the third rising edge of
+  ``hclk`` at which ``hresetn`` is high.
+
+Port timing
+-----------
+
+The budgets are counted from the mean clock arrival at the block's port
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block
+   * - ``in_valid``, ``in_data``
+     - ``clk``
+     - 400 ps input delay
+   * - ``out_valid``, ``out_data``
+     - ``clk``
+     - 320 ps output delay
+   * - AHB-Lite inputs and outputs
+     - ``hclk``
+     - 1.1 ns input and output delay
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - shift clock
+     - 20% of the period
+
+Every port is driven and loaded as by a ``BUFx4_ASAP7_75t_R`` and 4 fF. The
+sample and output ports are registered by flops at their edges. The AHB-Lite
+inputs go straight into the slave's response logic, because the bus answers
+in the cycle after the address phase.
+
+Data ports
+----------
+
+* The sample port has no backpressure. ``in_valid`` may be low in any
+  cycle, and the window overlap comes from the last valid beat.
+* The output port has no backpressure either. The output of a beat appears
+  eleven ``clk`` edges after the beat was taken, and ``out_valid`` follows
+  ``in_valid``.
+
+Software sequence
+-----------------
+
+#. Write the ring registers, band, weight and step registers, and ``CTRL``
+   (format, ``ADAPT_EN``, and ``REINIT`` when the taps should restart).
+#. Write ``APPLY`` with bit 0 set.
+#. Poll ``STATUS.APPLY_BUSY`` until it is 0. The set is then committed, at a
+   block boundary, for every symbol after that boundary.
+
+Tap reads insert wait states on the bus for about ten ``hclk`` cycles each.
+Clear ``ADAPT_EN`` first if the read taps must belong to one update.
+
+Scan
+----
+
+There are five chains: ``scan_in[3:0]`` to ``scan_out[3:0]`` on ``clk``,
+each running through the top's own flops and all eight tiles, and
+``scan_in[4]`` to ``scan_out[4]`` on ``hclk``. Hold ``scan_en`` at 0 in
+function. Scan flops are mux-D and the ASAP7 scan flop has only an inverted
+output, so a chain's data inverts from flop to flop.
+
+Power and layers
+----------------
+
+* The block uses M1 to M7 for signals and M8 and M9 for its supply mesh.
+  The tiles use M1 to M6 only.
+* The static drop allowed inside the block is 3% per rail, of which 0.75%
+  is inside a tile and 2.25% in the top's grid. Each SRAM is counted at
+  2 mW. Supplies are fed from a bump array on M9.
+* The carrier-recovery notch carries no cells and no routing of the block.
