@@ -23,3 +23,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are put in after synthesis by the project's scan script"
+
+# Port budgets from the top's plan: every tile input is launched by a transport register in a channel and every
+# output is captured by one, so each side of the tile edge gets half the period.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.454]
+output_ns = [0.0, 0.454]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 20]
+output_pct = [0, 20]
