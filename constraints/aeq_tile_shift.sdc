@@ -12,10 +12,9 @@ set_case_analysis 1 [get_ports scan_en]
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM has a typical view only, so its delays and checks get 10% at every corner.
+# The SRAM has a typical view only, so its delays get 10% at every corner and its setup checks 10% more.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
-set_timing_derate -early -cell_check 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 
 # PORT ELECTRICALS

@@ -55,6 +55,7 @@ bench_pid=$!
 
 step tile_global_place make tile-ci NUM_CORES="$flow_cores"
 step tile_early signoff_step build/ci/tile_early.log signoff/aeq_tile.toml --early build/aeq_tile/global_place.odb -j "$flow_cores"
+step tile_views make top-views TOP_TILE_DB=build/aeq_tile/global_place.odb
 step top_synth make top-synth TOP_TILE_DB=build/aeq_tile/global_place.odb NUM_CORES="$flow_cores"
 step top_early signoff_step build/ci/top_early.log signoff/aeq.toml --early build/aeq/1_synth.v -j "$flow_cores"
 

@@ -31,16 +31,35 @@ set top_bottom [expr {$notch_y - $core_bottom}]
 set v0_middle [expr {([lindex $column_lefts 0] + $tile_width + $top_left) / 2}]
 set h1_middle [expr {([lindex $row_bottoms 1] + $tile_height + $top_bottom) / 2}]
 
+# SCAN ENABLE BUFFER
+# scan_en reaches the SE pin of every flop. A buffer at the pin takes that load off the port, because otherwise
+# the timer recomputes the port's driving cell into the whole net after every repair move, and repair stalls.
+set scan_port [$block findBTerm scan_en]
+set scan_port_net [$scan_port getNet]
+set scan_net [odb::dbNet_create $block scan_en_buffered]
+foreach iterm [$scan_port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $scan_net
+}
+set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt] scan_en_buffer]
+[$scan_buffer findITerm A] connect $scan_port_net
+[$scan_buffer findITerm Y] connect $scan_net
+set scan_pin [[$scan_port getBBox] xMin]
+$scan_buffer setLocation $scan_pin [$core yMin]
+$scan_buffer setPlacementStatus FIRM
+
 # PORT AND TRANSPORT REGISTERS
 # Every cell of a port or transport register (the flops, their output inverters and clear gates) starts at the
 # mean of the tile pins, port pins and placed cells on its nets, so a port register stands at its pin and a tile's
 # transport registers stand in the channel at its pin group. Two groups get a fixed coordinate instead: the
 # sample transport registers stand in V0 at the height of their channel, and each tap transport register stands
-# in H1, the channel that meets TOP, from where its trunk runs north and south on M7.
+# in H1, the channel that meets TOP, at the x of the tap pins of its lane 0 tile. From there its trunk runs north
+# and south on M7, and for the second Y column east along H1.
 set skipped_nets {}
 foreach port {clk hclk scan_en} {
   lappend skipped_nets [[$block findBTerm $port] getNet]
 }
+lappend skipped_nets $scan_net
 
 proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -150,21 +169,54 @@ foreach pass {port tile tap sample} {
     }
     switch $kind {
       sample { place_group $group_name $cells $v0_middle }
-      tap { place_group $group_name $cells "" $h1_middle }
+      tap {
+        set lane_zero_pins {}
+        foreach inst $cells {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+              continue
+            }
+            foreach other [$net getITerms] {
+              if {[string match {u_tile_[xy]0} [[$other getInst] getName]]} {
+                lappend lane_zero_pins [box_centre [$other getBBox]]
+              }
+            }
+          }
+        }
+        set tap_x [ord::dbu_to_microns [lindex [mean_point $lane_zero_pins] 0]]
+        place_group $group_name $cells $tap_x $h1_middle
+      }
       default { place_group $group_name $cells }
     }
     puts "$group_name: [llength $cells] cells"
   }
 }
 
-# The legalizer takes only placed cells, so it puts these registers on rows next to their targets first. They
-# are then fixed for global placement.
+# The other cells start spread over TOP. The placer's own start puts every cell at the middle of the bounding
+# box, the notch's inner corner, and from there it diverged (overflow above 1.2 after 1,000 iterations).
+set top_right [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2 - $core_left}]
+expr {srand(1)}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    continue
+  }
+  set x [expr {$top_left + rand() * ($top_right - $top_left - 2.0)}]
+  set y [expr {$top_bottom + rand() * ($core_top - $top_bottom - 0.3)}]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+# The registers are legalized before global placement and then fixed. Left stacked on their targets, they form
+# spots of many times the row capacity, which push the placer's density field apart until it diverges.
+$scan_buffer setPlacementStatus PLACED
 detailed_placement
 dict for {group_name cells} $groups {
   foreach inst $cells {
     $inst setPlacementStatus FIRM
   }
 }
+$scan_buffer setPlacementStatus FIRM
 
 # GLOBAL PLACEMENT
 # Blockages over every row outside TOP keep the top's own logic there. They are lifted afterwards, so that repair
@@ -174,7 +226,9 @@ set blockages [list \
   [odb::dbBlockage_create $block [$core xMin] [ord::microns_to_dbu $top_bottom] \
     [ord::microns_to_dbu $top_left] [$core yMax]]]
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# Timing-driven mode is left off: its repair rebuilds the parasitics of the scan enable net, which reaches every
+# flop, after every move, and made no progress in ten minutes. Timing is repaired once that net is a tree.
+global_placement -density 0.60 -pad_left 1 -pad_right 1
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
@@ -183,6 +237,41 @@ dict for {group_name cells} $groups {
     $inst setPlacementStatus PLACED
   }
 }
+$scan_buffer setPlacementStatus PLACED
+detailed_placement
+
+# SCAN ENABLE TREE
+# The SE pins are grouped by 20 um square, and each group gets its own buffer at the mean position of its pins.
+# The port buffer then drives only the group buffers, which repair turns into a tree.
+set bin_size [ord::microns_to_dbu 20.0]
+set scan_bins [dict create]
+foreach iterm [$scan_net getITerms] {
+  set owner [$iterm getInst]
+  if {$owner eq $scan_buffer} {
+    continue
+  }
+  lassign [box_centre [$owner getBBox]] x y
+  dict lappend scan_bins [list [expr {$x / $bin_size}] [expr {$y / $bin_size}]] $iterm
+}
+set bin_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
+set bin_index 0
+dict for {bin iterms} $scan_bins {
+  set bin_buffer [odb::dbInst_create $block $bin_master scan_en_group_$bin_index]
+  set bin_net [odb::dbNet_create $block scan_en_group_$bin_index]
+  set points {}
+  foreach iterm $iterms {
+    lappend points [box_centre [[$iterm getInst] getBBox]]
+    $iterm disconnect
+    $iterm connect $bin_net
+  }
+  [$bin_buffer findITerm A] connect $scan_net
+  [$bin_buffer findITerm Y] connect $bin_net
+  lassign [mean_point $points] x y
+  $bin_buffer setLocation $x $y
+  $bin_buffer setPlacementStatus PLACED
+  incr bin_index
+}
+puts "scan enable: $bin_index group buffers"
 detailed_placement
 
 # REPAIR

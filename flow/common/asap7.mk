@@ -9,7 +9,9 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 0
+# ABC's area script (strash, dch, map) gives far shallower logic here than its speed script: the tile reached
+# +276 ps at synthesis instead of -56 ps, for 38% more cells.
+export ABC_AREA = 1
 export ADDER_MAP_FILE :=
 
 # Cells without a scan twin, plus the scan flops and clock gates that only our scripts place.
