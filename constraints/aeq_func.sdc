@@ -47,12 +47,11 @@ set_output_delay {*}$fabric_outside -max 500 [get_ports {scan_out[4]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[4]}]
 
 # SCAN ENABLE
-# scan_en is left free, so capture and shift paths are both timed and both get hold repair. It reaches flops of
-# both domains, so it carries a fifth of each period.
+# scan_en is static in function. Left free, it would have to reach every flop and tile of both domains within a
+# fifth of the fabric period, so it is held at 0 here; the shift mode times every path from it.
+set_case_analysis 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -max 182 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$fabric_outside -max 500 [get_ports scan_en] -add_delay
-set_input_delay {*}$fabric_outside -min 0 [get_ports scan_en] -add_delay
 
 # ASYNCHRONOUS RESETS
 # rst_n and hresetn only assert the reset synchronizers, which release on their own clock, so the pins carry no

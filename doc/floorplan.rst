@@ -8,10 +8,10 @@ TOP, the top's own logic, is the half column between the X tiles and the
 notch. Samples enter on the west edge, each polarization's outputs leave on
 the notch edge beside its tiles, and AHB-Lite enters on the south edge.
 
-The scripts are ``flow/aeq/floorplan.tcl`` (outline, tiles, pins, fences),
+The scripts are ``flow/aeq/floorplan.tcl`` (outline, tiles, pins, scan flops),
 ``flow/aeq/pdn.tcl`` (power grid) and ``flow/aeq/place.tcl``. They take the
 tile's size from its abstract, so the numbers below follow the tile outline
-of 135.000 x 80.190 um (2,500 sites by 297 rows).
+of 155.520 x 93.150 um (2,880 sites by 345 rows).
 
 Outline
 -------
@@ -28,20 +28,20 @@ without it.
 Sizes are whole sites (0.054 um) across and whole rows (0.270 um) up. The
 tile pitch is the largest that keeps a channel within 12 um:
 
-* across: floor((135.000 + 12) / 0.054) = 2,722 sites, 146.988 um, so a
+* across: floor((155.520 + 12) / 0.054) = 3,102 sites, 167.508 um, so a
   vertical channel is 11.988 um;
-* up: floor((80.190 + 12) / 0.270) = 341 rows, 92.070 um, so a horizontal
+* up: floor((93.150 + 12) / 0.270) = 389 rows, 105.030 um, so a horizontal
   channel is 11.880 um.
 
 The core keeps a margin of two rows (0.540 um) from every die edge, the
 notch edges included, so that the outermost rails and the pins stay apart.
 
-* W = 2 x 0.540 + 2 x 146.988 + 135.000 = 430.056 um (three tile columns).
-* H = 2 x 0.540 + 4 x 92.070 = 369.360 um (four tile rows).
-* The notch starts at (W/2, H/2) = (215.028, 184.680). W/2 falls in the middle
+* W = 2 x 0.540 + 2 x 167.508 + 155.520 = 491.616 um (three tile columns).
+* H = 2 x 0.540 + 4 x 105.030 = 421.200 um (four tile rows).
+* The notch starts at (W/2, H/2) = (245.808, 210.600). W/2 falls in the middle
   of the second tile column, and H/2 on the channel above the upper Y row.
-* The L covers 3/4 x W x H = 119,134 um2. The eight tiles take 86,605 um2 of
-  it (73%).
+* The L covers 3/4 x W x H = 155,301 um2. The eight tiles take 115,894 um2 of
+  it (75%).
 
 Tiles
 -----
@@ -62,39 +62,39 @@ faces TOP or a channel that leads to it.
      - N
      - channel H0
    * - ``u_tile_x1``
-     - 0.540, 92.610
+     - 0.540, 105.570
      - N
      - channel H1
    * - ``u_tile_x2``
-     - 0.540, 184.680
+     - 0.540, 210.600
      - N
      - channel H2
    * - ``u_tile_x3``
-     - 0.540, 276.750
+     - 0.540, 315.630
      - N
      - channel H3
    * - ``u_tile_y0``
-     - 147.528, 92.610
+     - 168.048, 105.570
      - FN
      - channel H1, under TOP
    * - ``u_tile_y1``
-     - 147.528, 0.540
+     - 168.048, 0.540
      - FN
      - channel H0
    * - ``u_tile_y2``
-     - 294.516, 92.610
+     - 335.556, 105.570
      - FN
      - channel H1, under the notch
    * - ``u_tile_y3``
-     - 294.516, 0.540
+     - 335.556, 0.540
      - FN
      - channel H0
 
 Inside each tile's pin group the taps, configuration, scan and reset sit on
 the side towards the tile's middle and the window, symbol and gradient pins
 on the side towards its edge. On an X tile the tap pins therefore lie at
-x = 73 to 97 um, and on a Y tile of the first column at x = 186 to 209 um,
-under TOP.
+x = 99.8 to 117.0 um, and on a Y tile of the first column at x = 207.1 to
+224.3 um, under TOP.
 
 Channels and TOP
 ----------------
@@ -107,49 +107,122 @@ Channels and TOP
      - y (um)
      - width (um)
    * - H0, between the lower and upper tile rows
-     - 0.540 to 429.516
-     - 80.730 to 92.610
+     - 0.540 to 491.076
+     - 93.690 to 105.570
      - 11.880
    * - H1, between X1 and X2, then under TOP and the notch
-     - 0.540 to 429.516
-     - 172.800 to 184.680 (184.140 east of the X column)
+     - 0.540 to 491.076
+     - 198.720 to 210.600 (210.060 east of the X column)
      - 11.880 (11.340)
    * - H2, between X2 and X3
-     - 0.540 to 147.528
-     - 264.870 to 276.750
+     - 0.540 to 168.048
+     - 303.750 to 315.630
      - 11.880
    * - H3, between X3 and the north edge
-     - 0.540 to 147.528
-     - 356.940 to 368.820
+     - 0.540 to 168.048
+     - 408.780 to 420.660
      - 11.880
    * - V0, between the X column and the Y block or TOP
-     - 135.540 to 147.528
-     - 0.540 to 368.820
+     - 156.060 to 168.048
+     - 0.540 to 420.660
      - 11.988
    * - V1, between the Y columns
-     - 282.528 to 294.516
-     - 0.540 to 172.800
+     - 323.568 to 335.556
+     - 0.540 to 198.720
      - 11.988
 
-TOP is x = 147.528 to 214.488 um and y = 184.140 to 368.820 um, 66.96 x
-184.68 um. Its east 6.48 um is the strip of the output port registers of the
-X symbols, so the top's own logic is fenced to 60.48 x 184.68 um
-(11,169 um2).
+TOP is x = 168.048 to 245.268 um and y = 210.060 to 420.660 um, 77.22 x
+210.60 um (16,263 um2).
 
-Fences, found by query:
+Placement of the top's cells
+----------------------------
 
-* ``top``: every top cell that is neither a port register (``u_port_*``) nor a
-  transport register (``u_xport_*``).
-* ``port_west_0`` to ``port_west_3``: a 6.48 um strip at the mouth of each
-  west channel, for the sample port registers whose pins enter there.
-* ``port_notch_west``: the strip along the notch west edge, for ``out_data[79:0]``.
-* ``port_notch_south``: a 4.05 um strip along the notch south edge, for
-  ``out_data[159:80]`` and ``out_valid``.
+The top's cells fall into three groups, all found by instance name:
 
-Transport registers, repeaters and the clock tree belong to no fence, so the
-placer puts them in the channels beside the pins that they serve. Buffers
-that repair adds join the fence of a neighbour or of the place where they
-land, because the legalizer would otherwise push them out of every fence.
+* Port registers (``u_port_*``) stand at their pins.
+* Transport registers (``u_xport_*``) stand in the channels. Those of a tile
+  (reset, control, window, symbols, gradients) sit in the channel at the
+  tile's pin group, the sample transport registers in V0 at the height of
+  the channel that their bits came through, and each tap transport register
+  in H1 at the x of the tap pins of its lane 0 tile.
+* Everything else is the top's own logic and is placed in TOP.
+
+``place.tcl`` runs these steps:
+
+#. ``scan_en`` gets a buffer at its pin, so the port drives one load.
+#. Every cell of a port or transport register (flop, output inverter and
+   clear gate) is put at the mean position of the tile pins, port pins and
+   already placed cells on its nets, or at the fixed coordinate of its group.
+#. The other cells are spread at random over TOP, and the legalizer places
+   everything. Each register lands on the free site nearest its target, in
+   the channel beside its pin group or at its edge. The registers are then
+   fixed.
+#. Two hard placement blockages cover every row outside TOP, and global
+   placement runs, so the top's own logic can only go into TOP.
+#. The blockages are removed, the registers are released, and the legalizer
+   runs again.
+#. The SE pins are grouped by 20 um square, each group gets a buffer, and
+   repair turns the rest of the scan enable net into a tree.
+#. Electrical repair and setup repair at SS run, and the legalizer finishes.
+
+Repair can put buffers anywhere, the channels included.
+
+The floorplan stage has already swapped every DFFHQN for the SDFH of the same
+drive and Vt, with SE on ``scan_en``, so placement and its timing see the
+scan flops. The four flops of the reset synchronizers (DFFASRHQN) have no
+scan twin and stay out of the chains. The top's chains and their join through
+the tiles are not stitched yet.
+
+The first placed run (RTL with ``TAPS`` = 3, tile views from the placed
+tile, ideal clocks, placement parasitics) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - top cells (without taps and end caps)
+     - 32,364, 4,547 um2
+   * - utilization of TOP
+     - 18.8%
+   * - SLVT share
+     - 5.0%
+   * - setup WNS and TNS at SS
+     - -264.6 ps, -612.1 ns
+   * - setup WNS and TNS at FF
+     - -64.3 ps, -10.0 ns
+   * - hold WNS at SS and FF (before hold repair)
+     - -7.5 ps, -9.9 ps
+   * - run time of ``place.tcl``
+     - 1,410 s
+
+The worst paths are logic depth in the tap update (about 240 ps over at SS),
+the AHB read decode on ``hclk`` (153 ps over) and ``scan_en`` into the core
+flops. The FF figures lack wire capacitance, because the layer RC is only set
+for the first corner. TOP is larger than the top's logic needs, because its
+size follows from the tile outline.
+
+Notes on what failed before this order was found:
+
+* Fences are not used. With fences the global placer diverged, and when
+  global placement ran without them and the fences were restored for
+  legalization, the legalizer stopped with DPL-0017 (cannot place instance)
+  on a cell of the top's logic. Without a fence the placer spreads that logic
+  over the channels, and a cell that lands more than the legalizer's search
+  window (500 sites or 100 rows, 27 um either way) from its fence cannot be
+  moved into it.
+* Registers left stacked on their targets, each port's or pin's cells on one
+  spot, form spots of many times the row capacity. Global placement diverged
+  twice with them (overflow above 1.2 and rising), and converged once they
+  were legalized first.
+* The legalizer cannot place the registers on their own while the other
+  cells are unplaced, because it takes every unplaced cell to stand at the
+  origin and stalls. Hence the random start in TOP.
+* Timing-driven global placement is off. Its repair re-evaluated the driving
+  cell of ``scan_en``, and then the parasitics of its 5,900-pin net, after
+  every move, and made no progress in ten minutes. The clock ports get a zero
+  input transition for the same reason, because the clocks stay ideal until
+  their trees are built.
 
 Pins
 ----
@@ -253,11 +326,11 @@ The grid takes its share, as set out under Power below:
   and the budgets below count the full 432 (or 413) tracks there.
 * M7 strap pairs on a 10.8 um pitch take 22 of every 169 M7 tracks (13%).
 
-Buses per tile at ``TAPS`` = 4, from the tile's pins:
+Buses per tile at ``TAPS`` = 3, from the tile's pins:
 
-* channel bus: reset 1, window 130, configuration 23, symbols 21, gradients 50,
-  scan 9, in all 234;
-* tap bus: 161 per polarization, one trunk on M7.
+* channel bus: reset 1, window 98, configuration 23, symbols 21, gradients 50,
+  scan 9, in all 202;
+* tap bus: 121 per polarization, one trunk on M7.
 
 Other buses: 257 sample bits with ``clk`` and ``rst_n``, and 99 fabric and scan
 ports at the foot of V0.
@@ -272,75 +345,74 @@ ports at the foot of V0.
      - use
    * - H0 west of V0
      - 432
-     - X0 bus 234, samples 64, share of the X taps 40
-     - 338
-     - 78%
+     - X0 bus 202, samples 64
+     - 266
+     - 62%
    * - H1 west of V0
      - 432
-     - X1 bus 234, samples 64, X taps 40
-     - 338
-     - 78%
+     - X1 bus 202, samples 64, X taps 121
+     - 387
+     - 90%
    * - H2 west of TOP
      - 432
-     - X2 bus 234, samples 65, ``clk`` and ``rst_n``, X taps 40
-     - 341
-     - 79%
+     - X2 bus 202, samples 65, ``clk`` and ``rst_n``
+     - 269
+     - 62%
    * - H3 west of TOP
      - 432
-     - X3 bus 234, samples 64, X taps 41
-     - 339
-     - 78%
+     - X3 bus 202, samples 64
+     - 266
+     - 62%
    * - cut between the X column and TOP (H0 to H3)
      - 1,728
-     - four X buses 936, samples 257, X taps 161, clock and reset 2
-     - 1,356
-     - 78%
+     - four X buses 808, samples 257, X taps 121, clock and reset 2
+     - 1,188
+     - 69%
    * - V0 south of H1, northbound (M3 at half, M5, M7)
      - 574
-     - X0 bus 234, H0 samples 64, fabric and scan 99
-     - 397
-     - 69%
-   * - M7 over the X tap pins (x = 73 to 97 um)
-     - 313
-     - X tap trunk 161
-     - 161
+     - X0 bus 202, H0 samples 64, fabric and scan 99
+     - 365
+     - 64%
+   * - M7 over the X tap pins (x = 99.8 to 117.0 um)
+     - 235
+     - X tap trunk 121
+     - 121
      - 51%
-   * - M7 over ``u_tile_y0`` (x = 147.5 to 214.5 um)
-     - 910
-     - Y1 bus 234, Y3 bus 213, Y tap trunk 161
-     - 608
-     - 67%
+   * - M7 over ``u_tile_y0`` (x = 168.0 to 245.3 um)
+     - 1,049
+     - Y1 bus 202, Y3 bus 181, Y tap trunk 121
+     - 504
+     - 48%
    * - H1 under the notch, TOP to the Y2 pins
      - 413
-     - Y2 bus 213, part of the Y taps 74
-     - 287
-     - 69%
+     - Y2 bus 181, Y taps 121
+     - 302
+     - 73%
    * - H0 between the Y rows, Y1 pins to the Y3 pins
      - 432
-     - Y3 bus 213, the other Y taps 87
-     - 300
-     - 69%
+     - Y3 bus 181
+     - 181
+     - 42%
 
 Notes on the table:
 
 * Each X tile's bus runs from its pin group east across V0. The samples run
-  the whole channel from the west edge. The X tap trunk runs north-south on M7
-  over the tap pins of all four X tiles, and its 161 wires leave TOP through
-  the four west channels, about 40 in each.
+  the whole channel from the west edge to their transport registers in V0.
+* The X tap transport register stands in H1 at the x of the X tap pins. Its
+  121 inputs come west along H1 from TOP, and its outputs run north and south
+  on M7 over the tap pins of all four X tiles.
 * The Y symbols of lanes 2 and 3 (21 wires each) rise straight to the notch
-  south edge above them, so 213 of the 234 wires of those tiles run west.
+  south edge above them, so 181 of the 202 wires of those tiles run west.
   The Y3 bus runs west along H0 and rises on M7 over ``u_tile_y0`` with the
   Y1 bus, straight into TOP.
-* The Y tap trunk falls on M7 from TOP over the pins of lanes 0 and 1, and
-  reaches the pins of lanes 2 and 3 from both ends: 74 wires along H1 under
-  the notch and 87 along H0. Either way a horizontal stretch is needed,
-  because the second Y column does not stand under TOP.
-* The cut between the X column and TOP is the binding one: every X tile bus,
-  every sample and the X taps cross the east edge of the X column, and only
-  the four channels let horizontal wires through. At 78% it holds, with M2
-  as the only reserve. If global routing overflows there, taps sent in two
-  halves over two cycles (the loop's tenth cycle) save 80 wires and bring the
-  cut to 74%.
+* The Y tap transport register stands in H1 under TOP, at the x of the tap
+  pins of ``u_tile_y0``. The trunk falls on M7 over the pins of lanes 0 and 1,
+  runs east along H1 to the pins of lane 2, and falls on M7 over
+  ``u_tile_y2`` to lane 3.
+* H1 west of V0 is the fullest passage, at 90% with M2 as the only reserve.
+  If global routing overflows there, half of the X tap register moves to H2,
+  which brings both channels to 76%. Taps sent in two halves over two cycles
+  (the loop's tenth cycle) would save another 60 wires.
 
 Power
 -----
@@ -349,8 +421,8 @@ The tiles have their own M1/M2 rails and M5/M6 straps, with the M6 straps as
 their supply pins. The top adds:
 
 * M1 and M2 rails on every top row;
-* M5 strap pairs (0.12 um, every 10.512 um) and M6 strap pairs (0.288 um,
-  every 11.520 um). The M5 pitch is a fourteenth of the tile column pitch and
+* M5 strap pairs (0.12 um, every 11.952 um) and M6 strap pairs (0.288 um,
+  every 13.120 um). The M5 pitch is a fourteenth of the tile column pitch and
   the M6 pitch an eighth of the tile row pitch, so a pair runs up the middle
   of each vertical channel and along the middle of each horizontal one;
 * M7 strap pairs (0.544 um, every 10.8 um) everywhere, which land on the tile
@@ -378,8 +450,9 @@ Clocking
 --------
 
 ``clk`` enters at the mouth of H2, level with the middle of TOP, and its tree
-root stands in TOP. The tile clock pin is the middle pin of each group (tile
-x = 101.244 um), so the tree's leaves at the tiles are:
+root stands in TOP. The tile clock pin stands in the middle of the east half
+of the tile's north edge (tile x = 116.652 um), between the two halves of
+the pin group, so the tree's leaves at the tiles are:
 
 .. list-table::
    :header-rows: 1
@@ -387,14 +460,14 @@ x = 101.244 um), so the tree's leaves at the tiles are:
    * - tiles
      - clock pin (um)
    * - ``u_tile_x0`` to ``u_tile_x3``
-     - x = 101.784, y = 80.730, 172.800, 264.870, 356.940
+     - x = 117.192, y = 93.690, 198.720, 303.750, 408.780
    * - ``u_tile_y0``, ``u_tile_y1``
-     - x = 181.284, y = 172.800, 80.730
+     - x = 206.916, y = 198.720, 93.690
    * - ``u_tile_y2``, ``u_tile_y3``
-     - x = 328.272, y = 172.800, 80.730
+     - x = 374.424, y = 198.720, 93.690
 
-The farthest, ``u_tile_y3``, is about 220 um from the nearest corner of TOP.
+The farthest, ``u_tile_y3``, is about 245 um from the nearest corner of TOP.
 The tree must balance these pins, each with the tile's own insertion delay,
 against the top's flops. ``hclk`` enters at the foot of V0 with the AHB-Lite
-ports and serves only the register block in TOP, about 190 um north of the
+ports and serves only the register block in TOP, about 210 um north of the
 pin. The trees have not been built yet.

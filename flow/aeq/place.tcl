@@ -6,12 +6,15 @@ read_db $env(TOP_BUILD)/pdn.odb
 source $env(AEQ_ROOT)/flow/common/asap7_design.tcl
 read_sdc $env(AEQ_ROOT)/constraints/aeq_func.sdc
 
+# The clocks stay ideal until their trees are built. Their ports get a zero transition in place of the driving
+# cell, because the timer otherwise evaluates that cell into the whole clock net after every repair move.
+set_input_transition 0 [get_ports {clk hclk}]
+
 # FLOORPLAN GEOMETRY
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
-set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set notch_y [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] / 2}]
 set tiles {}
@@ -193,8 +196,8 @@ foreach pass {port tile tap sample} {
   }
 }
 
-# The other cells start spread over TOP. The placer's own start puts every cell at the middle of the bounding
-# box, the notch's inner corner, and from there it diverged (overflow above 1.2 after 1,000 iterations).
+# The other cells start spread over TOP, because the legalizer below needs every cell placed. It takes an unplaced
+# cell to stand at the origin and stalls on thousands of them.
 set top_right [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2 - $core_left}]
 expr {srand(1)}
 foreach inst [$block getInsts] {
@@ -208,7 +211,7 @@ foreach inst [$block getInsts] {
 }
 
 # The registers are legalized before global placement and then fixed. Left stacked on their targets, they form
-# spots of many times the row capacity, which push the placer's density field apart until it diverges.
+# spots of many times the row capacity, and global placement diverged twice with them (overflow above 1.2).
 $scan_buffer setPlacementStatus PLACED
 detailed_placement
 dict for {group_name cells} $groups {
@@ -273,6 +276,7 @@ dict for {bin iterms} $scan_bins {
 }
 puts "scan enable: $bin_index group buffers"
 detailed_placement
+write_db $env(TOP_BUILD)/global_place.odb
 
 # REPAIR
 estimate_parasitics -placement

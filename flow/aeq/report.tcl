@@ -64,22 +64,25 @@ puts $report [format "SLVT share           %.1f%%" [expr {100.0 * $slvt / max(1,
 puts $report [format "TOP                  %.3f x %.3f um, utilization %.1f%%" \
   [expr {$top_right - $top_left}] [expr {$top_top - $top_bottom}] [expr {100.0 * $top_cell_area / $top_area}]]
 puts $report [format "cells outside TOP    %d (port and transport registers, repeaters)" $outside_top]
-close $report
 
 # TIMING
-set report_file $env(TOP_BUILD)/report.txt
+# The report commands of this timer take no corner, so the slacks come from its scene queries, in seconds.
 foreach corner $env(ASAP7_CORNERS) {
-  echo "corner $corner" >> $report_file
-  report_worst_slack -corner $corner -max -digits 1 >> $report_file
-  report_tns -corner $corner -digits 1 >> $report_file
-  report_worst_slack -corner $corner -min -digits 1 >> $report_file
+  set scene [sta::find_scene $corner]
+  puts $report [format "%-20s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" "corner $corner" \
+    [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+    [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
 }
+close $report
 
-report_checks -corner SS -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
+report_checks -scenes SS -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} \
   -format full_clock_expanded > $env(TOP_BUILD)/worst_paths_ss.rpt
-report_checks -corner FF -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} \
+report_checks -scenes FF -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout capacitance slew} \
   > $env(TOP_BUILD)/worst_paths_ff.rpt
-report_checks -corner SS -path_delay max -group_path_count 200 -format end > $env(TOP_BUILD)/worst_ends_ss.rpt
+report_checks -scenes SS -path_delay max -group_path_count 200 -format end > $env(TOP_BUILD)/worst_ends_ss.rpt
 
 # PICTURE
-save_image -resolution 0.4 $env(TOP_BUILD)/place.png
+# The grid would hide the cells, so the supply wiring is left out.
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $env(TOP_BUILD)/place.png

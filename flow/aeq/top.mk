@@ -60,7 +60,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(AEQ_ROOT)/constraints/aeq_func.sdc $(TOP_DI
 top-synth: $(TOP_BUILD)/1_synth.v
 
 # OWN STAGES
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_DIR)/floorplan.tcl \
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_DIR)/floorplan.tcl $(TOP_DIR)/scan_swap.tcl \
     $(TOP_TILE_VIEWS)/aeq_tile_TT.lib $(TOP_TILE_VIEWS)/aeq_tile_FF.lib $(AEQ_ROOT)/flow/common/asap7.tcl
 	$(call top_stage,floorplan,,$(TOP_DIR)/floorplan.tcl)
 
@@ -75,7 +75,7 @@ top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/place.odb
 
 # REPORTS
-top-report: $(TOP_BUILD)/place.odb
+top-report: $(TOP_BUILD)/place.odb $(TOP_DIR)/report.tcl
 	$(call top_stage,report,QT_QPA_PLATFORM=offscreen,$(TOP_DIR)/report.tcl)
 	cat $(TOP_BUILD)/report.txt
 
