@@ -9,9 +9,10 @@ notch. Samples enter on the west edge, each polarization's outputs leave on
 the notch edge beside its tiles, and AHB-Lite enters on the south edge.
 
 The scripts are ``flow/aeq/floorplan.tcl`` (outline, tiles, pins, scan flops),
-``flow/aeq/pdn.tcl`` (power grid) and ``flow/aeq/place.tcl``. They take the
+``flow/aeq/pdn.tcl`` (power grid), ``flow/aeq/place.tcl`` and
+``flow/aeq/place_repair.tcl``. They take the
 tile's size from its abstract, so the numbers below follow the tile outline
-of 155.520 x 93.150 um (2,880 sites by 345 rows).
+of 180.036 x 97.200 um (3,334 sites by 360 rows).
 
 Outline
 -------
@@ -28,20 +29,20 @@ without it.
 Sizes are whole sites (0.054 um) across and whole rows (0.270 um) up. The
 tile pitch is the largest that keeps a channel within 12 um:
 
-* across: floor((155.520 + 12) / 0.054) = 3,102 sites, 167.508 um, so a
+* across: floor((180.036 + 12) / 0.054) = 3,556 sites, 192.024 um, so a
   vertical channel is 11.988 um;
-* up: floor((93.150 + 12) / 0.270) = 389 rows, 105.030 um, so a horizontal
+* up: floor((97.200 + 12) / 0.270) = 404 rows, 109.080 um, so a horizontal
   channel is 11.880 um.
 
 The core keeps a margin of two rows (0.540 um) from every die edge, the
 notch edges included, so that the outermost rails and the pins stay apart.
 
-* W = 2 x 0.540 + 2 x 167.508 + 155.520 = 491.616 um (three tile columns).
-* H = 2 x 0.540 + 4 x 105.030 = 421.200 um (four tile rows).
-* The notch starts at (W/2, H/2) = (245.808, 210.600). W/2 falls in the middle
+* W = 2 x 0.540 + 2 x 192.024 + 180.036 = 565.164 um (three tile columns).
+* H = 2 x 0.540 + 4 x 109.080 = 437.400 um (four tile rows).
+* The notch starts at (W/2, H/2) = (282.582, 218.700). W/2 falls in the middle
   of the second tile column, and H/2 on the channel above the upper Y row.
-* The L covers 3/4 x W x H = 155,301 um2. The eight tiles take 115,894 um2 of
-  it (75%).
+* The L covers 3/4 x W x H = 185,402 um2. The eight tiles take 139,996 um2 of
+  it (76%).
 
 Tiles
 -----
@@ -62,39 +63,39 @@ faces TOP or a channel that leads to it.
      - N
      - channel H0
    * - ``u_tile_x1``
-     - 0.540, 105.570
+     - 0.540, 109.620
      - N
      - channel H1
    * - ``u_tile_x2``
-     - 0.540, 210.600
+     - 0.540, 218.700
      - N
      - channel H2
    * - ``u_tile_x3``
-     - 0.540, 315.630
+     - 0.540, 327.780
      - N
      - channel H3
    * - ``u_tile_y0``
-     - 168.048, 105.570
+     - 192.564, 109.620
      - FN
      - channel H1, under TOP
    * - ``u_tile_y1``
-     - 168.048, 0.540
+     - 192.564, 0.540
      - FN
      - channel H0
    * - ``u_tile_y2``
-     - 335.556, 105.570
+     - 384.588, 109.620
      - FN
      - channel H1, under the notch
    * - ``u_tile_y3``
-     - 335.556, 0.540
+     - 384.588, 0.540
      - FN
      - channel H0
 
 Inside each tile's pin group the taps, configuration, scan and reset sit on
 the side towards the tile's middle and the window, symbol and gradient pins
 on the side towards its edge. On an X tile the tap pins therefore lie at
-x = 99.8 to 117.0 um, and on a Y tile of the first column at x = 207.1 to
-224.3 um, under TOP.
+x = 118.1 to 135.6 um, and on a Y tile of the first column at x = 237.6 to
+255.0 um, under TOP.
 
 Channels and TOP
 ----------------
@@ -107,32 +108,32 @@ Channels and TOP
      - y (um)
      - width (um)
    * - H0, between the lower and upper tile rows
-     - 0.540 to 491.076
-     - 93.690 to 105.570
+     - 0.540 to 564.624
+     - 97.740 to 109.620
      - 11.880
    * - H1, between X1 and X2, then under TOP and the notch
-     - 0.540 to 491.076
-     - 198.720 to 210.600 (210.060 east of the X column)
+     - 0.540 to 564.624
+     - 206.820 to 218.700 (218.160 east of the X column)
      - 11.880 (11.340)
    * - H2, between X2 and X3
-     - 0.540 to 168.048
-     - 303.750 to 315.630
+     - 0.540 to 192.564
+     - 315.900 to 327.780
      - 11.880
    * - H3, between X3 and the north edge
-     - 0.540 to 168.048
-     - 408.780 to 420.660
+     - 0.540 to 192.564
+     - 424.980 to 436.860
      - 11.880
    * - V0, between the X column and the Y block or TOP
-     - 156.060 to 168.048
-     - 0.540 to 420.660
+     - 180.576 to 192.564
+     - 0.540 to 436.860
      - 11.988
    * - V1, between the Y columns
-     - 323.568 to 335.556
-     - 0.540 to 198.720
+     - 372.600 to 384.588
+     - 0.540 to 206.820
      - 11.988
 
-TOP is x = 168.048 to 245.268 um and y = 210.060 to 420.660 um, 77.22 x
-210.60 um (16,263 um2).
+TOP is x = 192.564 to 282.042 um and y = 218.160 to 436.860 um, 89.478 x
+218.700 um (19,569 um2).
 
 Placement of the top's cells
 ----------------------------
@@ -173,34 +174,51 @@ scan flops. The four flops of the reset synchronizers (DFFASRHQN) have no
 scan twin and stay out of the chains. The top's chains and their join through
 the tiles are not stitched yet.
 
-The first placed run (RTL with ``TAPS`` = 3, tile views from the placed
-tile, ideal clocks, placement parasitics) gave:
+A second stage, ``place_repair.tcl``, runs setup repair once more on the
+legalized placement with a margin of 15 ps; the first repair stops a few ps
+short on the tap update. Two placed runs (``TAPS`` = 3, tile views from the
+placed tile, ideal clocks, placement parasitics) gave:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - ``top-p1``
+     - ``top-p2``
+   * - tile outline (um)
+     - 155.520 x 93.150
+     - 180.036 x 97.200
+   * - ABC script of the top's synthesis
+     - speed
+     - area
    * - top cells (without taps and end caps)
      - 32,364, 4,547 um2
+     - 35,714, 4,620 um2
    * - utilization of TOP
      - 18.8%
-   * - SLVT share
+     - 15.5%
+   * - SLVT share of the top's cells
      - 5.0%
+     - 21.3%
    * - setup WNS and TNS at SS
      - -264.6 ps, -612.1 ns
-   * - setup WNS and TNS at FF
-     - -64.3 ps, -10.0 ns
+     - +0.4 ps, 0
+   * - setup WNS at FF
+     - -64.3 ps
+     - +344.3 ps
    * - hold WNS at SS and FF (before hold repair)
      - -7.5 ps, -9.9 ps
-   * - run time of ``place.tcl``
-     - 1,410 s
+     - -7.6 ps, -9.9 ps
 
-The worst paths are logic depth in the tap update (about 240 ps over at SS),
-the AHB read decode on ``hclk`` (153 ps over) and ``scan_en`` into the core
-flops. The FF figures lack wire capacitance, because the layer RC is only set
-for the first corner. TOP is larger than the top's logic needs, because its
-size follows from the tile outline.
+In ``top-p1`` the worst paths were ``scan_en``, timed as an ``hclk`` input
+into every flop of both domains, then the tap update's sum and step multiply
+(about 240 ps over) and the AHB read decode (153 ps over). The functional SDC
+now holds ``scan_en`` at 0, and ABC's area script took the tap update in. In
+``top-p2`` the first repair ended at -45.9 ps on the tap update's step
+multiply and accumulate, and the second at +0.4 ps. The FF figures lack wire
+capacitance, because the layer RC is only set for the first corner. TOP is
+larger than the top's logic needs, because its size follows from the tile
+outline.
 
 Notes on what failed before this order was found:
 
@@ -373,16 +391,16 @@ ports at the foot of V0.
      - X0 bus 202, H0 samples 64, fabric and scan 99
      - 365
      - 64%
-   * - M7 over the X tap pins (x = 99.8 to 117.0 um)
-     - 235
+   * - M7 over the X tap pins (x = 118.1 to 135.6 um)
+     - 237
      - X tap trunk 121
      - 121
      - 51%
-   * - M7 over ``u_tile_y0`` (x = 168.0 to 245.3 um)
-     - 1,049
+   * - M7 over ``u_tile_y0`` (x = 192.6 to 282.0 um)
+     - 1,216
      - Y1 bus 202, Y3 bus 181, Y tap trunk 121
      - 504
-     - 48%
+     - 41%
    * - H1 under the notch, TOP to the Y2 pins
      - 413
      - Y2 bus 181, Y taps 121

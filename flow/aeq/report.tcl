@@ -2,7 +2,7 @@ source $env(AEQ_ROOT)/flow/common/asap7.tcl
 foreach corner $env(ASAP7_CORNERS) {
   read_liberty -corner $corner $env(TOP_TILE_VIEWS)/aeq_tile_$corner.lib
 }
-read_db $env(TOP_BUILD)/place.odb
+read_db $env(TOP_BUILD)/place_repair.odb
 source $env(AEQ_ROOT)/flow/common/asap7_design.tcl
 read_sdc $env(AEQ_ROOT)/constraints/aeq_func.sdc
 estimate_parasitics -placement

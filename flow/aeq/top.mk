@@ -70,12 +70,15 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(TOP_DIR)/pdn.tcl
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb $(TOP_DIR)/place.tcl $(AEQ_ROOT)/constraints/aeq_func.sdc
 	$(call top_stage,place,,$(TOP_DIR)/place.tcl)
 
+$(TOP_BUILD)/place_repair.odb: $(TOP_BUILD)/place.odb $(TOP_DIR)/place_repair.tcl
+	$(call top_stage,place_repair,,$(TOP_DIR)/place_repair.tcl)
+
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
-top-place: $(TOP_BUILD)/place.odb
+top-place: $(TOP_BUILD)/place_repair.odb
 
 # REPORTS
-top-report: $(TOP_BUILD)/place.odb $(TOP_DIR)/report.tcl
+top-report: $(TOP_BUILD)/place_repair.odb $(TOP_DIR)/report.tcl
 	$(call top_stage,report,QT_QPA_PLATFORM=offscreen,$(TOP_DIR)/report.tcl)
 	cat $(TOP_BUILD)/report.txt
 

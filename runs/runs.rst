@@ -1,0 +1,84 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS with 5%
+derates and 27 ps of setup uncertainty, with ideal clocks before the clock
+tree; hold is the worst of SS and FF. Overflow and DRC need global and
+detailed routing, which no run has reached yet. Area is standard-cell area
+without the SRAMs or tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - ``tile-s1``
+     - ``7cbb6ff``
+     - ``aeq_tile``
+     - synthesis at TAPS 3, 4 and 5
+     -
+     -
+     -
+     -
+     -
+     - 45,575 / 51,133 / 57,398
+     - 4,864 / 5,480 / 6,153
+     - ``aeq_tile_first_synthesis.rst``
+   * - ``tile-p1``
+     - ``957e267``
+     - ``aeq_tile``
+     - placement
+     - -75.3
+     - -16.1
+     - -6.0
+     - not run
+     - not run
+     - 55,828
+     - 6,059
+     - ``aeq_tile_first_placement.rst``
+   * - ``tile-p2``
+     - ``6e99bc6``
+     - ``aeq_tile``
+     - placement
+     - +16.6
+     - 0
+     - -5.8
+     - not run
+     - not run
+     - 68,903
+     - 6,776
+     - ``aeq_tile_pipelined_placement.rst``
+   * - ``top-p1``
+     - ``469eaa8``
+     - ``aeq``
+     - placement
+     - -264.6
+     - -612.1
+     - -9.9
+     - not run
+     - not run
+     - 32,364
+     - 4,547
+     - ``aeq_top_placement.rst``
+   * - ``top-p2``
+     - ``eaa01b3``
+     - ``aeq``
+     - placement and second repair
+     - +0.4
+     - 0
+     - -9.9
+     - not run
+     - not run
+     - 35,714
+     - 4,620
+     - ``aeq_top_placement.rst``
