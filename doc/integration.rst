@@ -75,11 +75,14 @@ Clear ``ADAPT_EN`` first if the read taps must belong to one update.
 Scan
 ----
 
-There are five chains: ``scan_in[3:0]`` to ``scan_out[3:0]`` on ``clk``,
+The plan has five chains: ``scan_in[3:0]`` to ``scan_out[3:0]`` on ``clk``,
 each running through the top's own flops and all eight tiles, and
-``scan_in[4]`` to ``scan_out[4]`` on ``hclk``. Hold ``scan_en`` at 0 in
-function. Scan flops are mux-D and the ASAP7 scan flop has only an inverted
-output, so a chain's data inverts from flop to flop.
+``scan_in[4]`` to ``scan_out[4]`` on ``hclk``. In this version each tile's
+four chains are stitched, and the top's flops are scan flops, but the top's
+chains and their join through the tiles are not stitched yet, so
+``scan_out`` is still tied low. Hold ``scan_en`` at 0 in function. Scan flops
+are mux-D and the ASAP7 scan flop has only an inverted output, so a chain's
+data inverts from flop to flop.
 
 Power and layers
 ----------------
