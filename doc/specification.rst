@@ -299,9 +299,9 @@ block boundary.
   every symbol's ring decision uses the new set, and the top uses the new step
   limits and ``ADAPT_EN``. No symbol sees a mixed table.
 * Timing. The commit is ready between 20 and 48 core cycles after the data
-  phase of the ``APPLY`` write. A testbench that writes ``APPLY`` at least 60
-  beats before a block boundary, and not in the 48 beats after one, knows the
-  commit block.
+  phase of the ``APPLY`` write. The commit block is therefore known whenever
+  no block boundary falls between 20 and 48 core cycles after that data
+  phase: the set is committed at the first boundary after it.
 * The stream of block b reaches the top during block b+2 and uses the
   ``ADAPT_EN`` and step limits committed at or before beat 256(b+2).
 * Re-initialization. When the committed set has ``REINIT``, the tile taps

@@ -48,6 +48,7 @@ RESET_SEEN = 20              # core reset visible to the fabric
 RESET_GONE = 30              # core reset release visible to the fabric
 TAP_READ_SETTLE = 45         # after release, a tap read surely returns data
 COPY_TIME = 60               # the core has surely copied a snapshot after an APPLY
+COMMIT_READY = (20, 48)      # commit ready after the data phase of an APPLY
 
 
 # SIGNALS
@@ -503,8 +504,10 @@ class Scenario:
             return result
         first_beat = int(epoch.beat(lo))
         last_beat = int(np.ceil(epoch.beat(hi)))
-        block = first_beat // 256 + 1
-        assert last_beat // 256 + 1 == block and 48 <= first_beat % 256 and last_beat % 256 <= 196, \
+        ready_first = first_beat + COMMIT_READY[0]
+        ready_last = last_beat + COMMIT_READY[1]
+        block = ready_first // 256 + 1
+        assert ready_last // 256 + 1 == block and ready_first % 256 >= 4 and ready_last % 256 <= 252, \
             f'{self.name}: APPLY at beat {first_beat}..{last_beat} does not know its commit block'
         commit_cycle = epoch.first + 256 * block
         end = epoch.end if epoch.end is not None else len(self.rows)
@@ -846,7 +849,7 @@ def taps(s):
 
 def saturation(s):
     power_on(s)
-    s.beats(13 * 256, 'mirror')
+    s.beats(15 * 256, 'mirror')
     s.wait_beat(370)
     values = {STEP_INIT: 0xFFFF, STEP_MIN: 0xFFFF, STEP_MAX: 0xFFFF, CTRL: 3}
     values.update({R2_BASE + 4 * r: 0xFFFF for r in range(3)})
@@ -863,6 +866,16 @@ def saturation(s):
     for block in (7, 9, 11):
         s.wait_beat(256 * block + 100)
         s.read_taps([tap(0, 0, 1), tap(0, 1, 0), tap(0, 1, 1)])
+
+    # The energy rises in block 12. The new STEP_MAX must not limit that update, because the
+    # APPLY lands just before the boundary and commits at block 13. Bits 7:5 of 0xFF7F make a
+    # +2 Booth digit in the step multiply.
+    s.wait_beat(12 * 256 - 60)
+    s.configure({STEP_MIN: 0xFF7F, STEP_MAX: 0xFF7F})
+    s.wait_beat(12 * 256 - 14)
+    s.apply()
+    s.wait_beat(14 * 256 + 60)
+    s.read_taps([tap(0, 0, 1), tap(0, 1, 0), tap(0, 1, 1)])
 
 
 def step(s):
