@@ -33,7 +33,7 @@ parasitics, not sign-off timing.
 | size | about 26,000 cells a tile, 15,000 top, 223,000 whole (locked: 52,000 and 30,000) | tile 67,964 synthesized and 68,903 placed, top 35,714 placed, whole block 587,000 placed | `tile-p2`, `top-p2` |
 | static IR drop | at most 3% per rail | not run | |
 | bench coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 15 of 20 | `signoff --only mutants` |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30, 16 of 20 | `signoff --only mutants` |
 
 
 ## Status
@@ -49,7 +49,7 @@ Closed:
 * SDC by mode for both levels, synthesis, and the project's own floorplan,
   grid, scan swap, scan stitching (tile) and placement stages for both levels.
   Both levels are placed at full size within the placed-slack target at SS.
-* CI: `make ci` passed from a clean clone (8 steps, 0 failed).
+* CI: `make ci` passed from a clean clone of commit `4a7c444` (8 steps, 0 failed, about 19 minutes on 11 cores).
 
 Open:
 
@@ -63,8 +63,9 @@ Open:
 * Cell counts are about 2.6 times the plan's estimates (the ASAP7 cells that
   ABC's area script maps to are small); the locked limits are 52,000 (tile)
   and 30,000 (top), and synthesis is within 1.5 times them.
-* Six mutants survive the bench (one of the 30 random, five of the 20 in
-  control logic), within the bars; they are listed in `runs/bench.rst`.
+* Six mutants survive the bench (two of the 30 random, four of the 20 in
+  control logic), within the bars; `runs/bench.rst` lists each with the
+  reason it is not caught. Two of them were not analysed.
 * The FF timing figures of placement carry no wire capacitance.
 
 
