@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who had only the requirements and the plan. Each finding below came with
-a failing case worked through the plan. The plan was fixed for every one, and
-each fix has a bench run, an RTL assertion or a flow run that covers it.
-Bench runs are named by their ``+test`` plusarg.
+The review of the plan, made before design work from the requirements and
+the plan alone, found the faults below, each with a failing case worked
+through the plan. The plan was fixed for every one, and each fix has a bench
+run, an RTL assertion or a flow run that covers it. Bench runs are named by
+their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +22,8 @@ Bench runs are named by their ``+test`` plusarg.
        cycle 0 before its error arrives, so every record pairs an error with
        the wrong window and the taps never converge.
      - serious
-     - L is fixed at 7 and windows wait in a FIFO of ceil((L+2)/4) = 3
-       entries (specification, "Gradient store").
+     - L is fixed (now 12) and windows wait in a FIFO of ceil((L+2)/4)
+       entries, 4 at L = 12 (specification, "Gradient store").
      - ``workload``: outputs compared with the model every cycle over many
        blocks of adaptation, so any mispaired record changes the taps and
        the outputs.
@@ -32,11 +32,12 @@ Bench runs are named by their ``+test`` plusarg.
        records 62 and 63 of block b are written in cycles 254 to 261 while
        the plan started reading that SRAM at cycle 256.
      - serious
-     - The block mark travels down the error pipeline. Writes of block b
-       take cycles 256b+8 to 256b+263 and its reads 256(b+1)+8 to
-       256(b+2)+7.
+     - The block mark travels down the error pipeline, and each SRAM's
+       reads start L+1 cycles after the block boundary that ends its
+       writes.
      - RTL assertion in ``aeq_sram_256x64`` (read and write in one cycle is
        an error) in every run; ``workload`` gradients through the outputs.
+       The schedule is now 256b+13 to 256b+268 for writes, with L = 12.
    * - 3
      - The first update after a reset reads an SRAM that was never written,
        or one that holds a block from before the reset. In simulation the

@@ -16,9 +16,5 @@ fi
 
 python3 -c "import numpy" 2>/dev/null || python3 -m pip install --quiet numpy
 
-if ! command -v gawk >/dev/null 2>&1 || ! command -v bc >/dev/null 2>&1; then
-  apt-get update -qq
-  apt-get install -y -qq gawk bc
-fi
 
 exit $missing
