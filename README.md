@@ -105,4 +105,6 @@ top's synthesis, and `signoff run --early` on both levels.
 
 Other targets: `make bench` (the ten bench runs), `make vectors` (the
 reference vectors), `make tile-place tile-report` and `make top-place
-top-report` (each level through placement, with its report and picture).
+top-report` (each level through placement, with its report and picture), and
+`make images`, which reduces those pictures into `doc/images` with
+ImageMagick.
