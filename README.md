@@ -49,7 +49,7 @@ Closed:
 * SDC by mode for both levels, synthesis, and the project's own floorplan,
   grid, scan swap, scan stitching (tile) and placement stages for both levels.
   Both levels are placed at full size within the placed-slack target at SS.
-* CI: `make ci` passed from a clean clone of commit `4a7c444` (8 steps, 0 failed, about 19 minutes on 11 cores).
+* CI: `make ci` passed from a clean clone of commit `c23a4d5` (8 steps, 0 failed, about 20 minutes on 15 cores).
 
 Open:
 
