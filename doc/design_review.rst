@@ -133,3 +133,66 @@ their ``+test`` plusarg.
      - Rails and M5 and M6 straps in TOP and the channels, counted in the
        track budgets.
      - The grid check of the top's placement database.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised four more
+cases. Each now has a bench run that shows it, run on the RTL before and
+after any change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - case
+     - outcome
+     - design and rule
+     - covered by
+   * - 15
+     - A tap re-initialization in the middle of a write burst, after which
+       the rest of the burst and a stream already leaving the output bank
+       would bring errors of the diverged taps into the fresh taps.
+     - already handled
+     - The re-initialization is committed only at a block boundary. Its
+       clear falls inside the burst of block b'-1, so that burst is never
+       marked written, and it stops the stream of block b'-2 before its
+       energy beat. Block b' is the first stream used, and it only sets the
+       reference (specification, "Configuration").
+     - ``reinit``: APPLY with ``REINIT`` at offsets 0 to 250 cycles into a
+       block, outputs against the model and tap readback until the first
+       update is due. Passed before any change.
+   * - 16
+     - An AHB read in the data phase of a write to the same register would
+       return the old value.
+     - already handled, one related fix
+     - The read value is taken from ``ahb_hwdata`` when the read's address
+       matches the write in its data phase. A CTRL read right after an
+       accepted APPLY returned the old ``REINIT``; it now reads 0.
+     - ``registers``: back-to-back write and read of the same and of
+       another register, CTRL and WEIGHT fields, write-write-read.
+   * - 17
+     - An AHB transfer in the first two ``hclk`` cycles after ``hresetn``
+       rises was answered OKAY and dropped, because the slave was still
+       held by its synchronized reset.
+     - fixed
+     - The address phase is captured in flops that the synchronized reset
+       does not hold, ``ahb_hreadyout`` stays low, and the transfer is
+       carried out when the registers leave reset (interface, "Fabric
+       reset"). An RTL assertion checks that a held transfer is completed.
+     - ``fabric_reset``: reads, writes, ERROR and tap reads at the first,
+       second and third edge after the rise, with ``ahb_hready`` from
+       another slave. Failed on the old RTL, passes now.
+   * - 18
+     - A fabric reset during the core's shadow writes could commit a mixed
+       ring table.
+     - already handled, one related fix
+     - The core copies the snapshot in one cycle and writes the tiles from
+       that copy, so the fabric reset does not reach the transfer or its
+       commit. A fabric reset that cuts the data phase of the ``APPLY``
+       write no longer loads the snapshot. An apply dropped before the copy
+       is dropped whole (specification, "Resets of one domain alone").
+     - ``apply_reset``: a fabric reset at every word of the transfer and
+       around it, each followed by outputs against the model, and a core
+       reset after a dropped apply.

@@ -18,8 +18,10 @@ Clocks and resets
   that the configuration snapshot takes its defaults.
 * After ``rst_n`` rises, the first input beat is taken at the fourth rising
   edge of ``clk`` at which ``rst_n`` is high. Beats before that are ignored.
-* The first AHB-Lite address phase is taken at the third rising edge of
-  ``hclk`` at which ``hresetn`` is high.
+* An AHB-Lite address phase may come from the first rising edge of ``hclk``
+  at which ``hresetn`` is high. One taken at the first or second such edge is
+  kept, and gets wait states until the registers leave reset at the third
+  (see the interface, "Fabric reset").
 
 Port timing
 -----------

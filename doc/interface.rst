@@ -185,9 +185,50 @@ has no wait state. Only word transfers (``ahb_hsize`` = 2) are supported.
 * ERROR is the usual two-cycle response: ``ahb_hreadyout`` low with
   ``ahb_hresp`` high, then both high. A transfer that gets ERROR changes
   nothing.
-* A write takes ``ahb_hwdata`` in its data phase. A read in the cycle right
-  after a write to the same register returns the new value.
+* A write takes ``ahb_hwdata`` in its data phase.
+* A read returns the registers as every earlier transfer leaves them, also
+  when its address phase falls in the data phase of the transfer before it.
+  For this the slave forwards ``ahb_hwdata`` of a write into the read data.
+  A read right after a write to the same register therefore returns the
+  stored fields of the written value (``REINIT`` reads as set if it was set
+  or is written 1). Right after an ``APPLY`` write, ``REINIT`` reads as 0 and
+  ``APPLY_BUSY`` as the ``APPLY`` leaves it. A write that gets ERROR changes
+  nothing, so a read right after it returns the old value.
 * A read of the tap window inserts wait states until the core answers.
+
+Fabric reset
+^^^^^^^^^^^^
+
+While ``hresetn`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and the
+master keeps ``ahb_htrans`` at IDLE, as AHB-Lite requires. We number the
+rising edges of ``hclk`` at which ``hresetn`` is high from 1. The release
+passes a two-flop synchronizer, so the registers leave reset at edge 3.
+
+A transfer whose address phase is taken at edge 1 or 2 is kept. The slave
+holds its address phase, drives ``ahb_hreadyout`` low from the next cycle,
+and carries the transfer out at edge 3 exactly as if it had been taken
+there. A write takes ``ahb_hwdata`` of its data phase, a read returns the
+register, and ERROR and tap reads follow their usual rules. No second
+transfer can be taken meanwhile, because ``ahb_hready`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address phase at edge
+     - wait states of a read or write
+     - data phase ends at edge
+   * - 1
+     - 2
+     - 4
+   * - 2
+     - 1
+     - 4
+   * - 3 or later
+     - 0
+     - the next one
+
+An ERROR response adds its usual second cycle to these, and a tap read
+waits for the core from edge 3 on.
 
 Registers
 ^^^^^^^^^
@@ -322,6 +363,12 @@ Requests that meet
      - outcome
    * - read right after a write to the same register
      - the new value
+   * - ``CTRL`` read right after ``APPLY``
+     - ``REINIT`` reads as 0
+   * - transfer at the first or second ``hclk`` edge after ``hresetn``
+       rises
+     - kept with wait states and carried out when the registers leave
+       reset (see Fabric reset)
    * - ``APPLY`` while ``APPLY_BUSY``
      - ERROR, nothing changes
    * - register write while an apply is in flight
@@ -334,5 +381,6 @@ Requests that meet
      - the apply is abandoned and ``APPLY_BUSY`` falls; the core requests
        the applied set when it leaves reset
    * - fabric reset during ``APPLY_BUSY``
-     - registers return to defaults; the core completes the apply if it has
-       copied the set
+     - registers return to defaults and ``APPLY_BUSY`` falls; the core
+       commits the set if it has copied it, and otherwise drops the apply
+       (:doc:`specification`, Resets of one domain alone)

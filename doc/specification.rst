@@ -60,10 +60,10 @@ asynchronous reset.
   which ``rst_n`` is high. From that reset register the reset is pipelined to
   the eight tiles with equal depth, so all tiles leave reset on the same
   cycle and before the first taps reach them.
-* Fabric. The synchronized reset clears the slave and the registers. The
-  slave accepts its first address phase at the third rising edge of ``hclk``
-  at which ``hresetn`` is high. Until then ``ahb_hreadyout`` is 1,
-  ``ahb_hresp`` is 0 and every transfer is ignored.
+* Fabric. The synchronized reset clears the slave and the registers, which
+  leave reset at the third rising edge of ``hclk`` at which ``hresetn`` is
+  high. A transfer that comes earlier waits for them (see Resets of one
+  domain alone).
 
 Beats and blocks
 ----------------
@@ -146,7 +146,7 @@ For each symbol y = (yI, yQ) of a tile:
    of 256), and otherwise 256.
 5. ``dw = (d * wf) >>> 8``, 17 bits signed.
 6. ``eI = sat16((yI * dw + 128) >>> 8)`` and ``eQ`` alike, with 12 fractional
-   bits. This is the weighted error e = y (R^2 - |y|^2) w.
+   bits. This is the weighted error ``e = y (R^2 - |y|^2) w``.
 
 The window-to-error latency L is 12: the error of the window that a tile
 registers in cycle t is registered in cycle t+12. The FIR takes five stages,
@@ -174,8 +174,10 @@ Gradient store
   written in one cycle. The tile carries the block mark of each window down
   its error pipeline to switch the SRAM roles on that delayed boundary.
 * Each SRAM has a written flag. It is set at the end of a write burst if no
-  clear came during the burst. Core reset and a committed tap
-  re-initialization clear both flags.
+  clear came in any cycle of the burst (256b+13 to 256b+268 for block b).
+  Core reset and a committed tap re-initialization clear both flags. The
+  first burst end after a core reset, in tile cycle 12, closes a partial
+  burst, which is not marked written.
 
 Gradient engine
 ---------------
@@ -307,8 +309,17 @@ block boundary.
 * Re-initialization. When the committed set has ``REINIT``, the tile taps
   become the initial taps from beat 256b' on, both written flags of every
   tile are cleared at that beat, the accumulators are reloaded, the step is
-  set to ``STEP_INIT`` and the reference is marked invalid. The stream that
-  would otherwise arrive in block b' is therefore not sent.
+  set to ``STEP_INIT`` and the reference is marked invalid. The clear comes
+  in tile cycle 256b', while block b'-2 is being read and block b'-1 is
+  being written, and before the burst of block b' starts. Therefore:
+
+  * the stream of block b'-2, which would arrive in block b', is not sent,
+  * block b'-1 is not marked written, so no stream arrives in block b'+1,
+  * block b', the first one computed with the initial taps and the new set,
+    streams in block b'+2. Being the first used stream, it only sets the
+    reference, and the taps change again from the stream of block b'+1 on.
+
+  No record computed before the commit reaches the taps after it.
 * After a core reset the core runs with the default set and the step at the
   default ``STEP_INIT``. It then requests the applied set again; this commit,
   normally at beat 256, also loads the step from ``STEP_INIT``.
@@ -320,6 +331,9 @@ Core reset alone:
 
 * The datapath, the tile taps (to zero), both written flags and every
   pipeline register are cleared. The fabric registers keep their contents.
+* Block 0 is the first block that can be marked written. No stream arrives
+  in block 1, and the stream of block 0 arrives in block 2, where it only
+  sets the reference.
 * In the first cycle after the core reset register releases, the top
   broadcasts the initial taps with ``tap_load``, so they are used from beat 0.
 * The sample port ignores beats while the core is in reset. ``out_valid`` is
@@ -332,12 +346,36 @@ Core reset alone:
 
 Fabric reset alone:
 
-* The registers return to their defaults. The snapshot of the last applied
-  set is kept, so a later core reset still brings back the set that the core
-  had. The snapshot returns to the defaults only when both domains are in
-  reset.
+* The registers return to their defaults. The snapshot is kept, so a later
+  core reset brings back the set of the last ``APPLY`` write that completed.
+  That is the set the core had, unless the fabric reset dropped that apply
+  (below). The snapshot returns to the defaults only when both domains are
+  in reset.
+* While ``hresetn`` is low the slave answers with ``ahb_hreadyout`` high and
+  takes nothing. A transfer whose address phase comes at the first or
+  second rising edge of ``hclk`` at which ``hresetn`` is high, while the
+  registers are still held by the synchronized reset, is kept. Its data
+  phase is extended with ``ahb_hreadyout`` low until the registers leave
+  reset, and it is then carried out normally (a write takes effect, a read
+  returns data, OKAY, and ERROR where it is due). :doc:`interface` gives the
+  wait states.
 * The core keeps the set it last applied until software writes ``APPLY``
-  again. An apply whose set the core has already copied is completed.
+  again.
+* An apply whose set the core has copied is committed. The core copies the
+  snapshot in one cycle when it takes the request, at most 7 core cycles
+  after the data phase of the ``APPLY`` write, and the shadow writes and the
+  commit use only that copy. The fabric reset therefore does not reach them.
+  ``APPLY_BUSY`` reads 0 after the reset although the commit may still be
+  ahead, and the core takes no new request until that commit is done.
+* An apply whose request the core has not taken is dropped whole. This is
+  certain when ``hresetn`` falls before the first rising edge of ``hclk``
+  after the data phase of the ``APPLY`` write. Between that edge and the
+  copy either outcome can occur. After a dropped apply the core keeps its
+  earlier set, while the snapshot holds the dropped one and a later core
+  reset brings it back.
+  Software that sees a fabric reset writes ``APPLY`` again. A fabric reset
+  that cuts the data phase of the ``APPLY`` write leaves the snapshot as it
+  was.
 * Both handshakes re-arm. Each side's handshake flops are also cleared by the
   other side's synchronized reset, so a reset on one side is never taken as a
   request or an acknowledge.

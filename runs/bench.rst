@@ -68,3 +68,155 @@ mutant 92 lets the step reach 0xFF7F one update too soon (wrong from cycle
 The four control survivors were also run against 13 core resets of one to
 three cycles near block boundaries, in a scratch bench, and none failed. No
 formal proof was run for any of them.
+
+Reset window, re-initialization and apply under a fabric reset
+--------------------------------------------------------------
+
+Four cases from the second review of the plan got directed tests. Two runs
+are new, and ``registers`` and ``fabric_reset`` have new parts. The bench now
+has twelve runs, 3.2 s of Verilator run time together
+(``signoff run signoff/aeq.toml --only lock,design,bench``: lock 2 of 2,
+design 14 of 14 and bench 16 of 16 pass, ``bench_symbols_per_cycle`` = 4.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - what it checks
+   * - ``reinit``
+     - re-initialization against the gradient store
+     - Eight re-initializations of diverged taps, with the ``APPLY`` at 0,
+       40, 100, 150, 196, 240 and 250 core cycles after a block boundary and
+       one in the block after another. Outputs are compared with the model
+       throughout, and tap reads in the four blocks after each commit show
+       the initial taps until beat 256(b'+3)+36 and new taps after it. The
+       generator asserts both against the model before it writes the vectors.
+   * - ``registers``
+     - read in the data phase of a write
+     - Write-read and write-write-read of ``STEP_MAX``, fields with stray
+       upper bits (``WEIGHT``, ``CTRL``, ``STEP_MAX``), ``REINIT`` written 0
+       while set, a read of another register, reads after writes that got
+       ERROR, ``APPLY`` read as 0, and ``CTRL`` and ``STATUS`` read right
+       after an accepted ``APPLY``.
+   * - ``fabric_reset``
+     - transfers while the registers leave a fabric reset
+     - Writes, reads, an ERROR, a tap read and an ``APPLY`` whose address
+       phase is at the first, second or third ``hclk`` edge after
+       ``hresetn`` rises, five of them with ``ahb_hready`` held high by
+       another slave. Wait states are checked exactly (2, 1 and 0), writes by
+       a later read, the ``APPLY`` by its commit. In every run the bench also
+       checks ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0 at each edge while
+       ``hresetn`` is low.
+   * - ``apply_reset``
+     - fabric reset during the shadow writes
+     - 46 ``APPLY`` writes of sets that differ in every shadow word, every
+       third in 16QAM and three with ``REINIT``. Each is followed by a fabric
+       reset of three cycles whose assertion lags the ``hclk`` edge, from
+       9.80 to 32.30 core cycles after the start of the data phase in half
+       cycle steps. The core sees it first with shadow word 2 to 20 on
+       ``cfg_*``, in the drain cycles or after them. Each set must be
+       committed whole at the block boundary of the timing rule, and
+       ``APPLY_BUSY`` must read 0 after the reset. Two more fabric resets
+       cut the data phase of an ``APPLY`` and follow it by one cycle, and a
+       core reset after each shows which set the snapshot held.
+
+The generator places the ``APPLY`` of every ``apply_reset`` trial at the same
+phase of ``clk`` within four ``hclk`` cycles (eleven core cycles), so the half
+cycle steps reach each shadow word in turn. A scratch copy of the testbench
+that printed the internal write strobe showed the core first seeing the reset
+at words 2, 3, 3, 4, 5, 5, 6, 6 and so on up to 25.
+
+Results
+^^^^^^^
+
+Both RTL columns use the new vectors, built and run as ``signoff`` does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL of ``e867e1e``
+     - with the ``aeq_regs`` reset-window change
+   * - ``reinit``
+     - pass
+     - pass
+   * - ``registers``
+     - fail, 1 error
+     - pass
+   * - ``fabric_reset``
+     - fail, stopped at 20 errors
+     - pass
+   * - ``apply_reset``
+     - fail from cycle 15,493 (46 trials pass)
+     - pass
+   * - the other eight
+     - pass
+     - pass
+
+The re-initialization and the apply under a fabric reset were right as built.
+A commit clears the written flags in tile cycle 256b', which is inside the
+write burst of block b'-1, so neither that block nor block b'-2 streams after
+it. The core copies the snapshot in one cycle and the shadow writes use only
+the copy, so a fabric reset seen during them changes nothing.
+
+The slave lost every transfer whose address phase came at the first or
+second edge after ``hresetn`` rose. It answered OKAY with no wait state while
+its synchronized reset still held the registers, so writes and ERROR
+responses vanished and reads returned 0:
+
+.. code-block:: text
+
+   ERROR 899563: op 14 at 010: 0 wait states
+   ERROR 904563: op 16: read 010 returned 00000100, expected 00000055 (mask ffffffff)
+   ERROR 1277063: op 45: read 018 returned 00000000, expected 00000040 (mask ffffffff)
+   ERROR 3497063: op 84 at 000: response 0, expected 1
+
+The new ``aeq_regs`` keeps such a transfer and carries it out at the third
+edge with wait states (interface, Fabric reset). Two rules came with it, and
+the old slave broke both. A read of ``CTRL`` right after an accepted
+``APPLY`` returned ``REINIT`` = 1 (the ``registers`` error), and a fabric
+reset inside the data phase of an ``APPLY`` still loaded the snapshot, so the
+following core reset brought back a set that was never applied (the
+``apply_reset`` errors from cycle 15,493).
+
+Checks seen to fail
+^^^^^^^^^^^^^^^^^^^
+
+Each check was run once on a copy of the RTL with one fault put in, in a
+scratch folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+   * - the commit's clear does not void the running write burst
+     - ``reinit`` (and ``workload``, ``taps``, ``apply_reset``)
+   * - ``CLEAR`` never written to the tiles
+     - ``reinit``, ``apply_reset`` (from cycle 1,882)
+   * - the fabric reset stops the shadow write sequencer
+     - ``apply_reset``
+   * - shadow writes dropped while the core sees the fabric reset, commit
+       kept
+     - ``apply_reset`` (from cycle 1,370)
+   * - no forwarding of the ``REINIT`` bit and of the ``WEIGHT`` field width
+       into a read after a write
+     - ``registers``, 2 errors, both in the new part
+
+We also ran the model with one shadow word of a trial replaced by the word of
+the set before. For every word from 2 to 19 there is a trial that meets that
+word and whose outputs then change, from 548 to 3,620 beats after the commit.
+A 16QAM trial cannot show the words that only 64QAM uses, and a lost
+``CLEAR`` shows only in the three re-initializing trials.
+
+Not checked
+^^^^^^^^^^^
+
+* The specification lets a fabric reset that falls after the first ``hclk``
+  edge after the ``APPLY`` data phase, and before the copy (at most 7 core
+  cycles after that data phase), either drop the apply or commit it. The
+  bench keeps to the sure regions, so the core first sees the reset at shadow
+  word 2. In a scratch run from 6.65 core cycles after the start of the data
+  phase, the reset also met the cycle before the first shadow write and words
+  0 and 1, and every set was committed whole.

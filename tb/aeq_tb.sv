@@ -3,7 +3,7 @@
 module aeq_tb;
 
   localparam int MaxCycles = 32768;
-  localparam int MaxOps = 1024;
+  localparam int MaxOps = 4096;
   localparam int SignalBeats = 16384;
   localparam int MaxErrors = 20;
   localparam int MaxWaits = 200;
@@ -45,8 +45,9 @@ module aeq_tb;
   logic [31:0] ahb_hrdata;
   logic [4:0] scan_out;
   logic hready_low = 1'b0;
+  logic hready_other = 1'b0;            // another slave ends its transfer in this cycle
 
-  assign ahb_hready = ahb_hreadyout & ~hready_low;
+  assign ahb_hready = hready_other | (ahb_hreadyout & ~hready_low);
 
   aeq dut (
     .clk(clk),
@@ -222,11 +223,22 @@ module aeq_tb;
     ahb_haddr = op[27:16];
   endtask
 
-  task automatic start_fabric_reset(input int cycles);
-    hresetn = 1'b0;
+  // The assertion may lag the hclk edge by up to a period, because the pin is
+  // asynchronous. The release always follows an hclk edge.
+  realtime reset_delay;
+
+  task automatic start_fabric_reset(input int cycles, input int delay_ps);
     drive_idle();
     reset_left = cycles;
     in_fabric_reset = 1'b1;
+    if (delay_ps == 0) begin
+      hresetn = 1'b0;
+    end else begin
+      reset_delay = delay_ps / 1000.0;
+      fork
+        #(reset_delay) hresetn = 1'b0;
+      join_none
+    end
   endtask
 
   task automatic finish_transfer(input logic response, input logic [31:0] rdata);
@@ -241,7 +253,7 @@ module aeq_tb;
       fail($sformatf("op %0d at %03h: response %0d, expected %0d", dp_number, dp_op[27:16], response,
                      expected));
     end
-    if (dp_op[11] && dp_waits != (response ? 1 : 0)) begin
+    if (dp_op[11] && dp_waits != dp_op[29:28] + (response ? 1 : 0)) begin
       fail($sformatf("op %0d at %03h: %0d wait states", dp_number, dp_op[27:16], dp_waits));
     end
     if (!dp_op[4] && !response && ((rdata ^ dp_op[95:64]) & mask) != 0) begin
@@ -277,6 +289,7 @@ module aeq_tb;
         end
         OpTransfer, OpTapAbort: begin
           drive_address(op);
+          hready_other = op[14];
           dp_valid = 1'b1;
           dp_op = op;
           dp_number = op_index;
@@ -312,12 +325,13 @@ module aeq_tb;
           op_index++;
         end
         OpFabricReset: begin
-          // The last data phase ends at the next edge, so the reset waits one cycle for it.
-          if (completed) begin
+          // The last data phase ends at the next edge, so the reset waits one cycle for it,
+          // unless the script means to cut that data phase.
+          if (completed && !op[11]) begin
             drive_idle();
             return;
           end
-          start_fabric_reset(op[63:32]);
+          start_fabric_reset(op[63:32], op[95:64]);
           op_index++;
           return;
         end
@@ -339,8 +353,12 @@ module aeq_tb;
     response = ahb_hresp;
     rdata = ahb_hrdata;
     hready_low = 1'b0;
+    hready_other = 1'b0;
     completed = 1'b0;
     if (in_fabric_reset) begin
+      if (!ready || response) begin
+        fail($sformatf("ahb_hreadyout %b ahb_hresp %b while hresetn is low", ready, response));
+      end
       reset_left--;
       if (reset_left > 0) begin
         return;
@@ -364,7 +382,7 @@ module aeq_tb;
         end
         if (dp_abort && dp_waits == dp_op[63:32]) begin
           dp_valid = 1'b0;
-          start_fabric_reset(dp_op[95:64]);
+          start_fabric_reset(dp_op[95:64], 0);
         end else if (dp_waits > MaxWaits) begin
           $display("BENCH FAIL %s: op %0d hangs in wait states", test, dp_number);
           $finish;

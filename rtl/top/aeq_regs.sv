@@ -99,6 +99,8 @@ module aeq_regs #(
   logic       dp_write;
   logic [9:0] dp_word;
 
+  // write_to reads dp_write and dp_word from outside, so it is called only
+  // from always_comb, which is sensitive to them. An assign would not be.
   function automatic logic write_to(input logic [9:0] word);
     return dp_write & (dp_word == word);
   endfunction
@@ -144,7 +146,9 @@ module aeq_regs #(
     logic        bank_clk;
     logic [15:0] value;
 
-    assign bank_enable = fabric_reset | write_to(bank_word(k));
+    always_comb begin
+      bank_enable = fabric_reset | write_to(bank_word(k));
+    end
 
     aeq_icg u_icg (
       .clk       (hclk),
@@ -170,7 +174,9 @@ module aeq_regs #(
   logic ctrl_format;
   logic apply_take;
 
-  assign apply_take = write_to(WORD_APPLY) & ahb_hwdata[0];
+  always_comb begin
+    apply_take = ~fabric_reset & write_to(WORD_APPLY) & ahb_hwdata[0];
+  end
 
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
@@ -187,9 +193,10 @@ module aeq_regs #(
   end
 
   // SNAPSHOT
-  // A fabric reset alone keeps the snapshot, so that a later core reset
-  // brings back the set that the core had. With both domains in reset the
-  // registers hold their defaults, and the snapshot takes them.
+  // A fabric reset alone keeps the snapshot, also when it cuts the data phase
+  // of an APPLY write, so that a later core reset brings back the set that
+  // the core had. With both domains in reset the registers hold their
+  // defaults, and the snapshot takes them.
   logic snap_enable;
   logic snap_clk;
 
@@ -258,14 +265,57 @@ module aeq_regs #(
     end
   end
 
-  // ADDRESS PHASE DECODE
-  logic       taken;
-  logic [9:0] word;
-  logic       mapped;
-  logic       read_only;
-  logic       is_apply;
-  logic       is_tap;
-  logic       error;
+  // ADDRESS PHASE
+  logic taken;
+
+  assign taken = ahb_hsel & ahb_hready & ahb_htrans[1];
+
+  // RESET WINDOW
+  // hresetn is high for two edges before the synchronized reset lets the
+  // registers go. A transfer taken at one of them is held with HREADYOUT low
+  // and carried out at the first edge after the release. The flags have no
+  // hold term, so two idle edges in reset define them even if HREADY is
+  // unknown at power-up.
+  logic        window_taken;
+  logic        window_held;
+  logic        window_pending;
+  logic [11:0] window_address;
+  logic        window_write;
+  logic [2:0]  window_size;
+
+  always_ff @(posedge hclk) begin
+    window_taken <= fabric_reset & taken;
+    window_held  <= fabric_reset & window_taken;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (fabric_reset & ~window_taken) begin
+      window_address <= ahb_haddr;
+      window_write   <= ahb_hwrite;
+      window_size    <= ahb_hsize;
+    end
+  end
+
+  assign window_pending = window_taken | window_held;
+
+  // The held transfer stands in for the bus, whose HREADY is low meanwhile.
+  logic        access;
+  logic [11:0] access_address;
+  logic        access_write;
+  logic [2:0]  access_size;
+
+  assign access         = window_pending | taken;
+  assign access_address = window_pending ? window_address : ahb_haddr;
+  assign access_write   = window_pending ? window_write : ahb_hwrite;
+  assign access_size    = window_pending ? window_size : ahb_hsize;
+
+  // DECODE
+  logic [9:0]  word;
+  logic        mapped;
+  logic        read_only;
+  logic        is_apply;
+  logic        is_tap;
+  logic        error;
   logic [31:0] read_value;
 
   // Only word transfers exist, and SEQ is taken like NONSEQ.
@@ -273,30 +323,29 @@ module aeq_regs #(
 
   assign unused_bus = ^{ahb_htrans[0], ahb_hwdata[31:16]};
 
-  assign taken     = ahb_hsel & ahb_hready & ahb_htrans[1];
-  assign word      = ahb_haddr[11:2];
+  assign word      = access_address[11:2];
   assign is_apply  = word == WORD_APPLY;
   assign is_tap    = (word >= WORD_TAP) & (word < WORD_TAP + 10'(4*TAPS));
   assign read_only = (word == WORD_ID) | (word == WORD_STATUS) | is_tap;
-  assign mapped    = (ahb_haddr[1:0] == 2'b00) &
+  assign mapped    = (access_address[1:0] == 2'b00) &
                      ((word <= WORD_STEP_INIT) |
                       ((word >= WORD_R2) & (word < WORD_R2 + 10'd9)) |
                       ((word >= WORD_EDGE) & (word < WORD_EDGE + 10'd8)) |
                       is_tap);
 
-  assign error = (ahb_hsize != 3'b010) | ~mapped |
-                 (ahb_hwrite & read_only) |
-                 (ahb_hwrite & is_apply & apply_busy_next) |
-                 (~ahb_hwrite & is_tap & core_in_reset);
+  assign error = (access_size != 3'b010) | ~mapped |
+                 (access_write & read_only) |
+                 (access_write & is_apply & apply_busy_next) |
+                 (~access_write & is_tap & core_in_reset);
 
-  // A read right after a write to the same register returns the written
-  // value, taken from the data bus of that write.
+  // A read right after a write returns the register as that write leaves it,
+  // taken from the data bus of the write. APPLY clears REINIT the same way.
   always_comb begin
     read_value = '0;
     if (word == WORD_ID) begin
       read_value = ID_VALUE;
     end else if (word == WORD_CTRL) begin
-      read_value = {29'd0, ctrl_format, ctrl_reinit, ctrl_adapt_en};
+      read_value = {29'd0, ctrl_format, ctrl_reinit & ~apply_take, ctrl_adapt_en};
     end else if (word == WORD_STATUS) begin
       read_value = {30'd0, core_in_reset, apply_busy_next};
     end
@@ -323,7 +372,7 @@ module aeq_regs #(
 
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= ~(taken | window_taken);
       ahb_hresp     <= 1'b0;
       ahb_hrdata    <= '0;
       error_second  <= 1'b0;
@@ -346,25 +395,44 @@ module aeq_regs #(
         ahb_hrdata    <= {{6{tap_hold[19]}}, tap_hold[19:10], {6{tap_hold[9]}}, tap_hold[9:0]};
         tap_active    <= 1'b0;
       end
-    end else if (taken & error) begin
+    end else if (access & error) begin
       ahb_hreadyout <= 1'b0;
       ahb_hresp     <= 1'b1;
       error_second  <= 1'b1;
       dp_write      <= 1'b0;
-    end else if (taken & ~ahb_hwrite & is_tap) begin
+    end else if (access & ~access_write & is_tap) begin
       ahb_hreadyout <= 1'b0;
       ahb_hresp     <= 1'b0;
       tap_active    <= 1'b1;
-      tap_index     <= ahb_haddr[6:2];
+      tap_index     <= access_address[6:2];
       dp_write      <= 1'b0;
     end else begin
       ahb_hreadyout <= 1'b1;
       ahb_hresp     <= 1'b0;
-      dp_write      <= taken & ahb_hwrite;
+      dp_write      <= access & access_write;
       dp_word       <= word;
-      if (taken & ~ahb_hwrite) begin
+      if (access & ~access_write) begin
         ahb_hrdata <= read_value;
       end
+    end
+  end
+
+  // RESET WINDOW CHECK
+  // Armed after three edges in reset, which define the window flags, so that a random
+  // power-up state is never judged.
+  logic [1:0] window_check_edges = 2'd0;
+
+  always @(posedge hclk) begin
+    if (fabric_reset && (window_check_edges != 2'd3)) begin
+      window_check_edges <= window_check_edges + 2'd1;
+    end
+    if ((window_check_edges == 2'd3) && window_pending) begin
+      assert (!ahb_hreadyout)
+        else $error("aeq_regs: data phase of a reset-window transfer ended before it was carried out");
+    end
+    if ((window_check_edges == 2'd3) && window_held) begin
+      assert (!fabric_reset)
+        else $error("aeq_regs: reset-window transfer lost, the registers stayed in reset");
     end
   end
 

@@ -375,9 +375,15 @@ module aeq_tap_update #(
     end
   end
 
-  // Broadcast, transport and tile tap input take three more cycles.
-  always_ff @(posedge clk) begin
-    if (loop_pending) begin
+  // Broadcast, transport and tile tap input take three more cycles. The check is armed
+  // by the first reset, so that a random power-up state is never judged.
+  logic loop_check_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (clear) begin
+      loop_check_armed <= 1'b1;
+    end
+    if (loop_check_armed && loop_pending) begin
       assert (loop_age + 4'd4 <= 4'(LOOP_LIMIT))
         else $error("tap update loop longer than %0d cycles", LOOP_LIMIT);
     end

@@ -47,7 +47,8 @@ BUSY_TAIL = 100              # handshake completion after a commit
 RESET_SEEN = 20              # core reset visible to the fabric
 RESET_GONE = 30              # core reset release visible to the fabric
 TAP_READ_SETTLE = 45         # after release, a tap read surely returns data
-COPY_TIME = 60               # the core has surely copied a snapshot after an APPLY
+COPY_TIME = 7                # the core has surely copied a snapshot, from the end of the APPLY data phase
+RESET_WINDOW = 2             # hclk edges after a fabric reset at which the registers are still in reset
 COMMIT_READY = (20, 48)      # commit ready after the data phase of an APPLY
 
 
@@ -151,7 +152,7 @@ class Registers:
                                  r2=tuple(self.r2), edge=tuple(self.edge))
 
     def value(self, addr):
-        fixed = {ID: ID_VALUE, CTRL: self.ctrl, BAND: self.band, WEIGHT: self.weight,
+        fixed = {ID: ID_VALUE, CTRL: self.ctrl, APPLY: 0, BAND: self.band, WEIGHT: self.weight,
                  STEP_MIN: self.step_min, STEP_MAX: self.step_max, STEP_INIT: self.step_init}
         if addr in fixed:
             return fixed[addr]
@@ -163,11 +164,9 @@ class Registers:
 
     def write(self, addr, data):
         widths = {CTRL: 3, BAND: 16, WEIGHT: 8, STEP_MIN: 16, STEP_MAX: 16, STEP_INIT: 16}
-        width = widths.get(addr, 16)
-        assert data < (1 << width), 'the test writes only defined bits'
+        data &= (1 << widths.get(addr, 16)) - 1
         if addr == CTRL:
-            assert not (self.ctrl & 2 and not data & 2), 'REINIT is not written to 0 while set'
-            self.ctrl = data
+            self.ctrl = data | (self.ctrl & 2)
         elif addr == BAND:
             self.band = data
         elif addr == WEIGHT:
@@ -188,7 +187,7 @@ class Registers:
 
 WRITABLE = {CTRL, BAND, WEIGHT, STEP_MIN, STEP_MAX, STEP_INIT} | {R2_BASE + 4 * r for r in range(9)} | \
     {EDGE_BASE + 4 * i for i in range(8)}
-READABLE = WRITABLE | {ID, STATUS} | {TAP_BASE + 4 * t for t in range(TAP_COUNT)}
+READABLE = WRITABLE | {ID, APPLY, STATUS} | {TAP_BASE + 4 * t for t in range(TAP_COUNT)}
 
 
 def tap(p, q, j):
@@ -228,6 +227,9 @@ class Op:
     size: int = 2
     resp: int = OKAY
     no_wait: int = 0
+    other: int = 0               # ahb_hready high from another slave in the address phase
+    waits: int = 0               # wait states before the response, while the registers leave reset
+    delay: int = 0               # fabric reset asserted this many ps after the hclk edge
     ignored: bool = False
     lo: float = 0.0
     hi: float = 0.0
@@ -237,8 +239,10 @@ class Op:
 
     def word(self):
         flags = self.kind | (self.write << 4) | (self.sel << 5) | (self.trans << 6) | (self.size << 8) | \
-            (self.no_wait << 11) | (self.resp << 12) | (self.addr << 16)
-        return flags | ((self.arg & 0xFFFFFFFF) << 32) | ((self.data & 0xFFFFFFFF) << 64) | \
+            (self.no_wait << 11) | (self.resp << 12) | (self.other << 14) | (self.addr << 16) | \
+            (self.waits << 28)
+        data = self.delay if self.kind == FABRIC_RESET else self.data
+        return flags | ((self.arg & 0xFFFFFFFF) << 32) | ((data & 0xFFFFFFFF) << 64) | \
             ((self.mask & 0xFFFFFFFF) << 96)
 
 
@@ -253,6 +257,7 @@ class Scenario:
         self.ops = []
         self.pointer = {name: 0 for name in SOURCES}
         self.notes = []
+        self.checks = []             # run on the model's results after finish()
 
     # timeline
     def noise_index(self):
@@ -309,8 +314,11 @@ class Scenario:
     def idle(self, cycles):
         self.op(IDLE, arg=cycles)
 
-    def fabric_reset(self, cycles):
-        self.op(FABRIC_RESET, arg=cycles)
+    def fabric_reset(self, cycles, delay=0, cut=False):
+        """With cut, the reset does not wait for the data phase of the transfer before it."""
+        assert 0 <= delay < 1000 * HCLK_NS and cycles >= 2, 'the reset must be low for a full hclk cycle'
+        assert not cut or delay < 1000 * HCLK_NS - 300, 'a cut must fall inside the data phase'
+        self.op(FABRIC_RESET, arg=cycles, delay=delay, no_wait=int(cut))
 
     def apply(self, **kw):
         self.write(APPLY, 1, **kw)
@@ -350,31 +358,36 @@ class Scenario:
     def finish(self):
         regs = Registers()
         snapshots = [(-1.0, model.RegisterSet())]
-        busy = []                # (sure from, sure until, maybe from, maybe until)
+        busy = []                # (sure from, sure until, maybe from, maybe until, from an APPLY)
         applies = []
         for start, release in self.resets:
-            busy.append((None, None, release - 10, release + 3 + 256 + BUSY_TAIL))
+            busy.append((None, None, release - 10, release + 3 + 256 + BUSY_TAIL, False))
 
         def busy_bit(lo, hi):
-            for sure_from, sure_until, maybe_from, maybe_until in busy:
+            for sure_from, sure_until, maybe_from, maybe_until, _ in busy:
                 if sure_from is not None and sure_from <= lo and hi < sure_until:
                     return 1
-            for sure_from, sure_until, maybe_from, maybe_until in busy:
+            for sure_from, sure_until, maybe_from, maybe_until, _ in busy:
                 if hi >= maybe_from and lo <= maybe_until:
                     return None
             return 0
 
         lo = hi = 0.0
-        ignore = 0
+        window = 0               # hclk edges left at which the registers are still in reset
+        anchor = 0               # waits so far, to tell exact from uncertain time differences
+        previous = None
+        applied = False          # the transfer before was an accepted APPLY
         for op in self.ops:
+            kind_before, previous = previous, op.kind
+            applied_before, applied = applied, False
             op.lo, op.hi = lo, hi
-            if op.kind != TRANSFER:
-                ignore = 0
             if op.kind == WAIT_CYCLE:
                 # the testbench fails a script that reaches a wait late, so the wait ends all uncertainty
                 assert lo <= op.arg, f'{self.name}: wait for cycle {op.arg} comes after {lo:.0f}'
                 lo = op.arg
                 hi = op.arg + RATIO + 1
+                window = 0
+                anchor += 1
                 continue
             if op.kind in (WAIT_RST_LOW, WAIT_RST_HIGH):
                 edges = [start if op.kind == WAIT_RST_LOW else release for start, release in self.resets]
@@ -385,6 +398,7 @@ class Scenario:
             if op.kind == IDLE:
                 lo += op.arg * RATIO
                 hi += op.arg * RATIO
+                window = max(0, window - op.arg)
                 continue
             if op.kind == NOT_READY:
                 lo += RATIO
@@ -396,26 +410,47 @@ class Scenario:
                     held = op.data
                     lo += (op.arg + 1) * RATIO
                     hi += (op.arg + 2) * RATIO
-                reset_lo = lo
+                elif kind_before == TRANSFER and not op.no_wait:
+                    # the testbench lets the last data phase end first
+                    lo += RATIO
+                    hi += RATIO
+                elif kind_before == TRANSFER and applied_before:
+                    # the reset cuts the data phase of the APPLY, which then never happened
+                    dropped = applies.pop()
+                    snapshots.pop()
+                    busy = [entry for entry in busy if entry not in dropped['busy']]
+                reset_lo = lo + op.delay / 1000 / CLK_NS
+                reset_hi = hi + op.delay / 1000 / CLK_NS
+                op.reset_at = (reset_lo, reset_hi)
                 lo += held * RATIO
                 hi += (held + 1) * RATIO
                 regs = Registers()
-                cut = [entry for entry in busy if entry[0] is not None and entry[1] > reset_lo]
+                # APPLY_BUSY falls with the reset, also while the core still has a commit ahead.
+                cut = [entry for entry in busy if entry[4] and max(entry[1] or 0, entry[3]) >= reset_lo]
                 busy = [entry for entry in busy if entry not in cut]
-                for sure_from, sure_until, maybe_from, maybe_until in cut:
-                    busy.append((sure_from, reset_lo, maybe_from, maybe_until))
-                    busy.append((None, None, reset_lo, hi + 2 * RATIO))
+                for sure_from, sure_until, maybe_from, maybe_until, _ in cut:
+                    if sure_from is not None:
+                        busy.append((sure_from, min(sure_until, reset_lo), maybe_from, maybe_until, True))
+                    busy.append((None, None, reset_lo, reset_hi + RATIO, True))
+                # An apply is dropped when the reset falls before the hclk edge after its data phase,
+                # and committed when it falls after the copy.
                 for apply in applies:
-                    if apply['hi'] <= reset_lo < apply['commit_cycle']:
-                        assert reset_lo >= apply['hi'] + COPY_TIME, \
-                            f'{self.name}: fabric reset before the core copied the set'
-                ignore = 2
+                    if apply['lo'] <= reset_hi and reset_lo < apply['commit_cycle']:
+                        exact = apply['anchor'] == anchor and apply['extended'] == 0
+                        earliest = reset_lo - (apply['lo'] if exact else apply['hi']) - RATIO
+                        latest = reset_hi - (apply['hi'] if exact else apply['lo']) - RATIO
+                        if latest < RATIO - 0.25:
+                            apply['dropped'] = True
+                        else:
+                            assert earliest >= COPY_TIME, f'{self.name}: fabric reset before the core copied the set'
+                window = RESET_WINDOW
                 continue
 
             assert op.kind == TRANSFER
-            op.ignored = op.ignored or ignore > 0
-            ignore = max(0, ignore - 1)
             taken = op.sel and op.trans in (NONSEQ, SEQ) and not op.ignored
+            # A transfer taken while the registers are still in reset waits for them.
+            extended = window if taken else 0
+            window = 0 if taken else max(0, window - 1)
             tap_read = taken and not op.write and op.size == 2 and op.addr >= TAP_BASE and op.addr in READABLE
             duration = TAP_READ_HCLK if tap_read else (1, 1)
             if not taken:
@@ -430,7 +465,7 @@ class Scenario:
             elif op.write and op.addr == APPLY:
                 op.resp = OKAY
                 if op.data & 1:
-                    state = busy_bit(lo, hi + RATIO)
+                    state = busy_bit(lo, hi + (1 + extended) * RATIO)
                     assert state is not None, f'{self.name}: APPLY at {lo:.0f} meets an apply in flight'
                     if state:
                         op.resp = ERROR
@@ -438,17 +473,20 @@ class Scenario:
                         snapshot = regs.snapshot()
                         regs.ctrl &= ~2
                         snapshots.append((lo, snapshot))
-                        applies.append(self.place_apply(snapshot, lo + RATIO, hi + RATIO, busy))
+                        apply = self.place_apply(snapshot, lo + RATIO, hi + (1 + extended) * RATIO, busy)
+                        apply.update(anchor=anchor, extended=extended)
+                        applies.append(apply)
+                        applied = True
             elif op.write or op.addr not in READABLE:
                 op.resp = ERROR
             elif op.addr == STATUS:
                 op.resp = OKAY
-                busy_now = busy_bit(lo, hi + RATIO)
-                reset_now = self.core_in_reset_bit(lo, hi + RATIO)
+                busy_now = 1 if applied_before else busy_bit(lo, hi + (1 + extended) * RATIO)
+                reset_now = self.core_in_reset_bit(lo, hi + (1 + extended) * RATIO)
                 op.mask = 0xFFFFFFFC | (1 if busy_now is not None else 0) | (2 if reset_now is not None else 0)
                 op.data = (busy_now or 0) | ((reset_now or 0) << 1)
             elif tap_read:
-                duration = self.place_tap_read(op, lo, hi)
+                duration = self.place_tap_read(op, lo, hi + extended * RATIO)
             else:
                 op.resp = OKAY
                 op.data = regs.value(op.addr)
@@ -461,8 +499,9 @@ class Scenario:
                 duration = (2, 2)
             if not tap_read:
                 op.no_wait = 1
-            lo += duration[0] * RATIO
-            hi += duration[1] * RATIO
+                op.waits = extended
+            lo += (duration[0] + extended) * RATIO
+            hi += (duration[1] + extended) * RATIO
         assert hi < len(self.rows) - 20, f'{self.name}: the AHB script runs past the end ({hi:.0f})'
 
         for epoch in self.epochs:
@@ -473,7 +512,7 @@ class Scenario:
             assert not epoch.snapshot.reinit, f'{self.name}: the set brought back after a core reset has REINIT'
             epoch.commits[1] = (epoch.snapshot, True)
         for apply in applies:
-            if apply['epoch'] is not None:
+            if apply['epoch'] is not None and not apply.get('dropped'):
                 epoch = apply['epoch']
                 assert apply['block'] not in epoch.commits, f'{self.name}: two commits in one block'
                 epoch.commits[apply['block']] = (apply['set'], False)
@@ -498,9 +537,11 @@ class Scenario:
         """Commit block of an APPLY whose data phase lies in [lo, hi]."""
         result = {'set': snapshot, 'lo': lo, 'hi': hi, 'epoch': None, 'block': None, 'commit_cycle': float('inf')}
         epoch = self.epoch_at(lo)
+        count = len(busy)
         if epoch is None:
             # the core is in reset: the apply is abandoned and the set waits for the release
-            busy.append((None, None, lo - 1, lo + RESET_SEEN + RESET_GONE))
+            busy.append((None, None, lo - 1, lo + RESET_SEEN + RESET_GONE, False))
+            result['busy'] = busy[count:]
             return result
         first_beat = int(epoch.beat(lo))
         last_beat = int(np.ceil(epoch.beat(hi)))
@@ -513,11 +554,12 @@ class Scenario:
         end = epoch.end if epoch.end is not None else len(self.rows)
         if commit_cycle < end:
             result.update(epoch=epoch, block=block, commit_cycle=commit_cycle)
-            busy.append((hi + 1, commit_cycle, lo - 1, lo + 1))
-            busy.append((None, None, commit_cycle, commit_cycle + BUSY_TAIL))
+            busy.append((hi + 1, commit_cycle, lo - 1, hi + 1, True))
+            busy.append((None, None, commit_cycle, commit_cycle + BUSY_TAIL, True))
         else:
-            busy.append((hi + 1, end, lo - 1, lo + 1))
-            busy.append((None, None, end, end + RESET_SEEN + RESET_GONE))
+            busy.append((hi + 1, end, lo - 1, hi + 1, True))
+            busy.append((None, None, end, end + RESET_SEEN + RESET_GONE, False))
+        result['busy'] = busy[count:]
         return result
 
     def place_tap_read(self, op, lo, hi):
@@ -737,18 +779,76 @@ def fabric_reset(s):
     s.read(STATUS)
 
     s.reset(50)
-    s.beats(5 * 256, 'qam16')
+    s.beats(11 * 256, 'qam16')
     s.wait_beat(2 * 256 + 60)
     s.configure({STEP_INIT: 0x2000, CTRL: 3})
     s.apply()
     s.wait_beat(4 * 256 + 100)
     s.read_taps([tap(0, 0, 1), tap(1, 0, 0)])
 
+    # transfers at the first, second and third hclk edge after hresetn rises
+    s.wait_beat(5 * 256 + 50)
+    s.fabric_reset(3)
+    s.write(STEP_MAX, 0x1111)
+    s.read(STEP_MAX)
+    s.read(BAND)
+    s.fabric_reset(4)
+    s.idle(1)
+    s.write(WEIGHT, 0x1A2)
+    s.read(WEIGHT)
+    s.fabric_reset(3)
+    s.idle(2)
+    s.write(STEP_MIN, 0x0321)
+    s.read(STEP_MIN)
+    s.fabric_reset(3)
+    s.read(ID)
+    s.read(STATUS)
+    s.fabric_reset(5)
+    s.idle(1)
+    s.read(CTRL)
+    s.read(WEIGHT)
+    s.fabric_reset(3)
+    s.write(ID, 0x1)
+    s.read(CTRL)
+
+    # the same with ahb_hready driven high by another slave in the address phase
+    s.wait_beat(6 * 256 + 50)
+    s.fabric_reset(3)
+    s.write(R2_BASE + 4 * 2, 0x4321, other=1)
+    s.read(R2_BASE + 4 * 2)
+    s.fabric_reset(3)
+    s.idle(1)
+    s.write(EDGE_BASE, 0x0777, other=1)
+    s.read(EDGE_BASE)
+    s.fabric_reset(3)
+    s.idle(2)
+    s.read(STEP_INIT, other=1)
+    s.fabric_reset(3)
+    s.read(TAP_BASE + 4 * tap(0, 0, 1), other=1)
+    s.read(TAP_BASE + 4 * tap(1, 0, 1))
+    s.fabric_reset(3)
+    s.idle(1)
+    s.write(STEP_MAX, 0x44, other=1, size=1)
+    s.read(STEP_MAX)
+
+    # an APPLY at the first edge brings back the defaults
+    s.wait_beat(7 * 256 + 20)
+    s.configure({BAND: 0x600, WEIGHT: 0x20})
+    s.apply()
+    s.wait_beat(8 * 256 + 130)
+    s.fabric_reset(3)
+    s.apply()
+    s.read(STATUS)
+    s.read(BAND)
+    s.wait_beat(10 * 256 + 60)
+    s.read(STATUS)
+    s.read_taps([tap(0, 0, 1), tap(1, 0, 0)])
+
 
 def registers(s):
     power_on(s)
     s.read_all()
-    s.beats(9 * 256, 'qam16')
+    s.beats(11 * 256, 'qam16')
 
     s.wait_beat(330)
     for addr in (0x024, 0x03C, 0x064, 0x07C, 0x0A0, 0x0FC, TAP_BASE + 4 * TAP_COUNT, 0x1FC, 0x800, 0xFFC):
@@ -813,6 +913,51 @@ def registers(s):
     s.wait_beat(7 * 256 + 100)
     s.read(STATUS)
     s.read_taps([tap(0, 0, 1), tap(1, 1, 1), tap(0, 1, 2)])
+
+    # The read's address phase is the data phase of the write before it.
+    s.wait_beat(8 * 256 + 20)
+    s.write(STEP_MAX, 5)
+    s.write(STEP_MAX, 9)
+    s.read(STEP_MAX)
+    s.write(STEP_MAX, 0xABCD0123)
+    s.read(STEP_MAX)
+    s.write(WEIGHT, 0x12345678)
+    s.read(WEIGHT)
+    s.write(CTRL, 0xFFFFFFF4)
+    s.read(CTRL)
+    s.write(CTRL, 3)
+    s.read(CTRL)
+    s.write(CTRL, 5)
+    s.read(CTRL)
+    s.write(BAND, 0x1111)
+    s.read(WEIGHT)
+    s.read(BAND)
+    s.write(STEP_MIN, 0x0202)
+    s.write(STEP_INIT, 0x0303)
+    s.read(STEP_MIN)
+    s.read(STEP_INIT)
+    s.write(R2_BASE + 4 * 8, 0x9ABC, trans=SEQ)
+    s.read(R2_BASE + 4 * 8, trans=SEQ)
+    s.write(EDGE_BASE + 4 * 7, 0x1357)
+    s.read(EDGE_BASE + 4 * 7)
+    s.write(ID, 0x5)
+    s.read(ID)
+    s.write(BAND, 0x77, size=1)
+    s.read(BAND)
+    s.write(BAND + 2, 0x78)
+    s.read(BAND)
+    s.write(APPLY, 0)
+    s.read(APPLY)
+    s.read(CTRL)
+    s.write(CTRL, 3)
+    s.apply()
+    s.read(CTRL)
+    s.read(STATUS, expect=(1, 0xFFFFFFFF))
+    s.wait_beat(9 * 256 + 120)
+    s.write(CTRL, 1)
+    s.apply()
+    s.read(STATUS)
+    s.read(CTRL)
 
 
 def taps(s):
@@ -890,6 +1035,147 @@ def step(s):
     s.read_taps([tap(0, 0, 1), tap(0, 1, 0), tap(1, 1, 1)])
 
 
+def reinit(s):
+    """Re-initializations of diverged taps, with the APPLY at many points of a block."""
+    power_on(s)
+    s.beats(42 * 256, 'qam16')
+    speed_up(s, 370)
+    commits = [2]
+    watched = [tap(0, 0, 1), tap(0, 1, 1), tap(1, 0, 1)]
+
+    def reads(commit):
+        for block in range(commit, commit + 4):
+            s.wait_beat(256 * block + 60)
+            s.read_taps(watched)
+
+    # APPLY offsets in core cycles after a block boundary. From 240 on, the commit comes a block later.
+    for number, offset in enumerate((0, 100, 196, 240, 40, 150, 250)):
+        reads(commits[-1])
+        apply_block = commits[-1] + (3 if offset >= 240 else 4)
+        s.wait_beat(256 * apply_block + offset - 30)
+        s.configure({CTRL: 3, STEP_INIT: (0xFFFF, 0xC000)[number % 2]})
+        s.wait_beat(256 * apply_block + offset)
+        s.apply()
+        commits.append(commits[-1] + 5)
+
+    # a second re-initialization in the block after the last one
+    s.wait_beat(256 * commits[-1] + 130)
+    s.write(CTRL, 3)
+    s.apply()
+    commits.append(commits[-1] + 1)
+    for block in range(commits[-1], commits[-1] + 4):
+        s.wait_beat(256 * block + 60)
+        s.read_taps(watched)
+
+    def check():
+        epoch = s.epochs[0]
+        assert sorted(epoch.commits) == [1] + commits, f'reinit: commits at {sorted(epoch.commits)}'
+        initial = model.initial_taps()
+        first_update = model.TAP_USE_OFFSET + 2 * model.TAPS
+        for number, commit in enumerate(commits):
+            assert epoch.commits[commit][0].reinit
+            due = 256 * (commit + 3) + first_update
+            if number + 1 < len(commits) and commits[number + 1] < commit + 4:
+                continue
+            diverged = number > 0 and commit - commits[number - 1] >= 4
+            assert np.array_equal(model.taps_at(epoch.history, 256 * commit - 1), initial) != diverged, \
+                f'reinit: taps before the commit at block {commit}'
+            for beat in (256 * commit, due - 1):
+                assert np.array_equal(model.taps_at(epoch.history, beat), initial), \
+                    f'reinit: taps at beat {beat} are not the initial taps'
+            assert not np.array_equal(model.taps_at(epoch.history, due), initial), \
+                f'reinit: no update at beat {due}'
+        s.notes.append(f're-initializations committed at blocks {commits}')
+
+    s.checks.append(check)
+
+
+def apply_reset(s):
+    """Fabric resets at every point of the core's shadow writes of an APPLY."""
+    power_on(s)
+
+    # Consecutive sets differ in every shadow word, and every third one is 16QAM. The 16QAM sets
+    # hold extreme values in the words that only 64QAM uses, so a 64QAM set that kept one of them
+    # would show, and so would a 16QAM set that kept the 64QAM format.
+    rings_b = tuple(v + 200 + 100 * r for r, v in enumerate(QAM64_R2))
+    edges_b = tuple(v + 150 for v in QAM64_EDGE)
+    sets = (
+        {CTRL: 5, BAND: 0xC0, WEIGHT: 0x60, STEP_MAX: 0xF000, **ring_registers(QAM64_R2, QAM64_EDGE)},
+        {CTRL: 1, BAND: 0x90, WEIGHT: 0x30, STEP_MAX: 0xD000,
+         **ring_registers((1536, 2560, 4608) + (0,) * 6, (1536, 3584) + (0,) * 6)},
+        {CTRL: 5, BAND: 0x140, WEIGHT: 0xC8, STEP_MAX: 0xE000, **ring_registers(rings_b, edges_b)},
+        {CTRL: 1, BAND: 0x60, WEIGHT: 0xE0, STEP_MAX: 0xFFFF,
+         **ring_registers((2000, 3000, 5200) + (0x7FFF,) * 6, (1700, 3300) + (0,) * 6)},
+    )
+    order = (0, 1, 2, 0, 3, 2)
+
+    # Reset assertions in half-cycle steps from the latest copy on, so that the core sees them
+    # during the shadow writes and after them. A re-initialization discards the streams of the
+    # two blocks before it, so two blocks without an APPLY go ahead of it.
+    delays = [RATIO + COPY_TIME + 0.05 + 0.5 * n for n in range(46)]
+    reinits = (1, 35, 44)
+    blocks = []
+    for number in range(len(delays)):
+        gap = 3 if number in reinits and number > 0 else 1
+        blocks.append(blocks[-1] + gap if blocks else 2)
+    s.beats((blocks[-1] + 4) * 256, 'qam64')
+
+    def apply_at(block, values):
+        s.wait_beat(256 * block + 40)
+        s.configure(values)
+        # Eleven core cycles are four fabric cycles, so every APPLY meets nearly the same clk
+        # phase and the half-cycle steps of the reset reach every write word.
+        cycle = s.cycle(256 * block + 120)
+        s.wait(cycle + (7 - cycle) % 11)
+        s.apply()
+
+    for number, (block, delay) in enumerate(zip(blocks, delays)):
+        values = dict(sets[order[number % len(order)]])
+        values.update({STEP_MIN: 0x4000, STEP_INIT: (0xC000, 0xA000)[number % 2]})
+        if number in reinits:
+            values[CTRL] |= 2
+        apply_at(block, values)
+        idle = int(delay // RATIO)
+        s.idle(idle)
+        s.fabric_reset(3, delay=round((delay - idle * RATIO) * CLK_NS * 1000))
+        s.idle(2)
+        s.read(BAND)
+        s.read(STATUS)
+
+    # A reset inside the data phase of an APPLY leaves the snapshot as it was, so the core
+    # reset brings back the set of the last trial.
+    apply_at(blocks[-1] + 2, sets[1])
+    s.fabric_reset(3, delay=1000, cut=True)
+    s.idle(2)
+    s.read(STATUS)
+    s.reset(40)
+    s.beats(6 * 256, 'qam64')
+
+    # A reset in the cycle after the data phase drops the apply, and the next core reset
+    # brings back the dropped set.
+    apply_at(2, sets[3])
+    s.fabric_reset(3)
+    s.idle(2)
+    s.read(STATUS)
+    s.reset(40)
+    s.beats(5 * 256, 'qam64')
+    s.wait_beat(2 * 256 + 60)
+    s.read(STATUS)
+
+    def check():
+        epoch = s.epochs[0]
+        assert sorted(epoch.commits) == [1] + [block + 1 for block in blocks], \
+            f'apply_reset: commits at {sorted(epoch.commits)}'
+        assert sorted(s.epochs[1].commits) == [1] and s.epochs[1].snapshot.fmt == 1
+        assert sorted(s.epochs[2].commits) == [1] and s.epochs[2].snapshot.fmt == 0
+        after = sorted(op.reset_at[0] - apply_op.lo - RATIO for apply_op, op in zip(
+            [op for op in s.ops if op.kind == TRANSFER and op.addr == APPLY][:len(delays)],
+            [op for op in s.ops if op.kind == FABRIC_RESET][1:]))
+        s.notes.append(f'fabric reset {after[0]:.2f} to {after[-1]:.2f} core cycles after the APPLY data phase')
+
+    s.checks.append(check)
+
+
 def ring_registers(r2, edge):
     values = {R2_BASE + 4 * r: v for r, v in enumerate(r2)}
     values.update({EDGE_BASE + 4 * i: v for i, v in enumerate(edge)})
@@ -941,6 +1227,8 @@ TESTS = {
     'saturation': saturation,
     'rings': rings,
     'step': step,
+    'reinit': reinit,
+    'apply_reset': apply_reset,
 }
 
 
@@ -955,6 +1243,8 @@ def main():
         scenario = Scenario(name, table, 100 + list(TESTS).index(name))
         TESTS[name](scenario)
         scenario.finish()
+        for check in scenario.checks:
+            check()
         scenario.write_files(args.out)
         scenario.report()
 
