@@ -64,7 +64,9 @@
       "+test=taps",
       "+test=saturation",
       "+test=rings",
-      "+test=step"
+      "+test=step",
+      "+test=reinit",
+      "+test=apply_reset"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_x0"
