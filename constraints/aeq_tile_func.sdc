@@ -5,6 +5,11 @@ create_clock -name clk -period 909 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# The flow sets clock_tree_built once the tree exists, and sign-off always times the built tree.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -25,7 +25,7 @@ define tile_stage
 	  || (tail -n 40 $(TILE_BUILD)/logs/$(1).log; exit 1)
 endef
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-global-place tile-place tile-report tile-check tile-ci tile-clean
+.PHONY: tile-synth tile-floorplan tile-pdn tile-global-place tile-place tile-cts tile-grt tile-route tile-final tile-final-report tile-report tile-check tile-ci tile-clean
 
 # SYNTHESIS
 $(TILE_BUILD)/synth.v: $(TILE_RTL) $(AEQ_ROOT)/constraints/aeq_tile_func.sdc $(TILE_DIR)/config.mk \
@@ -53,16 +53,59 @@ $(TILE_BUILD)/global_place.odb: $(TILE_BUILD)/pdn.odb $(TILE_DIR)/global_place.t
 $(TILE_BUILD)/place.odb: $(TILE_BUILD)/global_place.odb $(TILE_DIR)/place.tcl
 	$(call tile_stage,place,,$(TILE_DIR)/place.tcl)
 
+$(TILE_BUILD)/cts.odb: $(TILE_BUILD)/place.odb $(TILE_DIR)/cts.tcl $(TILE_DIR)/slack.tcl \
+    $(AEQ_ROOT)/constraints/aeq_tile_func.sdc
+	$(call tile_stage,cts,,$(TILE_DIR)/cts.tcl)
+
+$(TILE_BUILD)/grt.odb: $(TILE_BUILD)/cts.odb $(TILE_DIR)/grt.tcl
+	$(call tile_stage,grt,,$(TILE_DIR)/grt.tcl)
+
+$(TILE_BUILD)/route.odb: $(TILE_BUILD)/grt.odb $(TILE_DIR)/route.tcl
+	$(call tile_stage,route,,$(TILE_DIR)/route.tcl)
+
+$(TILE_BUILD)/route_repair.odb: $(TILE_BUILD)/route.odb $(TILE_DIR)/route_repair.tcl
+	$(call tile_stage,route_repair,,$(TILE_DIR)/route_repair.tcl)
+
+$(TILE_BUILD)/route_repair.spef: $(TILE_BUILD)/route_repair.odb $(TILE_DIR)/extract.tcl
+	$(call tile_stage,route_repair_extract,TILE_DB=$(abspath $(TILE_BUILD))/route_repair.odb TILE_SPEF=$(abspath $@),$(TILE_DIR)/extract.tcl)
+
+$(TILE_BUILD)/post_route.odb: $(TILE_BUILD)/route_repair.odb $(TILE_BUILD)/route_repair.spef $(TILE_DIR)/post_route.tcl
+	$(call tile_stage,post_route,,$(TILE_DIR)/post_route.tcl)
+
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/post_route.odb $(TILE_DIR)/final.tcl
+	$(call tile_stage,final,,$(TILE_DIR)/final.tcl)
+
+# GDS
+# ORFS's KLayout merge finds the cell LEFs relative to the DEF's folder, so the DEF goes into its results first.
+# Repair may have used any of the three Vts, so all three cell libraries are merged.
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb
+	mkdir -p $(TILE_ORFS_RESULTS) $(TILE_ORFS_HOME)/logs/asap7/aeq_tile/base
+	cp $(TILE_BUILD)/6_final.def $(TILE_ORFS_RESULTS)/6_final.def
+	rm -f $(TILE_ORFS_RESULTS)/6_1_merged.gds
+	/usr/bin/time -f "%e s elapsed, %M kB peak" -o $(TILE_BUILD)/logs/gds.time \
+	  $(TILE_ORFS) ASAP7_USE_VT="$(ASAP7_PLACE_VT)" do-gds > $(TILE_BUILD)/logs/gds.log 2>&1
+	cp $(TILE_ORFS_RESULTS)/6_final.gds $@
+
 tile-floorplan: $(TILE_BUILD)/floorplan.odb
 tile-pdn: $(TILE_BUILD)/pdn.odb
 tile-global-place: $(TILE_BUILD)/global_place.odb
 tile-place: $(TILE_BUILD)/place.odb
+tile-cts: $(TILE_BUILD)/cts.odb
+tile-grt: $(TILE_BUILD)/grt.odb
+tile-route: $(TILE_BUILD)/route.odb
+tile-final: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
 
 # REPORTS AND CHECKS
 tile-report: $(TILE_BUILD)/place.odb
 	$(call tile_stage,report,,$(TILE_DIR)/report.tcl)
 	$(PYTHON_EXE) $(TILE_DIR)/image.py $(TILE_BUILD)/place.def $(TILE_BUILD)/place.png
 	head -n 12 $(TILE_BUILD)/report.txt
+
+tile-final-report: $(TILE_BUILD)/6_final.odb
+	$(call tile_stage,final_report_func,TILE_MODE=func,$(TILE_DIR)/final_report.tcl)
+	$(call tile_stage,final_report_shift,TILE_MODE=shift,$(TILE_DIR)/final_report.tcl)
+	$(PYTHON_EXE) $(TILE_DIR)/image.py $(TILE_BUILD)/6_final.def $(TILE_BUILD)/final.png
+	cat $(TILE_BUILD)/final_report_func.txt $(TILE_BUILD)/final_report_shift.txt
 
 tile-check: $(TILE_BUILD)/place.odb
 	$(call tile_stage,check_floorplan,TILE_DB=$(abspath $(TILE_BUILD))/place.odb,$(AEQ_ROOT)/scripts/check_floorplan.tcl)
