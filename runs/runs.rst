@@ -3,9 +3,9 @@ Runs
 
 One row for each run that decided something. Timing is at SS with 5%
 derates and 27 ps of setup uncertainty, with ideal clocks before the clock
-tree; hold is the worst of SS and FF. Overflow and DRC need global and
-detailed routing, which no run has reached yet. Area is standard-cell area
-without the SRAMs or tiles.
+tree and propagated clocks after it; hold is the worst of SS and FF. Routed
+runs are timed on parasitics extracted from the routed wires. Area is
+standard-cell area without the SRAMs or tiles.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,15 @@ without the SRAMs or tiles.
      - 35,714
      - 4,620
      - ``aeq_top_placement.rst``
+   * - ``tile-r1``
+     - ``fbc347e``
+     - ``aeq_tile``
+     - routed, GDS, sign-off
+     - +10.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 71,539
+     - 7,117
+     - ``aeq_tile_routed.rst``
