@@ -1,11 +1,12 @@
-# Calabar-AEQ: RTL to placement of aeq_tile and aeq, and the landing checks.
+# Calabar-AEQ: RTL to GDS of aeq_tile and aeq, sign-off and the landing checks.
 AEQ_ROOT := $(CURDIR)
 NUM_CORES ?= 8
 
 include flow/aeq_tile/tile.mk
 include flow/aeq/top.mk
+include scripts/checks/checks.mk
 
-.PHONY: ci lock bench vectors images
+.PHONY: ci lock bench vectors images signoff
 
 # LANDING CHECKS
 ci:
@@ -16,6 +17,19 @@ lock:
 
 bench:
 	signoff run signoff/aeq.toml --only lock,design,bench --out build/signoff/bench
+
+# SIGN-OFF
+# Both levels from the sources to GDS, the tile's views from its routed database, then signoff at each level and
+# the project's own checks. Every step runs even when an earlier sign-off run is not clean.
+signoff:
+	$(MAKE) tile-final tile-final-report
+	$(MAKE) top-views TOP_TILE_DB=$(TILE_BUILD)/6_final.odb
+	$(MAKE) top-final TOP_TILE_DB=$(TILE_BUILD)/6_final.odb
+	@status=0; \
+	signoff run signoff/aeq_tile.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/aeq.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # REFERENCE VECTORS
 vectors:

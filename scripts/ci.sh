@@ -49,7 +49,7 @@ step tile_design signoff_step build/ci/tile_design.log signoff/aeq_tile.toml --o
 # The bench with its mutants and the tile's flow run side by side.
 echo "=== bench (in the background, $bench_cores cores)"
 bench_start=$SECONDS
-signoff_step build/ci/bench.log signoff/aeq.toml --only lock,design,bench,mutants -j "$bench_cores" \
+signoff_step build/ci/bench.log signoff/aeq.toml --only lock,design,bench,coverage,mutants -j "$bench_cores" \
   --out build/signoff/ci_aeq > /dev/null 2>&1 &
 bench_pid=$!
 

@@ -1,0 +1,274 @@
+Own checks
+==========
+
+Four scripts cover what the sign-off command does not measure. They live in
+``scripts/checks`` and run from ``make own-checks`` (``scripts/checks/checks.mk``).
+Each writes ``build/checks/NAME.txt``, whose last line is ``PASS NAME`` or
+``FAIL NAME`` with the reason, and exits non-zero on a failure or when an input
+is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it does
+     - passes when
+   * - ``scan-shift``
+     - Traces every chain of the tile and of the top through the netlists
+       written from the databases, then shifts a random pattern through all
+       chains at once with ``scan_en`` at 1 in Verilator, from a random start
+       state, and finds the delay and polarity with which the pattern comes
+       out. Every tile instance is simulated from the tile netlist.
+     - Each pattern comes out after exactly the traced length, with the
+       polarity of the traced inversion count. Every scan flop is in one
+       chain, every tile chain is used once, no chain net has two drivers,
+       and the top's chain map agrees.
+   * - ``reset-x``
+     - Four-state simulation in Icarus, once of the RTL and once of the top's
+       netlist with the tiles as RTL. Every input but the clocks and resets
+       starts unknown, and both resets are held low (16 core and 4 fabric
+       cycles). ``scan_en`` and the bus controls (``in_valid``, ``ahb_hsel``,
+       ``ahb_htrans``, ``ahb_hready``) become known and idle two edges before
+       the release, as AHB-Lite asks of a master in reset. The sample data
+       stays unknown for 64 cycles more. Five reads follow.
+     - ``out_valid``, ``ahb_hreadyout`` and ``ahb_hresp`` are known at every
+       edge of their clock for 1,200 core cycles after the release.
+       ``out_data`` and ``ahb_hrdata`` are only reported.
+   * - ``flat-timing``
+     - OpenSTA with the top netlist and the tile netlist for each of the eight
+       instances, the top's SPEF and the tile's SPEF under each instance path,
+       the top's SDC of each mode (5% derates, clocks propagated) and 10% on
+       the SRAMs as in the tile's SDC. One single-threaded session runs for each
+       mode and corner (SS, FF), two at a time. The worst paths into and out
+       of the tiles go to ``build/checks/flat-timing/MODE_CORNER.rpt``.
+     - Setup and hold WNS are not negative in any session.
+   * - ``metrics``
+     - Tile utilization, the top's channel widths, the SLVT share of each level
+       and of the whole block, the clock arrival at each level's own flops at
+       SS and FF, and the tap update loop counted in the netlists.
+     - Utilization (cells, taps and SRAMs over the core) is at most 54%, SLVT
+       at most 28% of the cells of each level and of the block, each of the
+       13 channels at the width of the floorplan's channel table and at most
+       12 um, and the loop at most 10 cycles. The clock figures have no
+       target.
+
+The make variables ``CHECK_TILE_DB``, ``CHECK_TOP_DB``, ``CHECK_CHAIN_MAP``,
+``CHECK_TILE_SPEF``, ``CHECK_TOP_SPEF`` and ``CHECK_TILE_VIEW`` name the
+inputs. By default they are the flow's final databases and SPEF files
+(``build/aeq_tile/6_final.*``, ``build/aeq/6_final.*``), the top's chain map
+and the tile's Liberty views. The kit has one set of extraction rules, so one
+SPEF of each level serves both corners. The scripts never write into the
+flow's folders, and the targets have no file prerequisites, so a check never
+starts a flow stage.
+
+Simulation models come from the kit's Liberty files (``yosys read_liberty``).
+The clock gate has no model there, so ``icg_model.v`` is written by hand. The
+SRAM is a zero-output stub in the scan check and a four-state model with
+unknown unwritten words and unknown idle reads in the reset check. Verilator
+is two-state, which is why the scan check also counts drivers.
+
+The tap update loop is counted, not simulated. From the registers that drive
+the tile's ``grad_data`` the script walks the top and tile netlists to every
+working tap register (``u_fir.taps``) of all eight tiles and counts registers
+on the shortest path. The stream sends tap index s 2N-1-s cycles before the
+last partial gradient, and the top's accumulator bank rotates once per
+gradient, so a tap register k stages away takes its new value k-(2N-1-s)
+cycles after the last gradient. The bench's assertion checks the same loop in
+simulation.
+
+Runs
+----
+
+Every run is from 2026-12-20. The databases were copied from the flow's build
+folders at the time given, and the netlists were written from them by
+OpenROAD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - databases
+     - result
+   * - ``scan-shift``, tile
+     - ``build/aeq_tile/place.odb`` of 01:44 (placed, stitched)
+     - pass: 4 chains of 1,510 flops with 1,510 inversions each, the pattern
+       out after exactly 1,510 cycles with true polarity (3 minutes)
+   * - ``scan-shift``, tile and top
+     - ``build/aeq_tile/place.odb`` of 04:26, ``build/aeq/scan.odb`` of 04:29
+       and its chain map
+     - pass: top chains of 13,359, 13,359, 13,359, 13,360 and 753 flops (a
+       top segment of 1,279 or 1,280 flops, then chain k of each tile in the
+       order x0 to x3, y0 to y3, and the ``hclk`` flops alone), each pattern
+       out after exactly its length with the polarity of its inversion count.
+       The chain map agrees. Building the top model took 16 minutes, the
+       13,616 cycles 4.
+   * - ``scan-shift``, driver count added
+     - the same, then ``build/aeq_tile/route.odb`` of 06:01 and
+       ``6_final.odb`` of 06:17, 06:25 and 07:13
+     - fail: every tile ``scan_out`` port has two drivers in the netlist (see
+       below), while the chains themselves shift correctly
+   * - ``scan-shift``, tile and top
+     - ``build/aeq_tile/6_final.odb`` of 06:25, the top of the final RTL after
+       stitching (chain 4 now 771 flops)
+     - fail on the tile's two drivers alone, while all five top chains shift
+       correctly and agree with the map
+   * - ``scan-shift``, tile
+     - ``build/aeq_tile/6_final.odb`` of 07:36, with the old port buffers
+       removed
+     - pass: 4 chains of 1,510 flops, one driver on each net
+   * - ``scan-shift``, tile and top
+     - ``build/aeq_tile/6_final.odb`` of 07:36, ``build/aeq/cts.odb`` of
+       06:56 (final RTL, tree built) and its chain map
+     - pass: top chains of 13,359, 13,359, 13,359, 13,360 and 771 flops, each
+       pattern out after exactly its length with the polarity of its
+       inversion count (chains 0 to 2 and 4 inverted, chain 3 true), and 14
+       minutes to build the top model
+   * - ``reset-x``, RTL
+     - RTL of commit ``6d0d56d``
+     - pass: no control output unknown in 1,200 core and 438 fabric cycles,
+       ``out_data`` fully known from core cycle 77 on, and the five reads return
+       known data (20 seconds)
+   * - ``reset-x``, netlist
+     - ``build/aeq/scan.odb`` of 04:29 (synthesized before ``6d0d56d``) with
+       the tile RTL
+     - fail, then pass: ``ahb_hreadyout`` and ``ahb_hresp`` were unknown at
+       the first fabric edge after the release, because ``scan_en`` was still
+       unknown there and every scan flop selects on it. The bench now drives
+       ``scan_en`` low with the first bus going idle, and then gives the same figures as
+       on the RTL (1.5 minutes)
+   * - ``flat-timing``, trial
+     - netlists of ``build/aeq_tile/place.odb`` and
+       ``build/aeq/place_repair.odb``, no SPEF, ideal clocks
+     - the script runs in about 5 minutes and 2 GB a session (figures below)
+   * - ``flat-timing``, trial
+     - ``build/aeq_tile/6_final.odb`` of 07:36 with its SPEF under each of the
+       eight instances, ``build/aeq/cts.odb`` of 06:56 (tree built, not
+       routed, no SPEF), func at SS only
+     - the SPEF path works, in 11 minutes for the session (figures below)
+   * - ``metrics``, trial
+     - ``build/aeq_tile/place.odb``, ``build/aeq/place_repair.odb``
+     - pass: utilization 47.8%, SLVT 0.0% of the tile, 21.3% of the top,
+       1.3% of the block, 13 channels at their planned widths, loop 9 cycles
+   * - ``metrics``
+     - ``build/aeq_tile/6_final.odb`` of 06:17, the placed top of the final
+       RTL
+     - pass: utilization 49.7%, SLVT 0.5% of the tile (373 of 71,499 cells),
+       4.3% of the top, 0.7% of the block, 13 channels at their planned
+       widths, loop 9 cycles, tile clock arrival at the flops 254 to 278 ps at
+       SS with the tile's SPEF
+   * - ``metrics``
+     - ``build/aeq_tile/6_final.odb`` of 07:36 with its SPEF,
+       ``build/aeq/cts.odb`` of 06:56 (final RTL, tree built, not routed)
+     - pass, see the table below
+   * - ``reset-x``, RTL and netlist
+     - RTL of ``6d0d56d``, ``build/aeq/cts.odb`` of 06:56 with the tile RTL
+     - pass on both, with the figures above
+
+The last ``metrics`` run (``build/checks/metrics.txt``) measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - target
+   * - tile utilization (cells, taps and SRAMs over the core)
+     - 49.7% (cells 7,117 um2, taps 52, SRAMs 1,404, core 17,236)
+     - at most 54%
+   * - SLVT share of the tile, the top, the block
+     - 0.5% of 71,539, 19.0% of 38,605, 1.7% of 610,917 cells
+     - at most 28% each
+   * - channels H0, H1 west, H2, H3
+     - 11.880 um
+     - 11.880 um planned, at most 12 um
+   * - H1 under TOP and under the notch
+     - 11.340 um
+     - 11.340 um planned
+   * - V0 (three stretches), V1 (two)
+     - 11.952 um, 11.964 um
+     - 11.952 and 11.964 um planned
+   * - tap update loop
+     - 9 cycles, in all eight tiles
+     - at most 10 (9 planned)
+   * - clock arrival at the tile's flops, SS and FF (extracted)
+     - 254 to 278 ps, 143 to 164 ps
+     - none
+   * - clock arrival at the top's ``clk`` and ``hclk`` flops, SS
+       (placement estimate)
+     - 548 to 775 ps, 446 to 491 ps
+     - none
+
+The channel table of the floorplan document gives V0 and V1 as 11.952 and
+11.964 um since the tiles were moved onto the top's M5 tracks. A channel may
+be less than one track pitch (0.048 um) narrower than its planned width.
+
+The first flat trial, without parasitics, gave in ps (the worst hold is on the
+sample port registers of the top, before its hold repair)::
+
+    mode   corner  setup WNS  setup TNS   hold WNS   hold TNS
+    func   SS          400.2        0.0       -7.9    -2025.0
+    func   FF          656.0        0.0      -17.2   -10977.4
+    shift  SS          627.6        0.0       -7.9    -2025.0
+    shift  FF          767.3        0.0      -17.2   -10976.1
+
+The second, with the routed tile and the unrouted top, gave at SS in func
+mode a setup WNS of -96.0 ps on the sample port registers (``u_port_in``) and a
+hold WNS of -138.4 ps between the top's port and transport registers. Neither
+figure means much yet. The top's nets had no wire, its own tree included, and
+the input budgets count from the mean arrival over all registers, which the
+tiles' 48,000 flops pull later than the arrival at the top's port registers. Across the tile boundary the worst
+setup slack was +180.1 ps out of the tiles and +281.6 ps into them, and the
+worst hold slack +20.6 ps out and -26.3 ps in. The clock reached the top's
+flops from 198 ps and the tiles' SRAMs up to 532 ps. The trial was stopped
+after this session to free the threads for the other checks.
+
+Self-tests
+----------
+
+Each check has a target ``check-NAME-selftest`` that runs it on a bad input
+and passes only when the check fails for that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - result
+   * - ``check-scan-shift-selftest``
+     - the scan input of the flop in the middle of tile chain 2 tied low
+     - the check fails: the trace stops after 755 flops, the simulation sees
+       no match on that chain, and 1,510 flops are in no chain
+   * - ``check-reset-x-selftest``
+     - ``in_valid`` left unknown after reset
+     - the check fails: 1,185 samples of an unknown control output
+   * - ``check-flat-timing-selftest``
+     - the tile's SPEF missing
+     - the check fails before any session starts
+   * - ``check-metrics-selftest``
+     - ``u_tile_y0`` moved 1.08 um west
+     - the check fails: V0 is 10.872 um against 11.952 planned, and V1
+       13.044 um, over the 12 um limit
+
+Not checked, and weak points
+----------------------------
+
+* ``flat-timing`` has not run on a routed top. ``build/aeq/6_final.odb`` and
+  its SPEF did not exist at 08:33, and ``make check-flat-timing`` fails for
+  that reason (``missing top SPEF``). One session with the tile's SPEF took
+  11 minutes, so the four need about 25 minutes with two at a time.
+* The scan and reset checks ran on the top after its clock tree, not on the
+  routed top. Routing adds no flop, but the checks must be repeated on
+  ``6_final``.
+* ``reset-x`` simulates the tiles as RTL beside the top netlist. Icarus had
+  not finished elaborating the eight tile netlists after 12 minutes.
+* If the bus controls stay unknown through the whole fabric reset,
+  ``ahb_hreadyout`` is unknown at the first two ``hclk`` edges after the
+  release. The bench keeps them idle for the last two edges of reset, as
+  AHB-Lite asks, but the specification's statement that ``ahb_hreadyout`` is
+  1 until the third edge does not say so.
+* The loop latency is a register count on the shortest path. It does not see
+  a control path that would hold the taps back, which the bench's assertion
+  does.
+* In the flat session the SDC's port budgets count from the mean clock arrival
+  over all registers, the tiles' included, so port paths read differently from
+  the top's own sign-off.
