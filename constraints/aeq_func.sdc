@@ -6,6 +6,11 @@ create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
+# The flow sets clock_tree_built once the trees exist, and sign-off always times the built trees.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks {clk hclk}]
+}
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

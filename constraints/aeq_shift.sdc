@@ -6,6 +6,11 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
+# The flow sets clock_tree_built once the trees exist, and sign-off always times the built trees.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks {clk hclk}]
+}
+
 # MODE
 # Shift holds the scan enable at 1, so every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]

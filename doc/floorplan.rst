@@ -34,6 +34,13 @@ tile pitch is the largest that keeps a channel within 12 um:
 * up: floor((97.200 + 12) / 0.270) = 404 rows, 109.080 um, so a horizontal
   channel is 11.880 um.
 
+The tile's M5 pins sit on its own tracks. At a site position they miss the
+top's M5 tracks (from 0.012 um, every 0.048 um) by a quarter or half pitch,
+and the router then found no access point for some of them (DRT-0073). Each
+tile therefore moves by less than a track pitch until its pins lie on the
+top's tracks: the X column 0.036 um east, the second Y column 0.024 um west.
+The first Y column is already on the tracks. No channel grows.
+
 The core keeps a margin of two rows (0.540 um) from every die edge, the
 notch edges included, so that the outermost rails and the pins stay apart.
 
@@ -59,19 +66,19 @@ faces TOP or a channel that leads to it.
      - orientation
      - pin group faces
    * - ``u_tile_x0``
-     - 0.540, 0.540
+     - 0.576, 0.540
      - N
      - channel H0
    * - ``u_tile_x1``
-     - 0.540, 109.620
+     - 0.576, 109.620
      - N
      - channel H1
    * - ``u_tile_x2``
-     - 0.540, 218.700
+     - 0.576, 218.700
      - N
      - channel H2
    * - ``u_tile_x3``
-     - 0.540, 327.780
+     - 0.576, 327.780
      - N
      - channel H3
    * - ``u_tile_y0``
@@ -83,11 +90,11 @@ faces TOP or a channel that leads to it.
      - FN
      - channel H0
    * - ``u_tile_y2``
-     - 384.588, 109.620
+     - 384.564, 109.620
      - FN
      - channel H1, under the notch
    * - ``u_tile_y3``
-     - 384.588, 0.540
+     - 384.564, 0.540
      - FN
      - channel H0
 
@@ -124,13 +131,13 @@ Channels and TOP
      - 424.980 to 436.860
      - 11.880
    * - V0, between the X column and the Y block or TOP
-     - 180.576 to 192.564
+     - 180.612 to 192.564
      - 0.540 to 436.860
-     - 11.988
+     - 11.952
    * - V1, between the Y columns
-     - 372.600 to 384.588
+     - 372.600 to 384.564
      - 0.540 to 206.820
-     - 11.988
+     - 11.964
 
 TOP is x = 192.564 to 282.042 um and y = 218.160 to 436.860 um, 89.478 x
 218.700 um (19,569 um2).
@@ -168,11 +175,20 @@ The top's cells fall into three groups, all found by instance name:
 
 Repair can put buffers anywhere, the channels included.
 
+Global routing showed that this placement does not yet hold. About 4,000
+cells of window, gradient and symbol transport registers compete for the
+channel sites at the tiles' pin groups, and the legalizer pushes the rest
+along the channels: the cells of ``u_xport_win_y2`` lie between x = 109 and
+450 um, in H0 and H1 west of the Y block as well as at the pin group of
+``u_tile_y2``. Their nets then cross the X tiles and the Y block, where only M7
+is free, and global routing overflows there (257,926 gcell overflows, most on
+M3). The transport registers need regions sized for them at each pin group,
+or wider use of TOP for the Y windows, before the top can route.
+
 The floorplan stage has already swapped every DFFHQN for the SDFH of the same
 drive and Vt, with SE on ``scan_en``, so placement and its timing see the
 scan flops. The four flops of the reset synchronizers (DFFASRHQN) have no
-scan twin and stay out of the chains. The top's chains and their join through
-the tiles are not stitched yet.
+scan twin and stay out of the chains.
 
 A second stage, ``place_repair.tcl``, runs setup repair once more on the
 legalized placement with a margin of 15 ps; the first repair stops a few ps
@@ -241,6 +257,60 @@ Notes on what failed before this order was found:
   every move, and made no progress in ten minutes. The clock ports get a zero
   input transition for the same reason, because the clocks stay ideal until
   their trees are built.
+
+Scan chains
+-----------
+
+``scan_stitch.tcl`` stitches the chains on the placed database. Each of the
+four core chains takes a quarter of the top's ``clk`` flops and then runs
+through the eight tiles, entering each at the tile's ``scan_in[k]``, in the
+order that the RTL already connects them (``u_tile_x0`` to ``u_tile_x3``, then
+``u_tile_y0`` to ``u_tile_y3``). The fabric chain takes every ``hclk`` flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - segments
+     - flops
+   * - 0 to 3
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - top (1,279 or 1,280), then 1,510 in each tile
+     - 13,359 or 13,360
+   * - 4
+     - ``scan_in[4]`` to ``scan_out[4]``
+     - top (753)
+     - 753
+
+* The top's flops are ordered along a Hilbert curve over the die and cut into
+  four runs of equal length, so each core chain's top segment is a compact
+  region and neighbours in a chain are neighbours on the die. A segment runs
+  in the direction that puts its ends nearer the pins it joins.
+* Each synchronizer's second stage follows its first stage directly in the
+  chain, so a first stage drives only its second stage, and no segment ends
+  on a first stage (a cut moves past it).
+* Every chain enters through a buffer at its ``scan_in`` pin and leaves
+  through one at its ``scan_out`` pin, which replaces the tie cell that held
+  the port low.
+* The script then traces every chain from its pins through buffers, flops and
+  tiles, takes the tiles' own chain lengths from the tile database, and writes
+  the map for the scan shift simulation to ``build/aeq/scan_chains.txt``
+  (chain, length, inversions, segments in shift order). SDFH has only QN, so
+  the data inverts at every flop.
+
+Routing
+-------
+
+Top signals use M2 to M7 and the clock trees M4 to M7, and M8 and M9 carry
+only the supply. Over a tile only M7 is free, because the tile's abstract
+blocks M1 to M6. Global routing keeps 95% of M4 to M7, because the channels'
+track budgets below count every track there and H1 west of V0 is planned at
+90%. M2 and M3 serve the cells' pins and keep the platform's reserve of 25%.
+The technology LEF states no antenna rules, so the antenna check can only
+confirm that nothing is flagged. After detailed routing the rows get plain
+filler cells only, since decap cells placed after routing can break spacing to
+the wires.
 
 Pins
 ----
@@ -461,8 +531,14 @@ straps beyond each passage. They carry only port registers, transport
 registers and repeaters, so the longest unfed rail (about 140 um of M1 and
 M2 in parallel, roughly 4 ohm) drops well under 1 mV.
 
-The static drop limit at this level is 2.25%, taking 2 mW for each SRAM; it
-has not been analysed yet.
+The supply is fed from a bump array on M9. Each rail has a 16 um bump on
+every second M9 strap of its own, 43.2 um apart in x and y, and the two rails
+are offset by half that pitch, so the bumps form a checkerboard (100 VDD and
+95 VSS bumps on the L). Sign-off's drop check takes three feed points on the
+strap under each bump, 6 um apart, because M9 is thin and one point a bump
+overstates the drop. ``bumps.tcl`` writes these points as the ``[power]``
+sources of ``signoff/aeq.toml`` from the grid (``make top-bumps``). The static
+drop limit at this level is 2.25%, taking 2 mW for each SRAM.
 
 Clocking
 --------
@@ -478,14 +554,44 @@ the pin group, so the tree's leaves at the tiles are:
    * - tiles
      - clock pin (um)
    * - ``u_tile_x0`` to ``u_tile_x3``
-     - x = 117.192, y = 93.690, 198.720, 303.750, 408.780
+     - x = 117.228, y = 93.690, 198.720, 303.750, 408.780
    * - ``u_tile_y0``, ``u_tile_y1``
      - x = 206.916, y = 198.720, 93.690
    * - ``u_tile_y2``, ``u_tile_y3``
-     - x = 374.424, y = 198.720, 93.690
+     - x = 374.400, y = 198.720, 93.690
 
 The farthest, ``u_tile_y3``, is about 245 um from the nearest corner of TOP.
-The tree must balance these pins, each with the tile's own insertion delay,
-against the top's flops. ``hclk`` enters at the foot of V0 with the AHB-Lite
-ports and serves only the register block in TOP, about 210 um north of the
-pin. The trees have not been built yet.
+``hclk`` enters at the foot of V0 with the AHB-Lite ports and serves only the
+register block in TOP, about 210 um north of the pin.
+
+``cts.tcl`` builds both trees on the stitched placement:
+
+* Each clock port drives one BUFx16f at its pin, which is the root of its
+  tree. Without it the builder puts the root at the middle of the sinks, and
+  the port's driver took about 200 ps at SS to charge the wire to it.
+* The port registers get branches of their own from the root (``u_port_in``,
+  ``u_port_out_x``, and ``u_port_out_y`` with ``out_valid``). In one tree over
+  the whole die their leaves, at the die's edges, came up to 250 ps after the
+  mean arrival, from which their port budgets count.
+* The builder balances the tile clock pins, each with the insertion delay of
+  the tile's Liberty view (213 to 252 ps at SS), against the top's flops, so a
+  tile's own flops are clocked with the top's. Clock wires are estimated on
+  M5, and the tree uses BUFx4, BUFx8 and BUFx12f of the first Vt.
+* After the tree, the SDC is read again with ``clock_tree_built`` set, so
+  every port budget counts from the mean arrival at the registers, and setup
+  and hold are repaired at SS and FF. The fast corner gets its own layer RC,
+  because the platform's RC script sets the first corner only.
+* ``scan_en`` stays at 0 for setup repair, as the functional SDC holds it,
+  and is freed for hold repair, so that the shift paths are repaired too. Its
+  own setup paths are left out of repair: the enable is static in function
+  and has the 10 ns period in shift.
+
+The tree builder's balancing needs long chains of delay buffers here, because
+the tile pins and the gated branches must wait for the tree over the whole
+die: the latency at the top's flops is about 900 ps at SS.
+
+Inside the tile, ``flow/aeq_tile/cts.tcl`` builds the tile's own tree from its
+clock pin with BUFx12 (LVT) buffers, routed on M4 to M6. The tile's SRAMs hang
+on its register tree, not on a macro tree of their own. On the routed tile
+(run ``tile-r1``) the mean arrival at the tile's registers is 247.6 ps at SS
+and 145.5 ps at FF.

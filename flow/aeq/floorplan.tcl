@@ -58,16 +58,46 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 # TILES
 # X tiles stand in the west leg, lane 0 at the south. Y tiles fill the south leg, lanes 0 and 2 in the upper row,
 # and are mirrored so that their pin groups face TOP and the channels that lead to it.
-proc place_tile {name x y orientation} {
-  place_inst -name $name -location [list $x $y] -orientation $orientation -status FIRM
+# A tile's M5 pins sit on its own tracks, which the top's tracks (from 0.012 um, every 0.048 um) miss at a site
+# position by a quarter or half pitch. The router then found no access point for some of them (DRT-0073), so each
+# tile moves by less than a track pitch until its pins are on the top's tracks: the X column east, the Y columns
+# west, so that no channel grows.
+set track_origin [ord::microns_to_dbu 0.012]
+set track_pitch [ord::microns_to_dbu 0.048]
+set tile_pin_offset ""
+foreach mterm [$tile_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$mterm getSigType] eq "SIGNAL" && [[$box getTechLayer] getName] eq "M5" && $tile_pin_offset eq ""} {
+        set tile_pin_offset [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+
+proc place_tile {name x y orientation direction} {
+  global track_origin track_pitch tile_pin_offset tile_master
+  set x [ord::microns_to_dbu $x]
+  if {$orientation eq "MY"} {
+    set pin [expr {$x + [$tile_master getWidth] - $tile_pin_offset}]
+  } else {
+    set pin [expr {$x + $tile_pin_offset}]
+  }
+  set off_track [expr {($pin - $track_origin) % $track_pitch}]
+  if {$off_track && $direction eq "east"} {
+    incr x [expr {$track_pitch - $off_track}]
+  } elseif {$off_track} {
+    incr x [expr {-$off_track}]
+  }
+  place_inst -name $name -location [list [ord::dbu_to_microns $x] $y] -orientation $orientation -status FIRM
 }
 for {set lane 0} {$lane < 4} {incr lane} {
-  place_tile u_tile_x$lane $margin [expr {$margin + $lane * $pitch_y}] R0
+  place_tile u_tile_x$lane $margin [expr {$margin + $lane * $pitch_y}] R0 east
 }
-place_tile u_tile_y0 [expr {$margin + $pitch_x}] [expr {$margin + $pitch_y}] MY
-place_tile u_tile_y1 [expr {$margin + $pitch_x}] $margin MY
-place_tile u_tile_y2 [expr {$margin + 2 * $pitch_x}] [expr {$margin + $pitch_y}] MY
-place_tile u_tile_y3 [expr {$margin + 2 * $pitch_x}] $margin MY
+place_tile u_tile_y0 [expr {$margin + $pitch_x}] [expr {$margin + $pitch_y}] MY west
+place_tile u_tile_y1 [expr {$margin + $pitch_x}] $margin MY west
+place_tile u_tile_y2 [expr {$margin + 2 * $pitch_x}] [expr {$margin + $pitch_y}] MY west
+place_tile u_tile_y3 [expr {$margin + 2 * $pitch_x}] $margin MY west
 
 # TAPS
 # Rows are cut half a micron clear of each tile, and every row end gets a tap as its end cap.

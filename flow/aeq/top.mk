@@ -1,6 +1,7 @@
 # AEQ TOP FLOW
-# Run from the repository root. Synthesis is ORFS with the tile as a macro; floorplan, power grid and placement
-# are our own stages.
+# Run from the repository root, after the tile is routed. Synthesis is ORFS with the tile as a macro; floorplan,
+# power grid, placement, scan, clock trees, routing and the final views are our own stages. make top-final
+# builds the top from the RTL to its GDS and final reports.
 AEQ_ROOT ?= $(CURDIR)
 TOP_BUILD ?= build/aeq
 TILE_BUILD ?= build/aeq_tile
@@ -14,7 +15,8 @@ include $(AEQ_ROOT)/flow/common/asap7.mk
 TOP_SYNTH_DONT_USE = $(filter-out DFFASRHQNx1*,$(ASAP7_SYNTH_DONT_USE))
 
 TOP_DIR = $(AEQ_ROOT)/flow/aeq
-TOP_TILE_DB ?= $(TILE_BUILD)/place.odb
+# The views and the scan map come from the routed tile.
+TOP_TILE_DB ?= $(TILE_BUILD)/6_final.odb
 TOP_TILE_VIEWS ?= $(abspath $(TILE_BUILD))/views
 TOP_ORFS_HOME = $(abspath $(TOP_BUILD))/orfs
 TOP_ORFS_RESULTS = $(TOP_ORFS_HOME)/results/asap7/aeq/base
@@ -36,7 +38,7 @@ define top_stage
 	  || (tail -n 40 $(TOP_BUILD)/logs/$(1).log; exit 1)
 endef
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-report top-clean
+.PHONY: top-bumps top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-gds top-final top-report top-clean
 
 # TILE VIEWS
 # Abstract and timing views of the tile, one corner a session.
@@ -73,9 +75,64 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb $(TOP_DIR)/place.tcl $(AEQ_ROOT)/co
 $(TOP_BUILD)/place_repair.odb: $(TOP_BUILD)/place.odb $(TOP_DIR)/place_repair.tcl
 	$(call top_stage,place_repair,,$(TOP_DIR)/place_repair.tcl)
 
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/place_repair.odb $(TOP_DIR)/scan_stitch.tcl $(TOP_DIR)/session.tcl $(TOP_TILE_DB)
+	$(call top_stage,scan,TOP_TILE_DB=$(abspath $(TOP_TILE_DB)),$(TOP_DIR)/scan_stitch.tcl)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/scan.odb $(TOP_DIR)/cts.tcl $(AEQ_ROOT)/constraints/aeq_func.sdc
+	$(call top_stage,cts,,$(TOP_DIR)/cts.tcl)
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_DIR)/grt.tcl
+	$(call top_stage,grt,,$(TOP_DIR)/grt.tcl)
+
+TOP_DRT_ARGS ?=
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb $(TOP_DIR)/route.tcl
+	$(call top_stage,route,TOP_DRT_ARGS="$(TOP_DRT_ARGS)",$(TOP_DIR)/route.tcl)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/route.odb $(TOP_DIR)/final.tcl
+	$(call top_stage,final,,$(TOP_DIR)/final.tcl)
+
+# GDS
+# The routed DEF is streamed with the cells' GDS and the routed tile's GDS. The KLayout technology file is made
+# from the platform's template and the LEFs that the layout was made with. The platform ships no layout for the
+# fakeram, so its cell stays empty inside the tile.
+TOP_TILE_GDS ?= $(TILE_BUILD)/6_final.gds
+TOP_VT_TAGS = $(subst VT,,$(ASAP7_PLACE_VT))
+TOP_GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(TOP_VT_TAGS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_TILE_VIEWS)/aeq_tile.lef
+TOP_GDS_CELLS = $(foreach vt,$(TOP_VT_TAGS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_TILE_GDS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(abspath $(TOP_BUILD))
+	cd $(TOP_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "%e s elapsed, %M kB peak" -o logs/gds.time \
+	  klayout -zz -rd design_name=aeq -rd in_def=6_final.def -rd in_files="$(TOP_GDS_CELLS) $(abspath $(TOP_TILE_GDS))" \
+	  -rd seal_file= -rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || (tail -n 40 logs/gds.log; exit 1)
+
+# BUMPS
+# The bump array for sign-off's drop check, as [power] sources for signoff/aeq.toml.
+top-bumps: $(TOP_BUILD)/pdn.odb $(TOP_DIR)/bumps.tcl
+	cd $(AEQ_ROOT) && BUMP_DB=$(abspath $(TOP_BUILD))/pdn.odb BUMP_TOML=$(abspath $(TOP_BUILD))/bumps.toml \
+	  openroad -no_init -no_splash -exit $(TOP_DIR)/bumps.tcl
+
+# FINAL REPORT
+$(TOP_BUILD)/final_report_func.txt: $(TOP_BUILD)/6_final.odb $(TOP_DIR)/final_report.tcl
+	$(call top_stage,final_report_func,TOP_MODE=func QT_QPA_PLATFORM=offscreen,$(TOP_DIR)/final_report.tcl)
+
+$(TOP_BUILD)/final_report_shift.txt: $(TOP_BUILD)/6_final.odb $(TOP_DIR)/final_report.tcl
+	$(call top_stage,final_report_shift,TOP_MODE=shift,$(TOP_DIR)/final_report.tcl)
+
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/place_repair.odb
+top-scan: $(TOP_BUILD)/scan.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-grt: $(TOP_BUILD)/grt.odb
+top-route: $(TOP_BUILD)/route.odb
+top-gds: $(TOP_BUILD)/6_final.gds
+top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/final_report_func.txt $(TOP_BUILD)/final_report_shift.txt
+	cat $(TOP_BUILD)/final_report_func.txt $(TOP_BUILD)/final_report_shift.txt
 
 # REPORTS
 top-report: $(TOP_BUILD)/place_repair.odb $(TOP_DIR)/report.tcl

@@ -1,0 +1,54 @@
+set stage_input $env(TOP_BUILD)/cts.odb
+source $env(AEQ_ROOT)/flow/aeq/session.tcl
+set ::clock_tree_built 1
+read_constraints
+
+# ROUTING LAYERS
+# Top signals use M2 to M7 and the clock trees M4 to M7. M8 and M9 carry only the supply. Over a tile only M7 is
+# free, because the tile's abstract blocks M1 to M6.
+set_routing_layers -signal M2-M7 -clock M4-M7
+# The channels' track budgets count every M4 to M7 track, and H1 west of V0 is planned at 90%, so the bus layers
+# keep nearly all their capacity. M2 and M3 serve the cells' pins and keep the platform's reserve.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.05
+
+# GLOBAL ROUTE
+# The tree builder gives the clock root nets a double-spacing rule. With overflow left in the channels, the global
+# router took those rules off one net at a time, ten minutes a net, so they are removed here. The overflow
+# iterations took a minute each on this die, so they are capped, and the detailed router clears what is left.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "non-default rules removed from $ndr_nets nets"
+global_route -congestion_iterations 5 -congestion_report_file $env(TOP_BUILD)/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_corners "global route"
+
+# REPAIR ON ROUTED WIRES
+# One incremental reroute takes both repairs.
+global_route -start_incremental
+repair_design
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 60
+free_scan_enable
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+hold_scan_enable
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $env(TOP_BUILD)/congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_clock_skew -digits 1
+report_corners "repaired"
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so there is nothing for repair_antennas to fix. The check is
+# run to show that.
+check_antennas
+
+write_db $env(TOP_BUILD)/grt.odb

@@ -1,0 +1,52 @@
+# LIBRARIES AND DATABASE
+source $env(AEQ_ROOT)/flow/common/asap7.tcl
+foreach corner $env(ASAP7_CORNERS) {
+  read_liberty -corner $corner $env(TOP_TILE_VIEWS)/aeq_tile_$corner.lib
+}
+read_db $stage_input
+source $env(AEQ_ROOT)/flow/common/asap7_design.tcl
+
+# FAST CORNER WIRES
+# setRC.tcl sets the layer RC of the first corner only, and the fast corner is then timed without wire load
+# (EST-0018). Its lines are applied again to every other corner.
+set rc_file [open $env(FLOW_HOME)/platforms/asap7/setRC.tcl]
+set rc_lines [split [read $rc_file] \n]
+close $rc_file
+foreach corner [lrange $env(ASAP7_CORNERS) 1 end] {
+  foreach line $rc_lines {
+    if {[regexp {^set_(layer|wire)_rc } $line]} {
+      {*}$line -corner $corner
+    }
+  }
+}
+
+# CONSTRAINTS
+proc read_constraints {} {
+  global env
+  read_sdc $env(AEQ_ROOT)/constraints/aeq_func.sdc
+}
+
+# The functional SDC holds scan_en at 0. Hold repair frees it, so that the shift paths are repaired as well. Setup
+# from scan_en stays out: it is static in function and has the 10 ns period in shift, and setup repair with the
+# enable free stalled on its 5,900-pin net.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+proc hold_scan_enable {} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+set block [ord::get_db_block]
+
+# Setup and hold slack at every corner, in ps
+proc report_corners {label} {
+  global env
+  foreach corner $env(ASAP7_CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $label $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+}
