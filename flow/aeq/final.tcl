@@ -1,6 +1,8 @@
 set stage_input $env(TOP_BUILD)/route.odb
 source $env(AEQ_ROOT)/flow/aeq/session.tcl
 
+source $env(AEQ_ROOT)/flow/aeq/names.tcl
+
 # FILLER
 # Plain fillers only. Decap cells placed after routing can break spacing to the wires.
 set fillers {}
@@ -21,3 +23,6 @@ write_verilog -remove_cells $fillers $env(TOP_BUILD)/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $env(TOP_BUILD)/6_final.spef
+foreach corner $env(ASAP7_CORNERS) {
+  file delete $env(TOP_BUILD)/6_final_$corner.spef
+}

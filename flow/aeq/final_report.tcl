@@ -4,14 +4,20 @@ source $env(AEQ_ROOT)/flow/aeq/session.tcl
 # TIMING ON EXTRACTED WIRES
 # The committed SDC of the mode is read as sign-off reads it, so scan_en keeps its case analysis here. The SPEF is
 # read again after the SDC, because a load set later is timed wrongly until then.
+# A top written from the global routes has an estimate for each corner instead.
 set mode $env(TOP_MODE)
+proc final_spef {corner} {
+  global env
+  set estimate $env(TOP_BUILD)/6_final_$corner.spef
+  return [expr {[file exists $estimate] ? $estimate : "$env(TOP_BUILD)/6_final.spef"}]
+}
 foreach corner $env(ASAP7_CORNERS) {
-  read_spef -corner $corner $env(TOP_BUILD)/6_final.spef
+  read_spef -corner $corner [final_spef $corner]
 }
 set ::clock_tree_built 1
 read_sdc $env(AEQ_ROOT)/constraints/aeq_$mode.sdc
 foreach corner $env(ASAP7_CORNERS) {
-  read_spef -corner $corner $env(TOP_BUILD)/6_final.spef
+  read_spef -corner $corner [final_spef $corner]
 }
 
 set report [open $env(TOP_BUILD)/final_report_$mode.txt w]

@@ -259,7 +259,7 @@ foreach iterm [$scan_net getITerms] {
 set bin_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
 set bin_index 0
 dict for {bin iterms} $scan_bins {
-  set bin_buffer [odb::dbInst_create $block $bin_master scan_en_group_$bin_index]
+  set bin_buffer [odb::dbInst_create $block $bin_master scan_en_buffer_$bin_index]
   set bin_net [odb::dbNet_create $block scan_en_group_$bin_index]
   set points {}
   foreach iterm $iterms {

@@ -38,7 +38,7 @@ define top_stage
 	  || (tail -n 40 $(TOP_BUILD)/logs/$(1).log; exit 1)
 endef
 
-.PHONY: top-bumps top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-gds top-final top-report top-clean
+.PHONY: top-final-unrouted top-bumps top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-gds top-final top-report top-clean
 
 # TILE VIEWS
 # Abstract and timing views of the tile, one corner a session.
@@ -90,6 +90,12 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb $(TOP_DIR)/route.tcl
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/route.odb $(TOP_DIR)/final.tcl
 	$(call top_stage,final,,$(TOP_DIR)/final.tcl)
+
+# FINAL VIEWS FROM THE GLOBAL ROUTES
+# While the detailed router cannot finish, 6_final is written from the global routes, so that sign-off and the own
+# checks judge everything else. Its parasitics are the global-route estimate and its GDS has no signal wires.
+top-final-unrouted: $(TOP_BUILD)/grt.odb $(TOP_DIR)/final_unrouted.tcl $(TOP_DIR)/names.tcl
+	$(call top_stage,final_unrouted,,$(TOP_DIR)/final_unrouted.tcl)
 
 # GDS
 # The routed DEF is streamed with the cells' GDS and the routed tile's GDS. The KLayout technology file is made
