@@ -235,3 +235,46 @@ What failed or went unchecked
   changes at the next rebuild from global placement.
 * The 477 dummy loads that the tree builder adds to balance its leaves are
   counted among the cells.
+
+Sign-off
+--------
+
+A whole run, ``signoff run signoff/aeq_tile.toml --record -j 6``, on the
+final database of 07:36 (commit ``fbc347e``, RTL ``6d0d56d``) signed the tile
+off in 30 minutes. It wrote the tile's figures to ``runs/signoff.csv``::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 59 s
+    PASS  size         2 of 2 items passed, 69 s
+    PASS  grid         7 of 7 items passed, 72 s
+    PASS  structure    6 of 6 items passed, 75 s
+    PASS  design       14 of 14 items passed, 92 s
+    PASS  parasitics   3 of 3 items passed, 218 s
+    PASS  electrical   13 of 13 items passed, 218 s
+    PASS  slack        36 of 36 items passed, 221 s
+    PASS  corners      11 of 11 items passed, 227 s
+    PASS  equiv        6 of 6 items passed, 278 s
+    PASS  lvs          7 of 7 items passed, 289 s
+    PASS  macros       7 of 7 items passed, 600 s
+    PASS  crossings    2 of 2 items passed, 641 s
+    PASS  exceptions   3 of 3 items passed, 747 s
+    PASS  constrained  19 of 19 items passed, 748 s
+    PASS  clocks       10 of 10 items passed, 748 s
+    PASS  sdc          20 of 20 items passed, 749 s
+    PASS  bench        15 of 15 items passed, 1260 s
+    PASS  routing      6 of 6 items passed, 1394 s
+    PASS  coverage     3 of 3 items passed, 1453 s
+    PASS  power        3 of 3 items passed, 1519 s
+    PASS  rtl          6 of 6 items passed, 1631 s
+    PASS  gatesim      24 of 24 items passed, 1714 s
+    PASS  drc          3 of 3 items passed, 1752 s
+    PASS  ir           2 of 2 items passed, 1762 s
+    PASS  mutants      2 of 2 items passed, 1816 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS aeq_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, r
