@@ -94,3 +94,15 @@ standard-cell area without the SRAMs or tiles.
      - 71,539
      - 7,117
      - ``aeq_tile_routed.rst``
+   * - ``top-r2``
+     - ``d8d5887``
+     - ``aeq``
+     - global route; final views from it (``e5d8880``)
+     - -408.3
+     - -69.5
+     - -191.6
+     - 257,926
+     - not run
+     - 38,605
+     - 5,059
+     - ``aeq_top_routed.rst``

@@ -11,63 +11,102 @@ crossings; the partition `aeq_tile`, one per symbol lane and output
 polarization, is hardened once and placed eight times, with two
 `fakeram_256x64` SRAMs each.
 
-![placed top with its eight tiles](doc/images/aeq_place.png)
+![routed tile](doc/images/aeq_tile_routed.png)
+
+The routed tile (run `tile-r1`). The top, with its eight tiles and the notch
+in the north-east, has reached global routing (run `top-r2`):
+
+![globally routed top](doc/images/aeq_global_route.png)
 
 ## Targets and results
 
-Figures come from the runs in `runs/runs.rst` (tile run `tile-p2` and top
-run `top-p2`, on the commits named there) and from the bench at the commit of
-this README. Timing is placed timing with ideal clocks and placement
-parasitics, not sign-off timing.
+Tile figures come from run `tile-r1` (commit `fbc347e`, RTL `6d0d56d`) and
+its sign-off run; top figures from run `top-r2` (commit `d8d5887`, same RTL);
+bench figures from the bench at the commit of this README. `runs/runs.rst`
+lists every run.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps), placed slack within 45 ps of the period | tile +16.6 ps, top +0.4 ps, TNS 0 at both | `tile-p2`, `top-p2` |
-| fabric clock | 400 MHz | met in `top-p2` (inside the SS figure above) | `top-p2` |
-| hold | 8 ps uncertainty | -5.8 ps (tile), -9.9 ps (top) at FF before any hold repair | `tile-p2`, `top-p2` |
+| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile: +11.0 ps setup at SS, extracted, signed off; top: -66.8 ps after the trees (placement parasitics), -408 ps on global routes | `tile-r1`, `top-r2` |
+| fabric clock | 400 MHz | inside the top's figures above | `top-r2` |
+| hold | 8 ps uncertainty | tile +5.9 ps (FF, extracted, signed off); top +6.8 ps after the trees, -191.6 ps on global routes | `tile-r1`, `top-r2` |
 | throughput | 4 symbols per cycle | 4.0 symbols per cycle and polarization (`bench_symbols_per_cycle`) | bench run `test=workload` |
-| tap update loop | at most 10 core cycles | 9, checked by an RTL assertion in every bench run | bench |
-| SLVT share | at most 28% of cells | tile 0%, top's own cells 21.3%, whole block 1.3% | `tile-p2`, `top-p2` |
-| partition utilization | 54% (routed) | 47.8% placed; routing not run | `tile-p2` |
-| top channels | at most 12 um wide | 11.880 um (horizontal), 11.988 um (vertical) | `top-p2` |
-| size | about 26,000 cells a tile, 15,000 top, 223,000 whole (locked: 52,000 and 30,000) | tile 67,964 synthesized and 68,903 placed, top 35,714 placed, whole block 587,000 placed | `tile-p2`, `top-p2` |
-| static IR drop | at most 3% per rail | not run | |
+| tap update loop | at most 10 core cycles | 9, by an RTL assertion in every bench run and counted in the netlists | bench, `make check-metrics` |
+| SLVT share | at most 28% of cells | tile 0.5%, top 19.0%, whole block 1.7% | `make check-metrics` on `tile-r1` and the top's tree database |
+| partition utilization | 54% (routed) | 49.7% routed | `tile-r1` |
+| top channels | at most 12 um wide | 11.880 um (H), 11.340 um (H1 east), 11.952 and 11.964 um (V0, V1) | `make check-metrics` |
+| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 66,319 logic cells synthesized, 71,539 routed; top 30,048 logic cells synthesized | sign-off `size`, `tile-r1` |
+| static IR drop | tile 0.75%, top 2.25% | tile 0.30% | sign-off `ir`, `tile-r1` |
+| tile power | | 35.2 mW on the workload at 1.1 GHz (SS) | sign-off `power`, `tile-r1` |
 | bench coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 control | 28 of 30, 16 of 20 | `signoff --only mutants` |
 
+## RTL freeze
+
+The RTL is frozen at commit `6d0d56d`. Later changes need a reason from a
+report, a review or a failing test. The top's outline, from the database of
+`top-r2`, is an L in a bounding box of 565.164 x 437.400 um (247,202 um2,
+which sign-off reports as `die_area_um2`), whose north-east quarter is cut
+away; the L itself covers 185,402 um2.
 
 ## Status
 
 Closed:
 
-* Specification, interface, floorplan and integration notes in `doc/`, and the
-  review table of all fourteen findings of the plan's review
-  (`doc/design_review.rst`).
-* Reference model, vectors and a self-checking bench of ten runs; all pass,
-  with 100% line and branch coverage and the mutant bars met.
-* The whole RTL at `TAPS` = 3 (chosen from the first synthesis counts).
-* SDC by mode for both levels, synthesis, and the project's own floorplan,
-  grid, scan swap, scan stitching (tile) and placement stages for both levels.
-  Both levels are placed at full size within the placed-slack target at SS.
-* CI: `make ci` passed from a clean clone of commit `c23a4d5` (8 steps, 0 failed, about 20 minutes on 15 cores).
+* Specification, interface, floorplan and integration notes in `doc/`, and
+  the review table with the fourteen findings of the plan's review and the
+  four cases of its second review (`doc/design_review.rst`).
+* Reference model, vectors and a self-checking bench of twelve runs; all
+  pass, with 100% line and branch coverage and the mutant bars met.
+* The second review's cases: an AHB transfer in the first two `hclk` cycles
+  after `hresetn` rises is now held and carried out (it was dropped); a
+  fabric reset that cuts an `APPLY` no longer loads the snapshot; the other
+  cases were already handled and now have runs (`reinit`, `apply_reset`,
+  `registers`, `fabric_reset`).
+* The tile from RTL to GDS: scan (four chains of 1,510 flops), clock tree,
+  routing with no overflow and no router marker, hold repair on extracted
+  parasitics, GDS, and views for the top written one corner a session.
+  `signoff run signoff/aeq_tile.toml --record` gives SIGNOFF PASS (27 checks,
+  DRC and LVS included) on the database of `tile-r1`
+  (`runs/aeq_tile_routed.rst`).
+* Top scan: four core chains through the top and all eight tiles (13,359 or
+  13,360 flops) and one `hclk` chain (771 flops), checked by a shift
+  simulation; clock trees and repair.
+* The project's own checks (`make own-checks`, `runs/own_checks.rst`): scan
+  shift through every chain at both levels, four-state reset simulation,
+  flat timing, and the metrics above. Each was seen to fail on a bad input.
+* CI (`make ci`) with coverage in the bench step from the RTL freeze on.
 
 Open:
 
-* Not signed off. No clock tree, routing, GDS or full `signoff run` yet;
-  hold is not repaired.
-* The top's own scan chains and their join through the tiles are not
-  stitched; `scan_out` is tied low in the RTL and stays so in the top's
-  netlist.
-* The tile's placed utilization is 47.8% against 54% routed; the outline
-  is held until the first routed tile.
+* Not signed off. The top does not route: the placement stage spreads the
+  transport registers along the channels, so their nets cross the tiles,
+  where only M7 is free, and global routing overflows (257,926). The
+  detailed router could not finish its first iteration. The next pass
+  places each tile's transport registers in a region at its pin group
+  (`runs/aeq_top_routed.rst`).
+* The top's sign-off runs are on a final database written from the global
+  routes (`make top-final-unrouted`): no signal wires, global-route
+  parasitics. Placement, grid, macros, levels, size, structure, crossings,
+  bench, coverage, mutants and gatesim pass there. Routing fails, every
+  check that needs extracted wires cannot run, DRC and LVS of the top were
+  not run, and equivalence and the RTL match fail on the tiles' scan inputs
+  and on renamed accumulator registers. Each is a row of `signoff/pending`.
+* Flat timing (`make check-flat-timing`) ran on the routed tile and the
+  top's global-route parasitics: func SS setup -1151 ps into the tiles, hold
+  -196.8 ps at FF. The tile's utilization is 49.7% where the outline was
+  meant for 54%.
+* The top's clock tree reaches 774 ps at SS and balances the tiles with the
+  insertion delay of their Liberty view (139 to 165 ps), while sign-off
+  reads 247.6 ps at the tile's own registers with the tile's port driver;
+  the difference has not been resolved.
+* The tile's scan stitching leaves the old port buffers on `scan_out`; the
+  tile's final stage removes them, and the stitching script still has to be
+  fixed at the next rebuild from placement.
 * Cell counts are about 2.6 times the plan's estimates (the ASAP7 cells that
-  ABC's area script maps to are small); the locked limits are 52,000 (tile)
-  and 30,000 (top), and synthesis is within 1.5 times them.
-* Six mutants survive the bench (two of the 30 random, four of the 20 in
-  control logic), within the bars; `runs/bench.rst` lists each with the
-  reason it is not caught. Two of them were not analysed.
-* The FF timing figures of placement carry no wire capacitance.
-
+  ABC's area script maps to are small); synthesis is within 1.5 times the
+  locked limits.
+* Six mutants survive the bench, within the bars (`runs/bench.rst`).
 
 ## Layout of the repository
 
@@ -82,7 +121,7 @@ Open:
 | `designs/` | design description of each level for `signoff` |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `scripts/` | CI, the floorplan and scan check |
+| `scripts/` | CI, the floorplan and scan check, and the own checks (`scripts/checks/`) |
 
 ## Tools
 
@@ -98,13 +137,17 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/aeq.toml --only lock,design,bench,mutants`, the
-tile through synthesis, floorplan, power grid and global placement with its
-constraint, macro, supply, floorplan and scan checks, the tile's views and the
-top's synthesis, and `signoff run --early` on both levels.
+It runs `signoff run signoff/aeq.toml --only lock,design,bench,coverage,mutants`,
+the tile through synthesis, floorplan, power grid and global placement with
+its constraint, macro, supply, floorplan and scan checks, the tile's views
+and the top's synthesis, and `signoff run --early` on both levels.
 
-Other targets: `make bench` (the ten bench runs), `make vectors` (the
-reference vectors), `make tile-place tile-report` and `make top-place
-top-report` (each level through placement, with its report and picture), and
-`make images`, which reduces those pictures into `doc/images` with
-ImageMagick.
+`make signoff` builds both levels from the sources to GDS (`tile-final`,
+`top-views`, `top-final`), runs `signoff` on each level and then the
+project's own checks (`make own-checks`). It takes several hours.
+
+Other targets: `make bench` (the twelve bench runs), `make vectors` (the
+reference vectors), `make tile-final tile-final-report`, `make top-place
+top-report`, `make top-final-unrouted` (the top's final views from its
+global routes), `make own-checks` and `make own-checks-selftest`, and `make
+images`, which reduces the layout pictures into `doc/images` with ImageMagick.
