@@ -148,15 +148,95 @@ the picture of the globally routed top (cells and pins; the routes are guides
 only).
 
 
+Final views from the global routes
+----------------------------------
+
+So that sign-off and the own checks could judge the rest of the top, its
+final database was written from ``grt.odb`` of ``top-r2`` by ``make
+top-final-unrouted`` (``final_unrouted.tcl``): fill, ``6_final.odb``, DEF and
+netlist, and one SPEF a corner from the global-route estimate. The GDS merge
+then took the cells and the tile's GDS, with no signal wires. Before that,
+signoff's Verilog export stopped in yosys on 102 scan enable buffers that
+shared their nets' names (``scan_en_group_N``)::
+
+    ERROR: Cannot add cell `\scan_en_group_0' because a signal with the same name was already created
+
+The placement stage now names them ``scan_en_buffer_N``, and ``names.tcl``
+renames them in databases placed before.
+
+The final report on these parasitics (``final_report_func.txt``)::
+
+    func   SS  setup WNS   -403.7 ps  TNS   -54455.2 ps  hold WNS   -167.2 ps
+    func   FF  setup WNS   -176.6 ps  TNS    -1700.4 ps  hold WNS   -189.9 ps
+    cells 38605 (5059.0 um2), SLVT 19.0%, physical cells 1313289
+     1000.5 source latency u_xport_win_y3/q[31]$_DFF_P_/CLK ^
+     -430.9 target latency u_tile_y3/clk ^
+
+Sign-off in three runs, each with its own ``--out``. Layout and timing
+(``--only layout,timing``)::
+
+    ERROR parasitics   0 of 1 items passed, 172 s
+    ERROR slack        0 of 1 items passed, 173 s
+    ERROR clocks       0 of 1 items passed, 173 s
+    ERROR electrical   0 of 1 items passed, 173 s
+    ERROR sdc          0 of 1 items passed, 173 s
+    ERROR constrained  0 of 1 items passed, 173 s
+    ERROR corners      5 of 6 items passed, 173 s
+    ERROR exceptions   0 of 1 items passed, 173 s
+    N/A   antenna      the kit has no antenna rules
+    ERROR power        0 of 1 items passed, 246 s
+    ERROR ir           0 of 1 items passed, 246 s
+    PASS  placement    4 of 4 items passed, 263 s
+    FAIL  routing      4 of 6 items passed, 394 s
+    PASS  grid         7 of 7 items passed, 556 s
+    PASS  macros       7 of 7 items passed, 565 s
+
+Every timing check stops at extraction, which finds no routed net, and the
+routing check counts 38,867 open nets of 38,890. Logic and function
+(``--only logic,function``)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 95 s
+    PASS  design       14 of 14 items passed, 99 s
+    PASS  structure    7 of 7 items passed, 134 s
+    PASS  crossings    13 of 13 items passed, 200 s
+    FAIL  equiv        5 of 6 items passed, 224 s
+    PASS  bench        16 of 16 items passed, 377 s
+    PASS  coverage     3 of 3 items passed, 383 s
+    PASS  gatesim      24 of 24 items passed, 460 s
+    FAIL  rtl          4 of 6 items passed, 495 s
+    PASS  mutants      2 of 2 items passed, 954 s
+
+``equiv`` and ``rtl`` fail on ``u_tile_x0/scan_in[3:0]``, which the stitching
+feeds from the top's own chain segments where the RTL has the ports, and
+``rtl`` also on the accumulators of ``aeq_tap_update``, which synthesis merged
+in pairs (``acc_i[0][0..47]`` for the RTL's ``acc_i[0]`` and ``acc_i[1]``), so
+that they pair with the wrong RTL registers by name. Project
+(``--only project``)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  levels       1 of 1 items passed, 34 s
+    ERROR goals        0 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+
+``levels`` passes on the tile's whole run. ``goals`` and ``record`` have no
+figure in a run of the project group alone. DRC and LVS were not run on a
+GDS without signal wires.
+
 What failed or went unchecked
 -----------------------------
 
-* Detailed routing, fill, the final views, GDS and the final reports of the
-  full design were not reached, and no sign-off run was made on a routed top.
-  Only the early sign-off checks ran, on the CTS database. ``route.tcl``, ``final.tcl``, ``final_report.tcl`` and the
-  GDS merge ran only on the unrouted CTS database of ``top-r1``: 1,302,571
-  filler cells, a 179 MB GDS with the tile's GDS merged (the fakeram cell is
-  empty, as the platform has no layout for it), and the report and picture.
+* Detailed routing was not reached, so no sign-off run was made on a
+  routed top. The final views, GDS, final reports and sign-off runs above are
+  from the global routes. ``route.tcl`` and ``final.tcl`` have not run on a
+  routed top.
+* The top's tree balances the tile clock pins with the insertion delay of
+  the tile's Liberty view (139 to 165 ps at SS, written without a port
+  driver), while the tile's own sign-off reads 247.6 ps at its registers with
+  its port driver. Which of the two the top should balance against has not
+  been settled; flat timing of a routed top will show it.
 * The transport registers must be placed so that they fit in the channels at
   their pin groups, or the taps and windows must be split over more channels,
   before the top can route. This is the next work.

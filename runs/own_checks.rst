@@ -272,3 +272,22 @@ Not checked, and weak points
 * In the flat session the SDC's port budgets count from the mean clock arrival
   over all registers, the tiles' included, so port paths read differently from
   the top's own sign-off.
+
+Flat timing of the top's final views from the global routes
+-----------------------------------------------------------
+
+``make check-flat-timing CHECK_TOP_SPEF=build/aeq/6_final_CORNER.spef
+CHECK_THREADS=4`` on the routed tile (``tile-r1``, its SPEF under each of the
+eight instances) and the top's final database written from the global routes
+of ``top-r2``, with the global-route estimate as the top's parasitics. The
+session summaries (ps)::
+
+    func  FF setup  -575.8 TNS  -42453.0 hold -196.8 TNS -83911.3 into tiles  -575.8 -196.8 out of tiles -124.3 -103.9
+    func  SS setup -1151.0 TNS -192615.9 hold -167.2 TNS -19247.0 into tiles -1151.0 -163.3 out of tiles -533.8   20.8
+    shift FF setup   608.5 TNS       0.0 hold -196.8 TNS -61923.0 into tiles  8515.2 -196.8 out of tiles 7665.1 -103.9
+    shift SS setup   267.7 TNS       0.0 hold -167.2 TNS -14496.1 into tiles  7940.0 -163.3 out of tiles 7499.2   20.8
+
+The check fails, as it should on a top whose transport registers lie far
+from their tiles and whose clock reaches them up to 1000 ps late
+(``runs/aeq_top_routed.rst``). The figures are not sign-off timing: the
+top's wires are global-route estimates.
