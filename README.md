@@ -37,7 +37,7 @@ lists every run.
 | top channels | at most 12 um wide | 11.880 um (H), 11.340 um (H1 east), 11.952 and 11.964 um (V0, V1) | `make check-metrics` |
 | size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 66,319 logic cells synthesized, 71,539 routed; top 30,048 logic cells synthesized | sign-off `size`, `tile-r1` |
 | static IR drop | tile 0.75%, top 2.25% | tile 0.30% | sign-off `ir`, `tile-r1` |
-| tile power | | 35.2 mW on the workload at 1.1 GHz (SS) | sign-off `power`, `tile-r1` |
+| tile power | | 35.2 mW on the bench workload at 1.1 GHz, at sign-off's default power corner | sign-off `power`, `tile-r1` |
 | bench coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 control | 28 of 30, 16 of 20 | `signoff --only mutants` |
 
