@@ -75,7 +75,9 @@ Closed:
 * The project's own checks (`make own-checks`, `runs/own_checks.rst`): scan
   shift through every chain at both levels, four-state reset simulation,
   flat timing, and the metrics above. Each was seen to fail on a bad input.
-* CI (`make ci`) with coverage in the bench step from the RTL freeze on.
+* CI (`make ci`) with coverage in the bench step from the RTL freeze on:
+  8 steps passed, 0 failed, from a clean clone of `a3751c0` with an empty
+  HOME (about 21 minutes on 15 cores).
 
 Open:
 
