@@ -253,8 +253,11 @@ module aeq_tap_update #(
   // acc + ((G * STEP) >>> 13) modulo 2^30; the true sum fits in 30 bits.
   logic [PRODUCT-1:0] wide_i;
   logic [PRODUCT-1:0] wide_q;
-  logic signed [23:0] acc_i [POSITIONS];
-  logic signed [23:0] acc_q [POSITIONS];
+  // Packed, so that each 24-bit word keeps its own register names through
+  // synthesis (with unpacked arrays the netlist's accumulator registers no
+  // longer matched the RTL's by name).
+  logic [POSITIONS-1:0][23:0] acc_i;
+  logic [POSITIONS-1:0][23:0] acc_q;
   logic signed [29:0] sum_i;
   logic signed [29:0] sum_q;
   logic signed [23:0] clamped_i;
@@ -263,8 +266,8 @@ module aeq_tap_update #(
   logic               acc_enable;
   logic               acc_clk;
 
-  assign wide_i     = {30'(acc_i[0]), 13'd0} + partial_sum_i + partial_carry_i;
-  assign wide_q     = {30'(acc_q[0]), 13'd0} + partial_sum_q + partial_carry_q;
+  assign wide_i     = {30'(signed'(acc_i[0])), 13'd0} + partial_sum_i + partial_carry_i;
+  assign wide_q     = {30'(signed'(acc_q[0])), 13'd0} + partial_sum_q + partial_carry_q;
   assign sum_i      = wide_i[PRODUCT-1:13];
   assign sum_q      = wide_q[PRODUCT-1:13];
 
