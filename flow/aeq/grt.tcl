@@ -14,8 +14,7 @@ set_global_routing_layer_adjustment M4-M7 0.05
 
 # GLOBAL ROUTE
 # The tree builder gives the clock root nets a double-spacing rule. With overflow left in the channels, the global
-# router took those rules off one net at a time, ten minutes a net, so they are removed here. The overflow
-# iterations took a minute each on this die, so they are capped, and the detailed router clears what is left.
+# router took those rules off one net at a time, ten minutes a net, so they are removed here.
 set ndr_nets 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -24,7 +23,10 @@ foreach net [$block getNets] {
   }
 }
 puts "non-default rules removed from $ndr_nets nets"
-global_route -congestion_iterations 5 -congestion_report_file $env(TOP_BUILD)/congestion.rpt -allow_congestion -verbose
+# The global router is CUGR, a three-dimensional router. FastRoute routes in two dimensions and assigns layers
+# afterwards: on this die it put the vertical runs over the tiles on M3 and M5, which the tiles block, instead of
+# M7 (89,634 overflows after 5 iterations on a trial placement, where CUGR left 5,562, in 22 s).
+global_route -use_cugr -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corners "global route"
 
@@ -38,7 +40,7 @@ free_scan_enable
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 hold_scan_enable
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $env(TOP_BUILD)/congestion_repair.rpt
+global_route -end_incremental -use_cugr -allow_congestion
 check_placement -verbose
 global_connect
 

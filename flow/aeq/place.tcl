@@ -5,6 +5,9 @@ foreach corner $env(ASAP7_CORNERS) {
 read_db $env(TOP_BUILD)/pdn.odb
 source $env(AEQ_ROOT)/flow/common/asap7_design.tcl
 read_sdc $env(AEQ_ROOT)/constraints/aeq_func.sdc
+# Repair's slew limit. The tiles are timed with a BUFx4 at every input, but the kit's Liberty gives a tile pin no
+# limit, so without one repair left the 4-tile tap nets unbuffered (2.5 ns slew and 836 ps of wire at SS).
+set_max_transition 150 [current_design]
 
 # The clocks stay ideal until their trees are built. Their ports get a zero transition in place of the driving
 # cell, because the timer otherwise evaluates that cell into the whole clock net after every repair move.
@@ -52,12 +55,14 @@ $scan_buffer setLocation $scan_pin [$core yMin]
 $scan_buffer setPlacementStatus FIRM
 
 # PORT AND TRANSPORT REGISTERS
-# Every cell of a port or transport register (the flops, their output inverters and clear gates) starts at the
-# mean of the tile pins, port pins and placed cells on its nets, so a port register stands at its pin and a tile's
-# transport registers stand in the channel at its pin group. Two groups get a fixed coordinate instead: the
-# sample transport registers stand in V0 at the height of their channel, and each tap transport register stands
-# in H1, the channel that meets TOP, at the x of the tap pins of its lane 0 tile. From there its trunk runs north
-# and south on M7, and for the second Y column east along H1.
+# Every cell of a port or tile transport register (the flops, their output inverters and clear gates) starts at
+# the mean of the tile pins and port pins on its nets, so a port register stands at its pin and a tile's transport
+# registers stand in the channel at its pin group. Cells of other groups do not count: the X and Y window
+# registers of a lane share their inputs, and the configuration bits reach all eight, so counting placed cells
+# pulled a Y tile's registers half-way to its X tile (u_xport_win_y2 spread from x = 129 to 450 um). Two groups
+# get a fixed coordinate instead: the sample transport registers stand in V0 at the height of their port
+# registers, and each tap transport register stands in H1, the channel that meets TOP, at the x of the tap pins of
+# its lane 0 tile. From there its trunk runs north and south on M7, and for the second Y column east along H1.
 set skipped_nets {}
 foreach port {clk hclk scan_en} {
   lappend skipped_nets [[$block findBTerm $port] getNet]
@@ -68,7 +73,7 @@ proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc net_anchors {inst group_name} {
+proc net_anchors {inst group_name use_cells} {
   global skipped_nets
   set points {}
   foreach iterm [$inst getITerms] {
@@ -86,7 +91,7 @@ proc net_anchors {inst group_name} {
       }
       if {[[$owner getMaster] isBlock]} {
         lappend points [box_centre [$other getBBox]]
-      } elseif {[$owner isPlaced] && [lindex [split [$owner getName] /] 0] ne $group_name} {
+      } elseif {$use_cells && [$owner isPlaced] && [lindex [split [$owner getName] /] 0] ne $group_name} {
         lappend points [box_centre [$owner getBBox]]
       }
     }
@@ -106,10 +111,10 @@ proc mean_point {points} {
 
 # Cells with no outside anchor, such as a flop between its clear gate and its inverter, take the mean of their
 # neighbours in the group.
-proc place_group {group_name cells {fixed_x ""} {fixed_y ""}} {
+proc place_group {group_name cells use_cells {fixed_x ""} {fixed_y ""}} {
   set targets [dict create]
   foreach inst $cells {
-    set points [net_anchors $inst $group_name]
+    set points [net_anchors $inst $group_name $use_cells]
     if {[llength $points]} {
       dict set targets $inst [mean_point $points]
     }
@@ -171,26 +176,29 @@ foreach pass {port tile tap sample} {
       continue
     }
     switch $kind {
-      sample { place_group $group_name $cells $v0_middle }
+      sample { place_group $group_name $cells 1 $v0_middle }
       tap {
+        # Only the tap pins count. The clock, scan enable and clear nets reach every tile, and counting their pins
+        # put the X tap registers 47 um east of the X tiles' tap pins, at the corner of V0 and H1.
         set lane_zero_pins {}
         foreach inst $cells {
           foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $skipped_nets} {
               continue
             }
             foreach other [$net getITerms] {
-              if {[string match {u_tile_[xy]0} [[$other getInst] getName]]} {
+              if {[string match {u_tile_[xy]0} [[$other getInst] getName]] && \
+                [string match tap_* [[$other getMTerm] getName]]} {
                 lappend lane_zero_pins [box_centre [$other getBBox]]
               }
             }
           }
         }
         set tap_x [ord::dbu_to_microns [lindex [mean_point $lane_zero_pins] 0]]
-        place_group $group_name $cells $tap_x $h1_middle
+        place_group $group_name $cells 0 $tap_x $h1_middle
       }
-      default { place_group $group_name $cells }
+      default { place_group $group_name $cells 0 }
     }
     puts "$group_name: [llength $cells] cells"
   }

@@ -2,8 +2,8 @@ set stage_input $env(TOP_BUILD)/place_repair.odb
 source $env(AEQ_ROOT)/flow/aeq/session.tcl
 
 # SCAN CHAINS
-# Chains 0 to 3 each take a quarter of the top's clk flops and then run through the eight tiles in the order that
-# the RTL already connects them (x0 to x3, then y0 to y3). Chain 4 takes the hclk flops. The top's flops are
+# Chains 0 to 3 each run through the eight tiles in the order that the RTL already connects them (x0 to x3, then
+# y0 to y3) and then through a quarter of the top's clk flops. Chain 4 takes the hclk flops. The top's flops are
 # stitched along a Hilbert curve over the die, so neighbours in a chain are neighbours on the die, and each
 # quarter is a compact region.
 set die [$block getDieArea]
@@ -173,16 +173,17 @@ for {set chain 0} {$chain <= $chain_count} {incr chain} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set segment [lindex $segments $chain]
 
-  # The top segment of a core chain ends at the first tile's scan input, and the last tile drives scan_out.
+  # A core chain enters the tiles as the RTL connects them (scan_in to x0, x0 to x1 and so on up to y3), and the
+  # top's segment follows the last tile, so that every tile scan input keeps its RTL driver. The hclk chain is
+  # the top's segment alone, between its scan_in and scan_out pins.
   if {$chain < $chain_count} {
-    set segment_end [[$block findInst [lindex $tile_order 0]] findITerm "scan_in\[$chain\]"]
     set tail [[$block findInst [lindex $tile_order end]] findITerm "scan_out\[$chain\]"]
-    set end_point [box_centre [$segment_end getBBox]]
+    set start_point [box_centre [$tail getBBox]]
   } else {
-    set segment_end ""
-    set end_point [box_centre [$scan_out getBBox]]
+    set tail ""
+    set start_point [box_centre [$scan_in getBBox]]
   }
-  set start_point [box_centre [$scan_in getBBox]]
+  set end_point [box_centre [$scan_out getBBox]]
   set forward [expr {[distance $start_point [box_centre [[lindex $segment 0] getBBox]]] + \
     [distance [box_centre [[lindex $segment end] getBBox]] $end_point]}]
   set backward [expr {[distance $start_point [box_centre [[lindex $segment end] getBBox]]] + \
@@ -202,21 +203,25 @@ for {set chain 0} {$chain <= $chain_count} {incr chain} {
     error "chain $chain: segment ends on [[lindex $segment end] getName]"
   }
 
-  # Input buffer
-  set in_net [$scan_in getNet]
-  if {$in_net eq "NULL"} {
-    set in_net [odb::dbNet_create $block scan_in_$chain]
-    $scan_in connect $in_net
+  # Into the segment: from the last tile's scan output, or through a buffer at the scan_in pin
+  if {$tail ne ""} {
+    set link_net [output_net $tail scan_tail_$chain]
+  } else {
+    set in_net [$scan_in getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $block scan_in_$chain]
+      $scan_in connect $in_net
+    }
+    foreach iterm [$in_net getITerms] {
+      $iterm disconnect
+    }
+    set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+    set link_net [odb::dbNet_create $block scan_in_link_$chain]
+    [$in_buffer findITerm A] connect $in_net
+    [$in_buffer findITerm Y] connect $link_net
+    place_at_pin $in_buffer $scan_in
   }
-  foreach iterm [$in_net getITerms] {
-    $iterm disconnect
-  }
-  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
-  set link_net [odb::dbNet_create $block scan_in_link_$chain]
-  [$in_buffer findITerm A] connect $in_net
-  [$in_buffer findITerm Y] connect $link_net
   [[lindex $segment 0] findITerm SI] connect $link_net
-  place_at_pin $in_buffer $scan_in
 
   # Flop to flop
   for {set index 1} {$index < [llength $segment]} {incr index} {
@@ -226,22 +231,13 @@ for {set chain 0} {$chain <= $chain_count} {incr chain} {
   }
   set segment_net [output_net [[lindex $segment end] findITerm QN] scan_segment_$chain]
 
-  # Through the tiles
-  if {$segment_end ne ""} {
-    $segment_end disconnect
-    $segment_end connect $segment_net
-    set tail_net [output_net $tail scan_tail_$chain]
-  } else {
-    set tail_net $segment_net
-  }
-
   # Output buffer, in place of the tie cell that held the port low
   set old_net [$scan_out getNet]
   $scan_out disconnect
   set out_net [odb::dbNet_create $block scan_out_link_$chain]
   $scan_out connect $out_net
   set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
-  [$out_buffer findITerm A] connect $tail_net
+  [$out_buffer findITerm A] connect $segment_net
   [$out_buffer findITerm Y] connect $out_net
   place_at_pin $out_buffer $scan_out
   if {$old_net ne "NULL"} {

@@ -24,6 +24,8 @@ foreach corner [lrange $env(ASAP7_CORNERS) 1 end] {
 proc read_constraints {} {
   global env
   read_sdc $env(AEQ_ROOT)/constraints/aeq_func.sdc
+  # Repair's slew limit, as in placement: a tile pin has no limit of its own.
+  set_max_transition 150 [current_design]
 }
 
 # The functional SDC holds scan_en at 0. Hold repair frees it, so that the shift paths are repaired as well. Setup
