@@ -3,7 +3,7 @@ source $env(AEQ_ROOT)/flow/aeq/session.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE
-# TOP_DRT_ARGS can cap the router's iterations for a trial run (-droute_end_iter N); the full flow leaves it empty.
+# TOP_DRT_ARGS caps the router's iterations (-droute_end_iter N, 30 in top.mk).
 set trial_args [expr {[info exists env(TOP_DRT_ARGS)] ? $env(TOP_DRT_ARGS) : ""}]
 detailed_route -output_drc $env(TOP_BUILD)/route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$trial_args
 check_antennas

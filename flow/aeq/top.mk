@@ -38,7 +38,7 @@ define top_stage
 	  || (tail -n 40 $(TOP_BUILD)/logs/$(1).log; exit 1)
 endef
 
-.PHONY: top-final-unrouted top-bumps top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-gds top-final top-report top-clean
+.PHONY: top-final-unrouted top-bumps top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-post-route top-gds top-final top-report top-clean
 
 # TILE VIEWS
 # Abstract and timing views of the tile, one corner a session.
@@ -84,11 +84,20 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/scan.odb $(TOP_DIR)/cts.tcl $(AEQ_ROOT)/const
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_DIR)/grt.tcl
 	$(call top_stage,grt,,$(TOP_DIR)/grt.tcl)
 
-TOP_DRT_ARGS ?=
+# The detailed router stops after 30 iterations, so that a run with markers left still ends, and the markers then
+# stand in route_drc.rpt and in sign-off's drc check.
+TOP_DRT_ARGS ?= -droute_end_iter 30
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb $(TOP_DIR)/route.tcl
 	$(call top_stage,route,TOP_DRT_ARGS="$(TOP_DRT_ARGS)",$(TOP_DIR)/route.tcl)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/route.odb $(TOP_DIR)/final.tcl
+# Extraction runs in a session of its own, because it drops the router's patches from the database it reads.
+$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(TOP_DIR)/extract.tcl
+	$(call top_stage,route_extract,TOP_DB=$(abspath $(TOP_BUILD))/route.odb TOP_SPEF=$(abspath $@),$(TOP_DIR)/extract.tcl)
+
+$(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_DIR)/post_route.tcl
+	$(call top_stage,post_route,,$(TOP_DIR)/post_route.tcl)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/post_route.odb $(TOP_DIR)/final.tcl
 	$(call top_stage,final,,$(TOP_DIR)/final.tcl)
 
 # FINAL VIEWS FROM THE GLOBAL ROUTES
@@ -136,6 +145,7 @@ top-scan: $(TOP_BUILD)/scan.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-grt: $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/route.odb
+top-post-route: $(TOP_BUILD)/post_route.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/final_report_func.txt $(TOP_BUILD)/final_report_shift.txt
 	cat $(TOP_BUILD)/final_report_func.txt $(TOP_BUILD)/final_report_shift.txt
