@@ -30,23 +30,11 @@ global_route -use_cugr -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corners "global route"
 
-# REPAIR ON ROUTED WIRES
-# One incremental reroute takes both repairs.
-global_route -start_incremental
-repair_design
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 60
-free_scan_enable
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
-hold_scan_enable
-detailed_placement
-global_route -end_incremental -use_cugr -allow_congestion
-check_placement -verbose
-global_connect
-
-estimate_parasitics -global_routing
+# REPAIR
+# None at this stage. Repair with incremental rerouting spent over 25 minutes in its first pass of repair_design
+# on this die without finishing, so setup and hold are repaired once, on the extracted parasitics after detailed
+# routing (post_route.tcl).
 report_clock_skew -digits 1
-report_corners "repaired"
 
 # ANTENNAS
 # The kit's technology LEF states no antenna rules, so there is nothing for repair_antennas to fix. The check is

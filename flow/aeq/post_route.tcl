@@ -10,7 +10,8 @@ read_constraints
 report_corners "routed"
 
 # REPAIR ON EXTRACTED PARASITICS
-# Setup and then hold, with scan_en free for hold as in the earlier stages. Only nets whose pins change or move
+# Slew and load first, then setup and hold, with scan_en free for hold as in the earlier stages. This is the top's
+# only repair after the clock trees (see grt.tcl). Only nets whose pins change or move
 # lose their wires and are routed again.
 proc net_pins {block} {
   set pins {}
@@ -29,6 +30,7 @@ proc net_pins {block} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 set before [net_pins $block]
+repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 10 -max_iterations 60
 free_scan_enable
 repair_timing -hold -hold_margin 6 -max_buffer_percent 10
