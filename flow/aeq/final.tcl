@@ -1,4 +1,4 @@
-set stage_input $env(TOP_BUILD)/post_route.odb
+set stage_input $env(TOP_BUILD)/$env(TOP_FINAL_INPUT).odb
 source $env(AEQ_ROOT)/flow/aeq/session.tcl
 
 source $env(AEQ_ROOT)/flow/aeq/names.tcl

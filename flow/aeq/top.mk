@@ -97,8 +97,12 @@ $(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(TOP_DIR)/extract.tcl
 $(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_DIR)/post_route.tcl
 	$(call top_stage,post_route,,$(TOP_DIR)/post_route.tcl)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/post_route.odb $(TOP_DIR)/final.tcl
-	$(call top_stage,final,,$(TOP_DIR)/final.tcl)
+# The final stage starts from the routed database. The post-route repair stage is built on request
+# (TOP_FINAL_INPUT=post_route): its incremental global route of some 3,400 changed nets had not ended after 40
+# minutes with either router, so the top's final views come from the routes without repair.
+TOP_FINAL_INPUT ?= route
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_INPUT).odb $(TOP_DIR)/final.tcl
+	$(call top_stage,final,TOP_FINAL_INPUT=$(TOP_FINAL_INPUT),$(TOP_DIR)/final.tcl)
 
 # FINAL VIEWS FROM THE GLOBAL ROUTES
 # While the detailed router cannot finish, 6_final is written from the global routes, so that sign-off and the own
