@@ -37,8 +37,8 @@ vectors:
 
 # LAYOUT PICTURES
 # The pictures in doc/images are reduced from the pictures that each level's reports write (ImageMagick).
-images: build/aeq_tile/place.png build/aeq/place.png build/aeq_tile/final.png build/aeq/grt.png
+images: build/aeq_tile/place.png build/aeq/place.png build/aeq_tile/final.png build/aeq/final.png
 	convert build/aeq_tile/place.png -resize 700x -colors 32 doc/images/aeq_tile_place.png
 	convert build/aeq/place.png -resize 700x -colors 32 doc/images/aeq_place.png
 	convert build/aeq_tile/final.png -resize 700x -colors 32 doc/images/aeq_tile_routed.png
-	convert build/aeq/grt.png -resize 700x -colors 32 doc/images/aeq_global_route.png
+	convert build/aeq/final.png -resize 700x -colors 32 doc/images/aeq_routed.png

@@ -151,16 +151,18 @@ The top's cells fall into three groups, all found by instance name:
 * Transport registers (``u_xport_*``) stand in the channels. Those of a tile
   (reset, control, window, symbols, gradients) sit in the channel at the
   tile's pin group, the sample transport registers in V0 at the height of
-  the channel that their bits came through, and each tap transport register
-  in H1 at the x of the tap pins of its lane 0 tile.
+  their port registers, and each tap transport register in H1 at the x of
+  the tap pins of its lane 0 tile (x = 118 to 136 um for X, 238 to 255 um
+  for Y).
 * Everything else is the top's own logic and is placed in TOP.
 
 ``place.tcl`` runs these steps:
 
 #. ``scan_en`` gets a buffer at its pin, so the port drives one load.
-#. Every cell of a port or transport register (flop, output inverter and
-   clear gate) is put at the mean position of the tile pins, port pins and
-   already placed cells on its nets, or at the fixed coordinate of its group.
+#. Every cell of a port or tile transport register (flop, output inverter
+   and clear gate) is put at the mean position of the tile pins and port
+   pins on its nets, or at the fixed coordinate of its group. Cells of other
+   groups do not count, nor do the clock, scan enable and clear nets.
 #. The other cells are spread at random over TOP, and the legalizer places
    everything. Each register lands on the free site nearest its target, in
    the channel beside its pin group or at its edge. The registers are then
@@ -175,15 +177,18 @@ The top's cells fall into three groups, all found by instance name:
 
 Repair can put buffers anywhere, the channels included.
 
-Global routing showed that this placement does not yet hold. About 4,000
-cells of window, gradient and symbol transport registers compete for the
-channel sites at the tiles' pin groups, and the legalizer pushes the rest
-along the channels: the cells of ``u_xport_win_y2`` lie between x = 109 and
-450 um, in H0 and H1 west of the Y block as well as at the pin group of
-``u_tile_y2``. Their nets then cross the X tiles and the Y block, where only M7
-is free, and global routing overflows there (257,926 gcell overflows, most on
-M3). The transport registers need regions sized for them at each pin group,
-or wider use of TOP for the Y windows, before the top can route.
+Run ``top-r2`` showed the placement of that time spreading the transport
+registers far along the channels (``u_xport_win_y2`` from x = 109 to 450 um),
+so that their nets crossed the tiles, and global routing overflowed (257,926).
+The legalizer was not the cause. Each register's target was the mean of the
+pins on its nets, placed cells of other groups included: the X and Y window
+registers of a lane share their inputs and the configuration bits reach all
+eight tiles, so a Y tile's registers were pulled towards the X tile placed
+before them. The tap registers counted the tiles' clock pins, which put the
+X tap registers at the corner of V0 and H1, 47 um east of the X tiles' tap
+pins. With targets from the group's own tile pins alone, every tile's
+registers land within the 47 um of its pin group (run ``top-r3``,
+``runs/aeq_top_r3.rst``).
 
 The floorplan stage has already swapped every DFFHQN for the SDFH of the same
 drive and Vt, with SE on ``scan_en``, so placement and its timing see the
@@ -262,10 +267,12 @@ Scan chains
 -----------
 
 ``scan_stitch.tcl`` stitches the chains on the placed database. Each of the
-four core chains takes a quarter of the top's ``clk`` flops and then runs
-through the eight tiles, entering each at the tile's ``scan_in[k]``, in the
-order that the RTL already connects them (``u_tile_x0`` to ``u_tile_x3``, then
-``u_tile_y0`` to ``u_tile_y3``). The fabric chain takes every ``hclk`` flop.
+four core chains enters ``u_tile_x0`` straight from its ``scan_in[k]`` pin and
+runs through the eight tiles in the order that the RTL already connects them
+(``u_tile_x0`` to ``u_tile_x3``, then ``u_tile_y0`` to ``u_tile_y3``), so that
+every tile's scan inputs keep their RTL drivers. From ``u_tile_y3``'s
+``scan_out[k]`` it takes a quarter of the top's ``clk`` flops and leaves at
+``scan_out[k]``. The fabric chain takes every ``hclk`` flop.
 
 .. list-table::
    :header-rows: 1
@@ -276,12 +283,12 @@ order that the RTL already connects them (``u_tile_x0`` to ``u_tile_x3``, then
      - flops
    * - 0 to 3
      - ``scan_in[k]`` to ``scan_out[k]``
-     - top (1,279 or 1,280), then 1,510 in each tile
+     - 1,510 in each tile, then top (1,279 or 1,280)
      - 13,359 or 13,360
    * - 4
      - ``scan_in[4]`` to ``scan_out[4]``
-     - top (753)
-     - 753
+     - top (771)
+     - 771
 
 * The top's flops are ordered along a Hilbert curve over the die and cut into
   four runs of equal length, so each core chain's top segment is a compact
@@ -290,9 +297,9 @@ order that the RTL already connects them (``u_tile_x0`` to ``u_tile_x3``, then
 * Each synchronizer's second stage follows its first stage directly in the
   chain, so a first stage drives only its second stage, and no segment ends
   on a first stage (a cut moves past it).
-* Every chain enters through a buffer at its ``scan_in`` pin and leaves
-  through one at its ``scan_out`` pin, which replaces the tie cell that held
-  the port low.
+* The fabric chain enters through a buffer at its ``scan_in`` pin. Every
+  chain leaves through a buffer at its ``scan_out`` pin, which replaces the
+  tie cell that held the port low.
 * The script then traces every chain from its pins through buffers, flops and
   tiles, takes the tiles' own chain lengths from the tile database, and writes
   the map for the scan shift simulation to ``build/aeq/scan_chains.txt``

@@ -252,13 +252,8 @@ and passes only when the check fails for that reason.
 Not checked, and weak points
 ----------------------------
 
-* ``flat-timing`` has not run on a routed top. ``build/aeq/6_final.odb`` and
-  its SPEF did not exist at 08:33, and ``make check-flat-timing`` fails for
-  that reason (``missing top SPEF``). One session with the tile's SPEF took
-  11 minutes, so the four need about 25 minutes with two at a time.
-* The scan and reset checks ran on the top after its clock tree, not on the
-  routed top. Routing adds no flop, but the checks must be repeated on
-  ``6_final``.
+* ``flat-timing``, ``scan-shift`` and ``reset-x`` ran on the routed top of
+  ``top-r3`` (section below).
 * ``reset-x`` simulates the tiles as RTL beside the top netlist. Icarus had
   not finished elaborating the eight tile netlists after 12 minutes.
 * If the bus controls stay unknown through the whole fabric reset,
@@ -291,3 +286,44 @@ The check fails, as it should on a top whose transport registers lie far
 from their tiles and whose clock reaches them up to 1000 ps late
 (``runs/aeq_top_routed.rst``). The figures are not sign-off timing: the
 top's wires are global-route estimates.
+
+The routed top (``top-r3``)
+---------------------------
+
+``make own-checks CHECK_THREADS=2`` on the final databases of ``tile-r2`` and
+``top-r3`` (``build/aeq_tile/6_final.*``, ``build/aeq/6_final.*`` with their
+extracted SPEF files), run on 2026-12-20 right after the final stage of ``top-r3``:
+
+* ``scan-shift``: pass. Tile chains of 1,510 flops; top chains of 13,359,
+  13,359, 13,359, 13,360 and 771 flops, now with the tiles first (chain k of
+  each tile in the order x0 to x3, y0 to y3) and the top's segment last, each
+  pattern out after exactly its length with the polarity of its inversion
+  count (13,616 cycles), and the chain map agrees.
+* ``reset-x``: pass on the RTL of ``f0016b7`` and on the routed top netlist
+  with the tiles as RTL: no control output unknown in 1,200 core and 438
+  fabric cycles, ``out_data`` fully known from core cycle 77 on.
+* ``metrics``: pass. Tile utilization 49.7%; SLVT 0.5% of the tile (71,539
+  cells), 9.3% of the top (41,435), 1.1% of the block (613,747); the 13
+  channels at their planned widths; loop 9 cycles in all eight tiles. Clock
+  arrival at the flops, extracted (min, mean, max, ps)::
+
+      aeq_tile SS clk     6040    253.7    265.4    278.3
+      aeq      SS clk     5119    568.2    659.4    730.3
+      aeq      SS hclk     773    421.0    434.5    454.5
+      aeq_tile FF clk     6040    142.8    155.6    164.3
+      aeq      FF clk     5119    369.6    429.9    499.7
+      aeq      FF hclk     773    262.4    273.0    293.3
+
+* ``flat-timing``: fail, on extracted parasitics at both levels (ps)::
+
+      mode   corner  setup WNS  setup TNS   hold WNS   hold TNS   into tiles setup/hold  out of tiles setup/hold
+      func   SS         -571.6   -19336.3      -62.0    -2849.7      -528.1      -28.8         9.3      127.3
+      func   FF         -303.3    -1538.6      -67.1   -11622.3      -202.2      -67.1       358.0       28.3
+      shift  SS          433.0        0.0      -64.8    -2587.4      7546.9      -28.8      9167.7      127.3
+      shift  FF          671.6        0.0      -67.1   -10475.5      7727.4      -67.1      9494.5       28.3
+
+  The worst setup path is the top's own (``u_xport_win_y3``, see
+  ``runs/aeq_top_r3.rst``); into the tiles the worst is -528.1 ps at SS and
+  -67.1 ps of hold at FF, on the window and tap paths that detour round the
+  corner of H1 at the notch.
+

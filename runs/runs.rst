@@ -106,3 +106,27 @@ standard-cell area without the SRAMs or tiles.
      - 38,605
      - 5,059
      - ``aeq_top_routed.rst``
+   * - ``tile-r2``
+     - ``f0016b7``
+     - ``aeq_tile``
+     - rebuilt from the sources; routed, GDS, sign-off
+     - +10.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 71,539
+     - 7,117
+     - ``aeq_top_r3.rst``
+   * - ``top-r3``
+     - ``b7fc8bb``
+     - ``aeq``
+     - detail-routed (16 markers), GDS, sign-off (``8ba3fc7``)
+     - -571.6
+     - -18.9
+     - -53.1
+     - 14,571
+     - 16
+     - 41,435
+     - 5,349
+     - ``aeq_top_r3.rst``

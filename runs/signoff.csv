@@ -1,4 +1,18 @@
 name,figure,value
+aeq,bench_cycles,10795
+aeq,bench_symbols_per_cycle,4
+aeq,cell_area_um2,5348.57
+aeq,core_area_um2,246121
+aeq,die_area_um2,247203
+aeq,excepted_endpoints,1620
+aeq,exceptions,14
+aeq,hold_slack_ns,-0.053064
+aeq,max_delays_ns,0.909
+aeq,period_ns,0.909
+aeq,setup_slack_ns,-0.571553
+aeq,synth_cells,30698
+aeq,timed_endpoints,27974
+aeq,wire_length_um,730645
 aeq_tile,bench_cycles,10795
 aeq_tile,bench_symbols_per_cycle,4
 aeq_tile,cell_area_um2,7116.94
