@@ -81,8 +81,9 @@ Closed:
   modes ran on it (results under Open).
 * Top scan: four core chains from `scan_in` through all eight tiles, as the
   RTL connects them, then through the top (13,359 or 13,360 flops), and one
-  `hclk` chain (771 flops), checked by a shift simulation; equivalence and
-  the RTL match now pass with the scan inserted.
+  `hclk` chain (771 flops), checked by a shift simulation. Equivalence and
+  the RTL match find no mismatch with the scan inserted (on `top-r3` they
+  failed only on their old pending rows).
 * The project's own checks (`make own-checks`, `runs/own_checks.rst`) on the
   routed tile and the routed top: scan shift through every chain at both
   levels and the four-state reset simulation pass; the metrics pass; flat
