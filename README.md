@@ -90,8 +90,8 @@ Closed:
   timing ran and fails (see Open). Each check was seen to fail on a bad
   input.
 * CI (`make ci`) with coverage in the bench step from the RTL freeze on:
-  8 steps passed, 0 failed, from a clean clone of `a3751c0` with an empty
-  HOME (about 21 minutes on 15 cores).
+  8 steps passed, 0 failed, from a clean clone of `e59c84f` with an empty
+  HOME (13.6 minutes on 15 cores).
 
 Open:
 
