@@ -226,3 +226,153 @@ Not checked
   word 2. In a scratch run from 6.65 core cycles after the start of the data
   phase, the reset also met the cycle before the first shadow write and words
   0 and 1, and every set was committed whole.
+
+Error saturation band and the tile survivors
+--------------------------------------------
+
+``signoff run signoff/aeq.toml --only bench,mutants -j 2`` was run on the RTL
+of ``27e971a`` before and after a new part of the ``saturation`` run (folders
+``build/mutants_work/run1`` and ``build/mutants_work/run2``). The draw on this
+commit numbers three survivors of the table above differently: the error
+saturation constant is now 25 (24 above), ``sram_active`` is 95 (96) and the
+block-mark pipe reset is 97 (98). The numbers below are those of this draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before (``run1``)
+     - after (``run2``)
+   * - bench
+     - 16 of 16, ``saturation`` 3,883 cycles
+     - 16 of 16, ``saturation`` 5,403 cycles
+   * - mutants, all modules
+     - 28 of 30 (13 and 25 survive)
+     - 29 of 30 (13 survives)
+   * - mutants, control logic
+     - 16 of 20 (91, 93, 95 and 97 survive)
+     - 16 of 20 (the same four)
+
+The twelve runs take 1.9 s of Verilator run time together in ``run2``. With
+the new vectors ``signoff run signoff/aeq_tile.toml --only bench`` passes
+(15 of 15), and coverage stays at 100% of lines (895) and of branches (277).
+
+Errors next to the saturation bound
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Mutant 25 saturates the error of ``u_tile_x3`` from 32,764 instead of from
+32,768, and no run made an error between those values. The ``saturation`` run
+now ends with a re-initialization committed at block 16 with ``R2[0]`` =
+41,086, both used edges at 0xFFFF, ``STEP_INIT`` = 0x800 and ``STEP_MIN`` =
+0x40. Block 16 carries X samples of (127, 127) and no Y signal, block 17
+carries (-127, -127), and the run ends 240 beats into block 19.
+
+* With the initial taps every X tile sees y = (254, 254), so p = 8,064, d =
+  33,022 and eI = eQ = (254 d + 128) >> 8 = 32,764 in block 16 and -32,764
+  in block 17. The Y tiles see y = 0 and no error.
+* The energies of both blocks are equal, so the update from block 17 keeps
+  the step at 0x800 and moves the X taps by a large, unclamped amount.
+* Mutant 25 changes the bound of eQ. Its tile then turns 32,764 into
+  32,767 in block 16 only, which raises that block's energy by 3,008 of
+  134,184,960. The update sees a fall, the step drops to 0x700 and the X
+  taps move 1/8 less.
+
+The generator asserts the errors of every picked X symbol in both blocks and
+the unchanged step against the model before it writes the vectors. Mutant 25
+then fails the run from cycle 4,954, the first output after the update
+reaches the FIR at beat 256*19+36, with X symbols of 0x093 where 0x09F is
+expected:
+
+.. code-block:: text
+
+   ERROR 4504095: cycle 4954: out_valid 1 out_data 1004010040100401004024c9324c9324c9324c93, expected 1 1004010040100401004027c9f27c9f27c9f27c9f
+
+Survivors that the ports cannot show
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We traced tile x0 in every cycle of the twelve runs with a scratch copy of the
+testbench, on the RTL and on copies of it with each change made by hand in
+all eight tiles. The trace held the ring decision's error, the pick and FIFO
+slot, the SRAM write selects, address and data, the written and armed flags,
+``clear_request``, ``clear_flags``, ``sym_data`` and ``grad_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what changes in the trace
+     - what stays the same
+   * - 13, inverted clock at the active-set gate of ``u_tile_x0``
+     - 58 active-set loads after power-up come at the falling edge, 454 ps
+       early; the error differs in 66 cycles, 62 of them for beat 256b'-1
+       and 4 at a tile reset, with ``error_valid`` and the write selects
+       low
+     - SRAM writes, flags and ``grad_data`` in every cycle
+   * - 91, ``CLEAR`` request kept at the commit (``u_tile_y0``)
+     - ``clear_request`` in 36,163 cycles
+     - ``clear_flags`` (51 commits with ``CLEAR``) and all after it
+   * - 93, block-cycle counter reset to 2 (``u_tile_y3``)
+     - one extra pick after each core reset, the FIFO slot by one from then
+       on, and SRAM write data inside the partial burst after each reset
+     - every burst that can be marked written, flags and ``grad_data``
+   * - 95, ``sram_active`` stuck at 1 in the SRAM 0 write select
+       (``u_tile_y1``)
+     - nothing with the mutants check's seed; with ``+verilator+seed+5`` one
+       write to SRAM 0 at address 36 in cycle 0, before the first reset edge
+     - everything from the first reset edge on
+
+Mutant 13. The ICG cell latches its enable while its clock input is low and
+gates that input. With the input inverted it becomes a falling-edge gate. The
+enable (the delayed commit or the reset) rises just after a rising edge, the
+latch takes it in the high phase and the gated clock rises at the next
+falling edge. The active registers therefore load half a cycle early, and
+they load the same values, because the shadow set changes only at rising
+edges. There is no
+glitch or extra edge, because the latch only changes while the gated clock is
+held low. The active set is read only by stage 3 of the ring decision, which
+sees the new set one cycle early. So the symbol of beat 256b'-1 is decided
+with the new set, besides those from beat 256b' on. That is the last beat of
+a block, and the gradient store picks only beats 256b+4i, so its error is
+never written. At a tile reset the defaults load half a cycle early too, and
+the symbol concerned falls in the partial burst after the reset, which is
+never streamed (in the traces its error comes while the write selects are
+low). The commit always comes with a block mark and every block mark
+resets the pick phase, so no input can place a picked symbol there. No test
+at the ports can catch the mutant in a zero-delay simulation. In a netlist it
+would show only in timing, as half-cycle paths into and out of the active
+registers.
+
+Mutant 91. ``clear_request`` reaches only ``clear_flags``, which is
+``commit & clear_request``. The core's sequencer writes all 21 shadow words
+before every commit, with address 31 last, and the commit waits for
+``commit_ready``, which only the end of that sequence sets. A core reset
+clears the sequencer, the window and transport registers cut off any write or
+commit in flight, and the tile reset that follows two cycles later clears
+``clear_request``. Every commit a tile sees is therefore preceded by a write
+to address 31 since the last commit or reset, which sets the request to the
+same value with or without the mutant.
+
+Mutant 93. ``block_cycle`` only decides the picks, and each block mark sets it
+to 0. The first mark after a reset is that of beat 0, so only the picks before
+it move, by two cycles (one more pick after each reset in the traces). Their
+records go to the partial burst that ends at tile cycle 12, which is never
+marked written because reset clears ``burst_clean``. Each record takes its
+window through ``slot_pipe``, which carries the FIFO slot of its own pick, so
+the slot offset left by the extra pick does not change the window of any later
+record.
+
+Mutant 95. ``sram_active`` is 0 only in the cycle after an edge at which reset
+was high, and that edge also set ``write_bank`` to 1. So ``~write_bank`` is 0
+whenever ``sram_active`` is 0, and the write select is the same in every cycle
+after the first reset edge. A stray write before that edge is overwritten
+before SRAM 0 can stream, because reset clears the written flags and only a
+whole burst sets one.
+
+Not checked
+^^^^^^^^^^^
+
+* No formal proof was run for mutants 13, 91, 93 and 95. The scratch traces
+  cover tile x0 with the change in all eight tiles, not the one instance that
+  the mutants check changes.
+* Mutant 97 (the block-mark pipe reset of ``u_tile_x2``) was not looked at
+  again. Its reasoning is in the table at the top of this record.

@@ -51,6 +51,10 @@ COPY_TIME = 7                # the core has surely copied a snapshot, from the e
 RESET_WINDOW = 2             # hclk edges after a fabric reset at which the registers are still in reset
 COMMIT_READY = (20, 48)      # commit ready after the data phase of an APPLY
 
+# ERROR SATURATION CASE
+BAND_R2 = 41086              # d = 33022 at p = 8064, so e = (254 d + 128) >> 8 = 32764
+BAND_STEP = 0x800
+
 
 # SIGNALS
 def channel(beats, fmt, seed, theta, phi, gain, isi, noise):
@@ -108,6 +112,8 @@ SOURCES = {
     'tilt': lambda: constant((64, 0), (0, -56)),
     'mirror': lambda: full_scale(512, 13, True),
     'noise': lambda: full_scale(512, 14, False),
+    'corner_plus': lambda: constant((127, 127), (0, 0)),
+    'corner_minus': lambda: constant((-127, -127), (0, 0)),
 }
 
 
@@ -1021,6 +1027,37 @@ def saturation(s):
     s.apply()
     s.wait_beat(14 * 256 + 60)
     s.read_taps([tap(0, 0, 1), tap(0, 1, 0), tap(0, 1, 1)])
+
+    # Errors next to the saturation bound. After the re-initialization, X samples of (127, 127)
+    # give y = (254, 254) and, with this R2[0], eI = eQ = 32764 in every X tile. Block 17 has the
+    # negated errors, so both blocks have the same energy and the update from block 17 must keep
+    # the step at STEP_INIT. An error of 32764 taken as saturated raises only the first energy.
+    s.beats(256, 'still')
+    s.beats(256, 'corner_plus')
+    s.beats(256, 'corner_minus')
+    s.beats(2 * 256 + 240, 'still')
+    s.wait_beat(15 * 256 + 40)
+    values = {STEP_INIT: BAND_STEP, STEP_MIN: 0x40, STEP_MAX: 0xFFFF, CTRL: 3, R2_BASE: BAND_R2}
+    values.update({EDGE_BASE + 4 * i: 0xFFFF for i in range(2)})
+    s.configure(values)
+    s.apply()
+    s.wait_beat(19 * 256 + 60)
+    s.read_taps([tap(0, 0, 0), tap(0, 0, 1)])
+
+    def check():
+        epoch = s.epochs[0]
+        regs = epoch.commits[16][0]
+        for block, sign in ((16, 1), (17, -1)):
+            picks = np.arange(256 * block, 256 * (block + 1), model.PICK_SPACING)
+            e, _ = model.weighted_error(epoch.y[picks], regs)
+            assert np.all(e[:, :, 0] == sign * 32764), f'saturation: X errors of block {block}'
+            assert np.all(e[:, :, 1] == 0), f'saturation: Y errors of block {block}'
+        update = epoch.records[19]
+        assert update.energy[0] == epoch.records[18].energy[0] and update.step[0] == BAND_STEP, \
+            'saturation: the step moved in the update from block 17'
+        s.notes.append(f'X errors of +-32764 in blocks 16 and 17, X energy {update.energy[0]} in both')
+
+    s.checks.append(check)
 
 
 def step(s):
