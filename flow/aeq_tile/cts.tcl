@@ -94,7 +94,7 @@ report_corner_slack tree
 # scan_en is free in this SDC, so shift paths get hold repair too. The margin covers flat timing, which reads
 # hold inside the tile 4 to 6 ps worse than the tile alone.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 12
 report_corner_slack repaired
 
 # LEGALIZATION

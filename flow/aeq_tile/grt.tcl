@@ -18,7 +18,7 @@ report_corner_slack routed
 # TIMING REPAIR
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 12
 
 global_route -start_incremental
 detailed_placement

@@ -13,7 +13,7 @@ foreach corner $env(ASAP7_CORNERS) {
 read_sdc $env(AEQ_ROOT)/constraints/aeq_tile_func.sdc
 report_corner_slack routed
 
-# HOLD REPAIR
+# SETUP AND HOLD REPAIR
 # Routing took most of the hold margin that repair left at global route. Only nets whose pins change or move
 # lose their wires and are routed again.
 proc net_pins {block} {
@@ -33,7 +33,11 @@ proc net_pins {block} {
 set_routing_layers -signal [join $tile_signal_layers -] -clock [join $tile_clock_layers -]
 global_route -start_incremental
 set before [net_pins $block]
-repair_timing -hold -hold_margin 6
+# Hold repair at a 12 ps margin cost the scan enable paths 10 ps of setup (run tile-r3), so setup is repaired on
+# both sides of it.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 12
+repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 check_placement -verbose
 set after [net_pins $block]

@@ -2,7 +2,7 @@
 # The core keeps one row from the south edge and two sites from the west and east edges, so no rail reaches the
 # die edge and the only supply pins are the M6 straps. It keeps four rows from the north edge, so the grid's M5
 # straps end clear of the signal pins.
-set tile_width 180.036           ;# um, 3334 sites of 0.054
+set tile_width 166.320           ;# um, 3080 sites of 0.054
 set tile_height 97.200           ;# um, 360 rows of 0.270
 set tile_core_margins {0.108 0.270 0.108 1.080}   ;# um, west south east north
 

@@ -12,6 +12,7 @@ TILES = 8
 
 # TARGETS
 UTILIZATION_PCT = 54.0     # routed tile: cells, taps and SRAMs over the core
+UTILIZATION_TOLERANCE = 1.0  # percentage points either way
 SLVT_PCT = 28.0            # of the cells of each level and of the whole block
 CHANNEL_MAX_UM = 12.0
 # Channel widths of the floorplan document's channel table. The track budgets count on them, so a channel more
@@ -20,8 +21,8 @@ PLANNED_CHANNELS_UM = {
     "H0_west": 11.880, "H0_middle": 11.880, "H0_east": 11.880,
     "H1_west": 11.880, "H1_under_top": 11.340, "H1_under_notch": 11.340,
     "H2": 11.880, "H3": 11.880,
-    "V0_x0": 11.952, "V0_x1": 11.952, "V0_top": 11.952,
-    "V1_lower": 11.964, "V1_upper": 11.964,
+    "V0_x0": 11.928, "V0_x1": 11.928, "V0_top": 11.928,
+    "V1_lower": 12.000, "V1_upper": 12.000,
 }
 TRACK_PITCH_UM = 0.048
 
@@ -107,8 +108,9 @@ def main():
         macros = float(tile["macro_area_um2"])
         core = float(tile["core_area_um2"])
         utilization = 100.0 * (cells + taps + macros) / core
-        judge("tile utilization (cells, taps, SRAMs / core)", f"{utilization:.1f}%", f"at most {UTILIZATION_PCT}%",
-              utilization <= UTILIZATION_PCT)
+        judge("tile utilization (cells, taps, SRAMs / core)", f"{utilization:.1f}%",
+              f"{UTILIZATION_PCT} +/- {UTILIZATION_TOLERANCE}%",
+              abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE)
         report.append(f"{'tile cells and taps / (core - SRAMs)':44} {100.0 * (cells + taps) / (core - macros):>21.1f}%")
         report.append(f"{'tile areas: cells, taps, SRAMs, core (um2)':44} "
                       f"{cells:.0f}, {taps:.0f}, {macros:.0f}, {core:.0f}")
