@@ -196,3 +196,109 @@ after any change.
      - ``apply_reset``: a fabric reset at every word of the transfer and
        around it, each followed by outputs against the model, and a core
        reset after a dropped apply.
+
+Review of the top floorplan change
+----------------------------------
+
+The top's floorplan was changed after run ``top-r3`` (tile outline for 54%,
+the south leg's traffic split between H0 and H1, the sample split over the
+west mouths, the clock pin at the foot of TOP, the passages' supply). The
+changed plan (this repository's ``doc/floorplan.rst``) was reviewed in the
+same way, from the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - 100 and 108 sample pins on every third M4 track need 14.3 and
+       15.4 um, more than the 11.88 um mouth, and the pin table still gave
+       64 at each mouth.
+     - serious
+     - Sample pins on every second track (0.096 um): 107 pins take 10.2 um.
+       Pin table rewritten.
+     - ``floorplan.tcl`` places every pin or stops; the pin table in
+       ``doc/floorplan.rst``.
+   * - 20
+     - The passages had no supply strap at all, so their rails were fed
+       from up to 178 um away. M1 and M2 in parallel are about 28 ohm/um,
+       not the 4 ohm for 140 um that the plan gave, so port registers at the
+       west mouths and the new H0 registers would see tens of mV.
+     - serious
+     - Each passage keeps the M5 strap pairs nearest a few chosen x
+       positions (the mouths, between mouth and pin groups, under the H0
+       registers, and in the middle of the stretch east of TOP), away from
+       the pin groups and the budget's cut lines. The clock pin is no longer
+       at a west mouth.
+     - sign-off ``ir`` on the top (run ``top-r4``).
+   * - 21
+     - Registers 15 um east of the notch's x are reached from TOP through
+       H1 or over ``u_tile_y0`` and H0 at equal length, so the router may
+       still load H1.
+     - serious
+     - The lower far tile's window, control, reset and gradient registers
+       stand 15 um west of the notch's x, under TOP: from TOP they drop
+       straight over ``u_tile_y0``, and to the far tile H0 is the only short
+       way. The upper far tile's gradient registers stay at its pins.
+     - ``track_budget.tcl`` on the placement and the global route overflow
+       of run ``top-r4``.
+   * - 22
+     - The upper far tile's gradients were said to rise to H1, but its pins
+       already face H1, and a station in H0 makes them fall and run back.
+     - minor
+     - Those registers stay at the tile's pins (see 21).
+     - ``place.tcl``; placement of ``top-r4``.
+   * - 23
+     - The track budget table still showed the old routes and counts (Y
+       taps unsplit in H1, 64 samples a mouth, H1 west of V0 at 90%, 202
+       wires a tile, V0 at 11.988 um, H1 at the notch with 432 tracks).
+     - serious
+     - The planned table is replaced by the budget that ``track_budget.tcl``
+       measures on the placed top, with each cut's tracks counted from the
+       track grid less the supply.
+     - ``make top-budget`` in the flow, which stops the run when a cut is
+       over 85%; its table in ``doc/floorplan.rst``.
+   * - 24
+     - The placement section placed the tap registers at the old tap pin x
+       and the tile registers within 47 um of their pins.
+     - minor
+     - Section rewritten for the stations and the split tap register.
+     - ``doc/floorplan.rst``; placement log of ``top-r4``.
+   * - 25
+     - The clocking section gave the old tile clock pins, the old distances
+       and a root at a west-edge pin.
+     - minor
+     - Rewritten with the new pins and the tree of ``cts.tcl``.
+     - ``doc/floorplan.rst``; clock report of ``top-r4``.
+   * - 26
+     - The power section's strap pitches (11.952 and 13.120 um) are not a
+       fourteenth and an eighth of the new tile pitches.
+     - minor
+     - ``pdn.tcl`` derives them from the tile pitches and snaps them to
+       their tracks; the section gives the derived values.
+     - ``pdn.log`` of ``top-r4``.
+   * - 27
+     - 5% OCV on about 900 ps of clock latency costs about 85 ps at SS
+       across a tile boundary and about 50 ps of hold at FF, which the plan
+       does not budget.
+     - minor
+     - The tree's root moves into TOP with a common trunk to the tile pins
+       and the top's groups, which shortens the latency that OCV scales.
+     - sign-off ``timing`` and flat timing of ``top-r4``.
+   * - 28
+     - About 31 um2 (0.2%) of the tile's core is left at 53.8% for the extra
+       hold buffers of a 12 ps margin.
+     - minor
+     - Measured on the routed tile rather than sized ahead.
+     - ``make check-metrics`` on run ``tile-r3``.
+   * - 29
+     - H3 is 11.88 um to the core edge but 12.42 um to the die edge.
+     - minor
+     - None: the plan measures every channel between tile and core edges,
+       and the 0.54 um margin of the die lies outside the core.
+     - ``make check-metrics`` (channel widths).

@@ -9,10 +9,29 @@ notch. Samples enter on the west edge, each polarization's outputs leave on
 the notch edge beside its tiles, and AHB-Lite enters on the south edge.
 
 The scripts are ``flow/aeq/floorplan.tcl`` (outline, tiles, pins, scan flops),
-``flow/aeq/pdn.tcl`` (power grid), ``flow/aeq/place.tcl`` and
-``flow/aeq/place_repair.tcl``. They take the
-tile's size from its abstract, so the numbers below follow the tile outline
-of 180.036 x 97.200 um (3,334 sites by 360 rows).
+``flow/aeq/pdn.tcl`` (power grid), ``flow/aeq/place.tcl``,
+``flow/aeq/place_repair.tcl`` and ``flow/aeq/track_budget.tcl``. They take
+the tile's size from its abstract, so the numbers below follow the tile
+outline of 166.320 x 97.200 um (3,080 sites by 360 rows).
+
+Tile outline
+------------
+
+The specification asks for 54% utilization in the routed tile (cells, taps
+and SRAMs over the core). The routed tile of run ``tile-r2`` (180.036 x
+97.200 um, core 179.820 x 95.850 um) was at 49.7%, so it held 8,566 um2. We
+keep the height of 360 rows, because the SRAMs, the supply strap pitch and
+the pin edge are laid out on it, and size the width:
+
+* a core of 8,566 / 0.54 = 15,863 um2 is 165.50 um wide at 95.850 um;
+* the tile is 0.216 um wider than its core, so 3,080 sites (166.320 um),
+  with a core of 166.104 x 95.850 um = 15,921 um2, 53.8% at the cell area of
+  ``tile-r2``. The hold margin inside the tile rises from 6 to 12 ps (flat
+  timing reads hold 4 to 6 ps worse than the tile alone), and its extra
+  buffers take up the rest.
+
+The routed tile is measured by ``make check-metrics`` (run ``tile-r3`` in
+``runs/runs.rst``).
 
 Outline
 -------
@@ -29,7 +48,7 @@ without it.
 Sizes are whole sites (0.054 um) across and whole rows (0.270 um) up. The
 tile pitch is the largest that keeps a channel within 12 um:
 
-* across: floor((180.036 + 12) / 0.054) = 3,556 sites, 192.024 um, so a
+* across: floor((166.320 + 12) / 0.054) = 3,302 sites, 178.308 um, so a
   vertical channel is 11.988 um;
 * up: floor((97.200 + 12) / 0.270) = 404 rows, 109.080 um, so a horizontal
   channel is 11.880 um.
@@ -38,18 +57,20 @@ The tile's M5 pins sit on its own tracks. At a site position they miss the
 top's M5 tracks (from 0.012 um, every 0.048 um) by a quarter or half pitch,
 and the router then found no access point for some of them (DRT-0073). Each
 tile therefore moves by less than a track pitch until its pins lie on the
-top's tracks: the X column 0.036 um east, the second Y column 0.024 um west.
-The first Y column is already on the tracks. No channel grows.
+top's tracks: the X column 0.036 um east, the first Y column 0.024 um west and
+the second 0.012 um west. V0 narrows to 11.928 um and V1 widens to exactly
+12.000 um.
 
 The core keeps a margin of two rows (0.540 um) from every die edge, the
 notch edges included, so that the outermost rails and the pins stay apart.
 
-* W = 2 x 0.540 + 2 x 192.024 + 180.036 = 565.164 um (three tile columns).
+* W = 2 x 0.540 + 2 x 178.308 + 166.320 = 524.016 um (three tile columns).
 * H = 2 x 0.540 + 4 x 109.080 = 437.400 um (four tile rows).
-* The notch starts at (W/2, H/2) = (282.582, 218.700). W/2 falls in the middle
+* The notch starts at (W/2, H/2) = (262.008, 218.700). W/2 falls in the middle
   of the second tile column, and H/2 on the channel above the upper Y row.
-* The L covers 3/4 x W x H = 185,402 um2. The eight tiles take 139,996 um2 of
-  it (76%).
+* The bounding box is 229,205 um2, within the 232,400 um2 that the top's
+  limits allow (``die_area_um2``). The L covers 3/4 of it, 171,904 um2, and
+  the eight tiles take 129,330 um2 of that (75%).
 
 Tiles
 -----
@@ -82,27 +103,28 @@ faces TOP or a channel that leads to it.
      - N
      - channel H3
    * - ``u_tile_y0``
-     - 192.564, 109.620
+     - 178.824, 109.620
      - FN
      - channel H1, under TOP
    * - ``u_tile_y1``
-     - 192.564, 0.540
+     - 178.824, 0.540
      - FN
      - channel H0
    * - ``u_tile_y2``
-     - 384.564, 109.620
+     - 357.144, 109.620
      - FN
      - channel H1, under the notch
    * - ``u_tile_y3``
-     - 384.564, 0.540
+     - 357.144, 0.540
      - FN
      - channel H0
 
 Inside each tile's pin group the taps, configuration, scan and reset sit on
 the side towards the tile's middle and the window, symbol and gradient pins
-on the side towards its edge. On an X tile the tap pins therefore lie at
-x = 118.1 to 135.6 um, and on a Y tile of the first column at x = 237.6 to
-255.0 um, under TOP.
+on the side towards its edge. The pin group spans x = 103.2 to 149.7 um on an
+X tile, 195.9 to 242.6 um on a Y tile of the first column (under TOP) and
+374.4 to 421.0 um on the second, and the tile clock pin stands at its middle
+(x = 125.3, 220.4 and 398.7 um).
 
 Channels and TOP
 ----------------
@@ -115,32 +137,79 @@ Channels and TOP
      - y (um)
      - width (um)
    * - H0, between the lower and upper tile rows
-     - 0.540 to 564.624
+     - 0.540 to 523.476
      - 97.740 to 109.620
      - 11.880
    * - H1, between X1 and X2, then under TOP and the notch
-     - 0.540 to 564.624
+     - 0.540 to 523.476
      - 206.820 to 218.700 (218.160 east of the X column)
      - 11.880 (11.340)
    * - H2, between X2 and X3
-     - 0.540 to 192.564
+     - 0.540 to 178.824
      - 315.900 to 327.780
      - 11.880
    * - H3, between X3 and the north edge
-     - 0.540 to 192.564
+     - 0.540 to 178.824
      - 424.980 to 436.860
      - 11.880
    * - V0, between the X column and the Y block or TOP
-     - 180.612 to 192.564
+     - 166.896 to 178.824
      - 0.540 to 436.860
-     - 11.952
+     - 11.928
    * - V1, between the Y columns
-     - 372.600 to 384.564
+     - 345.144 to 357.144
      - 0.540 to 206.820
-     - 11.964
+     - 12.000
 
-TOP is x = 192.564 to 282.042 um and y = 218.160 to 436.860 um, 89.478 x
-218.700 um (19,569 um2).
+TOP is x = 178.824 to 261.468 um and y = 218.160 to 436.860 um, 82.644 x
+218.700 um (18,074 um2).
+
+Data flow across the channels
+-----------------------------
+
+Tiles block M1 to M6 and M7 runs north-south, so every horizontal top net
+runs in a channel on M2, M4 or M6, and every net that leaves TOP for the
+second Y column has only H1 and H0 to cross the notch's west edge. In run
+``top-r3`` all of that traffic took H1 (477 nets that must use it against 432
+M4 and M6 tracks), global routing left 14,571 overflows at the corner of TOP
+and the notch, and the router detoured a window net to 664 um. H0 carried 5
+nets there.
+
+Buses per tile at ``TAPS`` = 3, from the tile's transport registers: reset
+1, control 4 (window valid, block mark, configuration write and commit),
+window 117 (96 sample bits with the configuration address and data), symbols
+21 and gradients 50, and 121 taps per polarization.
+
+The floorplan now splits the south leg's traffic between the two channels:
+
+* The far Y column's lower tile (``u_tile_y3``) is fed through H0. Its
+  window, control, reset and gradient transport registers stand in H0 5 um
+  west of the notch's x, under TOP. From TOP their nets fall straight over
+  ``u_tile_y0`` on M7, and on to the far tile's pins H0 is the only short
+  way.
+* H1 east of TOP then carries the upper far tile's buses, the outputs of the
+  Y lanes, and half of the Y taps.
+* The Y tap transport register is split by bit: the lower half of the bus
+  stands in H1 and the upper half in H0, each 5 um east of the first Y
+  column's tap pins. Each half's shortest tree then runs east along its own
+  channel and reaches the tile of the other row on M7.
+* West of V0, H1 carries the X tap trunk's inputs and H2 the buffers that
+  feed the trunk's upper half, so the 257 sample bits enter at the mouths of
+  H0 (100), H2 (49, with the reset and the sample valid) and H3 (107), and
+  none at H1.
+
+``track_budget.tcl`` counts, on the placed database, every signal net that
+must cross a cut line of the L: a net with pins on both sides. A net whose
+pins on one side all lie in one open span of the line must use that span.
+Capacity is the tracks of the layers that cross the line there (M4 and M6
+across a vertical line, M5 and M7 across a horizontal one, M7 also over the
+tiles), less every track that a supply shape covers at the line. M2 carries
+every row's rails and the cells' pins and is listed but not counted. M3
+counts at half. A cut passes when each
+span's fixed demand stays within 85% of its tracks and the whole line's within
+85% of its sum. ``make top-budget`` and the flow run it before the trees are
+built, and the flow stops when a cut fails. On the placement of ``top-r3`` it
+fails at H1 under the notch.
 
 Placement of the top's cells
 ----------------------------
@@ -150,15 +219,22 @@ The top's cells fall into three groups, all found by instance name:
 * Port registers (``u_port_*``) stand at their pins.
 * Transport registers (``u_xport_*``) stand in the channels. Those of a tile
   (reset, control, window, symbols, gradients) sit in the channel at the
-  tile's pin group, the sample transport registers in V0 at the height of
-  their port registers, and each tap transport register in H1 at the x of
-  the tap pins of its lane 0 tile (x = 118 to 136 um for X, 238 to 255 um
-  for Y).
+  tile's pin group, except the reset, control, window and gradient registers
+  of the lower far Y tile (``u_tile_y3``), which stand in H0 5 um west of
+  the notch's x (about x = 257 um, under TOP). The sample transport
+  registers stand in V0 at the height of their port registers. The X tap
+  transport register stands in H1 at the x of the X tiles' tap pins (about
+  x = 107 to 125 um). The Y tap transport register is split by bit: the
+  lower half stands in H1 and the upper half in H0, both 5 um east of the
+  first Y column's tap pins (about x = 234 um).
 * Everything else is the top's own logic and is placed in TOP.
 
 ``place.tcl`` runs these steps:
 
-#. ``scan_en`` gets a buffer at its pin, so the port drives one load.
+#. ``scan_en`` gets a buffer at its pin, so the port drives one load. Every
+   other input that reaches more than its port register (the AHB-Lite
+   address phase, the resets and the scan inputs) gets a BUFx4 at its pin
+   as well.
 #. Every cell of a port or tile transport register (flop, output inverter
    and clear gate) is put at the mean position of the tile pins and port
    pins on its nets, or at the fixed coordinate of its group. Cells of other
@@ -171,8 +247,13 @@ The top's cells fall into three groups, all found by instance name:
    placement runs, so the top's own logic can only go into TOP.
 #. The blockages are removed, the registers are released, and the legalizer
    runs again.
-#. The SE pins are grouped by 20 um square, each group gets a buffer, and
-   repair turns the rest of the scan enable net into a tree.
+#. The scan enable gets a planned tree of three levels: the SE pins (and the
+   tiles' ``scan_en`` pins) are grouped by 20 um square under a BUFx4 at the
+   mean of each group, the group buffers by 80 um square under a BUFx8, and
+   the port buffer (BUFx16f) drives those. The flow reads
+   ``constraints/aeq_flow.sdc``, which leaves ``scan_en`` free, so repair
+   sees and buffers the whole tree. Sign-off's modes hold it by case
+   analysis.
 #. Electrical repair and setup repair at SS run, and the legalizer finishes.
 
 Repair can put buffers anywhere, the channels included.
@@ -329,19 +410,15 @@ Pins
      - edge
      - layer
      - position
-   * - ``in_data[63:0]``
+   * - ``in_data[99:0]``
      - west
      - M4
      - mouth of H0
-   * - ``in_data[127:64]``
+   * - ``in_data[148:100]``, ``rst_n``, ``in_valid``
      - west
      - M4
-     - mouth of H1
-   * - ``in_data[191:128]``, ``rst_n``, ``clk``, ``in_valid``
-     - west
-     - M4
-     - mouth of H2, the one nearest the middle of TOP
-   * - ``in_data[255:192]``
+     - mouth of H2
+   * - ``in_data[255:149]``
      - west
      - M4
      - mouth of H3
@@ -361,13 +438,18 @@ Pins
      - notch south
      - M5
      - above the pin group of Y lanes 2 and 3
+   * - ``clk``
+     - notch west
+     - M4
+     - 9 um above the inner corner, at the foot of TOP
    * - scan, AHB-Lite, ``hclk``, ``hresetn``
      - south
      - M5
      - at the foot of V0, every second track
 
-Sample and output pins sit on every third track (0.144 um), so a group of 65
-takes 9.2 um of its 11.88 um mouth.
+Sample pins sit on every second track (0.096 um), so the 107 pins at the
+mouth of H3 take 10.2 um of its 11.88 um. Output pins sit on every third
+track (0.144 um).
 
 Track budget
 ------------

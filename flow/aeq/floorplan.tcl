@@ -14,7 +14,7 @@ foreach corner $env(ASAP7_CORNERS) {
 read_verilog $env(TOP_BUILD)/1_synth.v
 link_design aeq
 source $env(AEQ_ROOT)/flow/common/asap7_design.tcl
-read_sdc $env(AEQ_ROOT)/constraints/aeq_func.sdc
+read_sdc $env(AEQ_ROOT)/constraints/aeq_flow.sdc
 
 # SIZES
 # Tiles stand on a pitch of whole sites and rows, the largest that keeps every channel at 12 um or less. The die
@@ -140,18 +140,17 @@ proc place_pin_row {names edge layer centre pitch} {
   }
 }
 
-# Samples, clock and reset
-# The 257 sample bits are split evenly over the mouths of the four west channels. The clock and reset enter at the
-# mouth nearest the middle of TOP.
+# Samples and reset
+# H1 west of V0 carries the X tap trunk and H2 the buffers that feed the trunk's upper half, so the 257 sample
+# bits enter at the other mouths, fewest at H2. The reset and the sample valid enter at the mouth of H2.
 set mouths {}
 for {set lane 0} {$lane < 4} {incr lane} {
   lappend mouths [expr {$margin + $lane * $pitch_y + $tile_height + ($pitch_y - $tile_height) / 2}]
 }
 set samples [expand_ports {in_data[*]}]
-place_pin_row [lrange $samples 0 63] west M4 [lindex $mouths 0] 0.144
-place_pin_row [lrange $samples 64 127] west M4 [lindex $mouths 1] 0.144
-place_pin_row [concat [lrange $samples 128 159] {rst_n clk in_valid} [lrange $samples 160 191]] west M4 [lindex $mouths 2] 0.144
-place_pin_row [lrange $samples 192 255] west M4 [lindex $mouths 3] 0.144
+place_pin_row [lrange $samples 0 99] west M4 [lindex $mouths 0] 0.096
+place_pin_row [concat [lrange $samples 100 124] {rst_n in_valid} [lrange $samples 125 148]] west M4 [lindex $mouths 2] 0.096
+place_pin_row [lrange $samples 149 255] west M4 [lindex $mouths 3] 0.096
 
 # X symbols
 # Each lane's 20 bits face the channel of its tile. Lanes 0 and 1 come up from the south, so they stand at the
@@ -161,6 +160,11 @@ place_pin_row [lrange $out_x 0 19] notch_west M4 [expr {$notch_y + 2.0}] 0.144
 place_pin_row [lrange $out_x 20 39] notch_west M4 [expr {$notch_y + 5.5}] 0.144
 place_pin_row [lrange $out_x 40 59] notch_west M4 [lindex $mouths 2] 0.144
 place_pin_row [lrange $out_x 60 79] notch_west M4 [expr {min([lindex $mouths 3], $die_height - 2.0)}] 0.144
+
+# Core clock
+# The clock enters on the notch edge at the foot of TOP, next to the middle of the tiles' clock pins, so that the
+# root of its tree stands a few microns from the pin.
+place_pin_row clk notch_west M4 [expr {$notch_y + 9.0}] 0.144
 
 # Y symbols and the output valid
 # Lanes 0 and 1 stand at the inner corner, lanes 2 and 3 above the pin groups of their tiles.

@@ -7,6 +7,7 @@ read_constraints
 # Top signals use M2 to M7 and the clock trees M4 to M7. M8 and M9 carry only the supply. Over a tile only M7 is
 # free, because the tile's abstract blocks M1 to M6.
 set_routing_layers -signal M2-M7 -clock M4-M7
+source $env(AEQ_ROOT)/flow/aeq/tile_edges.tcl
 # The channels' track budgets count every M4 to M7 track, and H1 west of V0 is planned at 90%, so the bus layers
 # keep nearly all their capacity. M2 and M3 serve the cells' pins and keep the platform's reserve.
 set_global_routing_layer_adjustment M2-M3 0.25

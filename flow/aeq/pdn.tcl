@@ -72,61 +72,96 @@ pdngen
 
 # BUS PASSAGES
 # Every M5 strap that crosses a horizontal channel brings a via stack down to each rail, whose M4 landings block
-# about one M4 track in five. The passages where the buses cross from the tile columns to TOP are kept free of M5
-# and M6 supply: the rails there are fed from TOP and from the straps beyond each passage.
-proc clear_passage {x1 y1 x2 y2} {
+# about one M4 track in five at its x. Where the buses cross from the tile columns to TOP, only the M5 strap pairs
+# nearest a few chosen x positions stay, with their via stacks, so that M4 tracks are lost at those x alone and
+# every rail in the passage is fed within about 20 um. The positions avoid the tiles' pin groups and the cut lines
+# of the track budget. The M6 straps stay.
+proc near_kept {x kept reach} {
+  foreach kept_x $kept {
+    if {abs($x - $kept_x) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clear_passage {x1 y1 x2 y2 targets} {
   lassign [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}] x1 y1 x2 y2
+  set block [ord::get_db_block]
+
+  # The strap pair nearest each target stays
+  set strap_x {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" &&
+            [$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+          lappend strap_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+  }
+  set strap_x [lsort -integer -unique $strap_x]
+  set kept {}
+  set pair_reach [ord::microns_to_dbu 0.5]
+  foreach target [lmap value $targets {ord::microns_to_dbu $value}] {
+    set nearest [lindex [lsort -integer -command [list apply {{t a b} {expr {abs($a - $t) - abs($b - $t)}}} $target] \
+      $strap_x] 0]
+    foreach x $strap_x {
+      if {abs($x - $nearest) < $pair_reach} {
+        lappend kept $x
+      }
+    }
+  }
+  set keep_reach [ord::microns_to_dbu 0.2]
+
   set removed 0
   foreach net {VDD VSS} {
-    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach swire [[$block findNet $net] getSWires] {
       foreach box [$swire getWires] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
         if {[$box isVia]} {
           set via [$box getTechVia]
           if {$via eq "NULL"} {
             set via [$box getBlockVia]
           }
-          set x [expr {([$box xMin] + [$box xMax]) / 2}]
-          set y [expr {([$box yMin] + [$box yMax]) / 2}]
-          if {[[$via getBottomLayer] getName] in {M2 M3 M4 M5} && $x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+          if {[[$via getBottomLayer] getName] in {M2 M3 M4 M5} && $x > $x1 && $x < $x2 && $y > $y1 && $y < $y2 &&
+              ![near_kept $x $kept $keep_reach]} {
             odb::dbSBox_destroy $box
             incr removed
           }
           continue
         }
         set layer [$box getTechLayer]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {[$layer getName] in {M3 M4} && $x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+        if {[$layer getName] in {M3 M4} && $x > $x1 && $x < $x2 && $y > $y1 && $y < $y2 &&
+            ![near_kept $x $kept $keep_reach]} {
           # landing pad of a via stack
           odb::dbSBox_destroy $box
           incr removed
           continue
         }
-        if {[$layer getName] ni {M5 M6}} {
+        if {[$layer getName] ne "M5" || [near_kept $x $kept $keep_reach]} {
           continue
         }
         if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
           continue
         }
         # A strap that runs on beyond the passage keeps its parts outside.
-        set pieces {}
-        if {[$layer getName] eq "M5"} {
-          if {[$box yMin] < $y1} { lappend pieces [list [$box xMin] [$box yMin] [$box xMax] $y1] }
-          if {[$box yMax] > $y2} { lappend pieces [list [$box xMin] $y2 [$box xMax] [$box yMax]] }
-        } else {
-          if {[$box xMin] < $x1} { lappend pieces [list [$box xMin] [$box yMin] $x1 [$box yMax]] }
-          if {[$box xMax] > $x2} { lappend pieces [list $x2 [$box yMin] [$box xMax] [$box yMax]] }
+        if {[$box yMin] < $y1} {
+          odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] [$box xMax] $y1 STRIPE
         }
-        foreach piece $pieces {
-          odb::dbSBox_create $swire $layer {*}$piece STRIPE
+        if {[$box yMax] > $y2} {
+          odb::dbSBox_create $swire $layer [$box xMin] $y2 [$box xMax] [$box yMax] STRIPE
         }
         odb::dbSBox_destroy $box
         incr removed
       }
     }
   }
-  puts [format "passage (%.3f %.3f) (%.3f %.3f): %d supply shapes removed" \
-    [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] [ord::dbu_to_microns $x2] [ord::dbu_to_microns $y2] $removed]
+  puts [format "passage (%.3f %.3f) (%.3f %.3f): %d supply shapes removed, M5 straps kept at x = %s" \
+    [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] [ord::dbu_to_microns $x2] [ord::dbu_to_microns $y2] $removed \
+    [join [lmap x $kept {format %.2f [ord::dbu_to_microns $x]}] ", "]]
 }
 
 set x_column_right [expr {[lindex $column_lefts 0] + $tile_width}]
@@ -137,15 +172,24 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 set top_bottom [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] / 2 - $core_y}]
 set pin_group_middle [expr {$y_column_left + $tile_width / 4}]
 
+# Straps kept in the west channels: at the mouths, where the port registers stand, two between the mouth and the
+# pin groups, and one between the pin groups and V0. In the channels east of TOP: one just east of the registers
+# that stand west of the notch's x, one in the middle and one before the far column.
+set x_column_left [lindex $column_lefts 0]
+set west_targets [lmap share {0.03 0.27 0.5 0.94} {expr {$x_column_left + $share * $tile_width}}]
+set notch_x [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
+set south_targets [list [expr {$notch_x + 12.0}] [expr {$notch_x + 45.0}] [expr {$y_column_right_left - 10.0}]]
+
 # West channels between the X tiles, from X1 upwards, and the foot of the channel beside TOP
-clear_passage $core_x $row_1_top $y_column_left $core_top
+clear_passage $core_x $row_1_top $y_column_left $core_top $west_targets
 # Channel between X0 and X1
-clear_passage $core_x [expr {[lindex $row_bottoms 0] + $tile_height}] $x_column_right [lindex $row_bottoms 1]
+clear_passage $core_x [expr {[lindex $row_bottoms 0] + $tile_height}] $x_column_right [lindex $row_bottoms 1] \
+  $west_targets
 # Channel under TOP and the notch, from the Y lane 0 pin group to the Y lane 2 pin group
-clear_passage $pin_group_middle $row_1_top $y_column_right_left $top_bottom
+clear_passage $pin_group_middle $row_1_top $y_column_right_left $top_bottom $south_targets
 # Channel between the Y rows, from the Y lane 1 pin group to the Y lane 3 pin group
 clear_passage $pin_group_middle [expr {[lindex $row_bottoms 0] + $tile_height}] \
-  $y_column_right_left [lindex $row_bottoms 1]
+  $y_column_right_left [lindex $row_bottoms 1] $south_targets
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -4,7 +4,7 @@ foreach corner $env(ASAP7_CORNERS) {
 }
 read_db $env(TOP_BUILD)/pdn.odb
 source $env(AEQ_ROOT)/flow/common/asap7_design.tcl
-read_sdc $env(AEQ_ROOT)/constraints/aeq_func.sdc
+read_sdc $env(AEQ_ROOT)/constraints/aeq_flow.sdc
 # Repair's slew limit. The tiles are timed with a BUFx4 at every input, but the kit's Liberty gives a tile pin no
 # limit, so without one repair left the 4-tile tap nets unbuffered (2.5 ns slew and 836 ps of wire at SS).
 set_max_transition 150 [current_design]
@@ -36,6 +36,24 @@ set top_left [lindex $column_lefts 1]
 set top_bottom [expr {$notch_y - $core_bottom}]
 set v0_middle [expr {([lindex $column_lefts 0] + $tile_width + $top_left) / 2}]
 set h1_middle [expr {([lindex $row_bottoms 1] + $tile_height + $top_bottom) / 2}]
+set h0_middle [expr {([lindex $row_bottoms 0] + $tile_height + [lindex $row_bottoms 1]) / 2}]
+set notch_x [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
+
+# The far Y column is fed through H0 as well as H1. The window, control, reset and gradient registers of its lower
+# tile stand in H0 under TOP, just west of the notch's x: their nets to TOP fall straight over the near Y tile on
+# M7, and on to the lower tile's pins H0 is the only short way. H1 east of TOP then carries the upper far tile's
+# buses, the outputs and half the Y taps, and both channels keep spare tracks at the notch corner.
+set far_column [lindex [lsort -integer -decreasing [lmap inst $tiles {expr {[[$inst getBBox] xMin]}}]] 0]
+set far_tiles {}
+foreach inst $tiles {
+  if {[[$inst getBBox] xMin] == $far_column} {
+    lappend far_tiles $inst
+  }
+}
+set far_tiles [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $far_tiles]
+set far_lower_suffix [lindex [split [[lindex $far_tiles 0] getName] _] end]
+set tap_offset 5.0               ;# um east of the near tiles' tap pins
+set station_width 30.0           ;# um west of the notch's x, over which the far tile's registers spread
 
 # SCAN ENABLE BUFFER
 # scan_en reaches the SE pin of every flop. A buffer at the pin takes that load off the port, because otherwise
@@ -53,6 +71,36 @@ set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7
 set scan_pin [[$scan_port getBBox] xMin]
 $scan_buffer setLocation $scan_pin [$core yMin]
 $scan_buffer setPlacementStatus FIRM
+
+# PORT BUFFERS
+# Inputs that reach logic other than their port register (the AHB address phase goes straight into the slave's
+# response flops) get a buffer at their pin, so that the port drives one load.
+set buffered_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk hclk scan_en}} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set loads [$port_net getITerms]
+  if {[llength $loads] == 1 && [string match u_port_* [[[lindex $loads 0] getInst] getName]]} {
+    continue
+  }
+  set buffer_net [odb::dbNet_create $block [$bterm getName]_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt] \
+    port_buffer_[string map {[ _ ] ""} [$bterm getName]]]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffer_net
+  set pin [$bterm getBBox]
+  $buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 2000)}] \
+    [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 300)}]
+  $buffer setPlacementStatus PLACED
+  lappend buffered_ports [$bterm getName]
+}
+puts "port buffers: [llength $buffered_ports] ([join $buffered_ports])"
 
 # PORT AND TRANSPORT REGISTERS
 # Every cell of a port or tile transport register (the flops, their output inverters and clear gates) starts at
@@ -127,7 +175,8 @@ proc place_group {group_name cells use_cells {fixed_x ""} {fixed_y ""}} {
       set points {}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        # A shared net, such as a group's clear, would pull every cell on it to the group's middle.
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
           continue
         }
         foreach other [$net getITerms] {
@@ -144,6 +193,18 @@ proc place_group {group_name cells use_cells {fixed_x ""} {fixed_y ""}} {
   if {[dict size $targets] < [llength $cells]} {
     error "$group_name: [expr {[llength $cells] - [dict size $targets]}] cells without a position"
   }
+  # A fixed x given as a range spreads the group over it, in the order of the cells' own targets.
+  if {[llength $fixed_x] == 2} {
+    set natural [lmap target [dict values $targets] {lindex $target 0}]
+    set low [tcl::mathfunc::min {*}$natural]
+    set span [expr {max([tcl::mathfunc::max {*}$natural] - $low, 1)}]
+    lassign [lmap value $fixed_x {ord::microns_to_dbu $value}] window_low window_high
+    dict for {inst target} $targets {
+      set x [expr {$window_low + ([lindex $target 0] - $low) * ($window_high - $window_low) / $span}]
+      dict set targets $inst [list $x [lindex $target 1]]
+    }
+    set fixed_x ""
+  }
   dict for {inst target} $targets {
     lassign $target x y
     if {$fixed_x ne ""} {
@@ -157,6 +218,69 @@ proc place_group {group_name cells use_cells {fixed_x ""} {fixed_y ""}} {
   }
 }
 
+# Bit of the tap bus that a cell carries: from a tile tap pin on its nets, or else from a neighbour's.
+proc tap_bit {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} {
+        if {[regexp {^tap_data\[([0-9]+)\]$} [[$other getMTerm] getName] -> bit]} {
+          return $bit
+        }
+        if {[[$other getMTerm] getName] eq "tap_load"} {
+          return -1
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc place_tap_halves {group_name cells x y_first y_second} {
+  set bits [dict create]
+  foreach inst $cells {
+    dict set bits $inst [tap_bit $inst]
+  }
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst $cells {
+      if {[dict get $bits $inst] ne ""} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $::skipped_nets} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {[dict exists $bits $neighbour] && [dict get $bits $neighbour] ne ""} {
+            dict set bits $inst [dict get $bits $neighbour]
+          }
+        }
+      }
+    }
+  }
+  set width [expr {[llength [lsort -unique [dict values $bits]]] - 1}]
+  set first {}
+  set second {}
+  dict for {inst bit} $bits {
+    if {$bit eq ""} {
+      error "$group_name: [$inst getName] carries no tap bit"
+    }
+    if {$bit < $width / 2} {
+      lappend first $inst
+    } else {
+      lappend second $inst
+    }
+  }
+  place_group $group_name $first 0 $x $y_first
+  place_group $group_name $second 0 $x $y_second
+  puts "$group_name: [llength $first] cells in the upper channel, [llength $second] in the lower"
+}
+
 set groups [dict create]
 foreach inst [$block getInsts] {
   set group_name [lindex [split [$inst getName] /] 0]
@@ -164,13 +288,19 @@ foreach inst [$block getInsts] {
     dict lappend groups $group_name $inst
   }
 }
-foreach pass {port tile tap sample} {
+foreach pass {port tile station tap sample} {
   dict for {group_name cells} $groups {
     switch -glob -- $group_name {
       u_port_* { set kind port }
       u_xport_in { set kind sample }
       u_xport_tap_* { set kind tap }
-      default { set kind tile }
+      u_xport_sym_* { set kind tile }
+      default {
+        set kind tile
+        if {[string match *_$far_lower_suffix $group_name]} {
+          set kind station
+        }
+      }
     }
     if {$kind ne $pass} {
       continue
@@ -196,7 +326,17 @@ foreach pass {port tile tap sample} {
           }
         }
         set tap_x [ord::dbu_to_microns [lindex [mean_point $lane_zero_pins] 0]]
-        place_group $group_name $cells 0 $tap_x $h1_middle
+        if {$group_name eq "u_xport_tap_x"} {
+          place_group $group_name $cells 0 $tap_x $h1_middle
+        } else {
+          # The Y trunk reaches both Y columns, so its horizontal run is split: half the bits leave from H1 and
+          # half from H0. Each half stands east of the near tiles' tap pins, so that its shortest tree runs east
+          # along its own channel and meets the near tile of the other row on M7.
+          place_tap_halves $group_name $cells [expr {$tap_x + $tap_offset}] $h1_middle $h0_middle
+        }
+      }
+      station {
+        place_group $group_name $cells 0 [list [expr {$notch_x - $station_width}] [expr {$notch_x - 2.0}]] $h0_middle
       }
       default { place_group $group_name $cells 0 }
     }
@@ -252,37 +392,66 @@ $scan_buffer setPlacementStatus PLACED
 detailed_placement
 
 # SCAN ENABLE TREE
-# The SE pins are grouped by 20 um square, and each group gets its own buffer at the mean position of its pins.
-# The port buffer then drives only the group buffers, which repair turns into a tree.
-set bin_size [ord::microns_to_dbu 20.0]
-set scan_bins [dict create]
-foreach iterm [$scan_net getITerms] {
-  set owner [$iterm getInst]
-  if {$owner eq $scan_buffer} {
-    continue
+# A planned tree of three levels: the SE pins are grouped by 20 um square, each group gets a buffer at the mean
+# position of its pins, the group buffers are grouped again by 80 um square under a stronger buffer, and the port
+# buffer drives those. Repair then only has to fix what is left of the slew on the upper nets.
+proc pin_box {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    return [$iterm getBBox]
   }
-  lassign [box_centre [$owner getBBox]] x y
-  dict lappend scan_bins [list [expr {$x / $bin_size}] [expr {$y / $bin_size}]] $iterm
+  return [[$iterm getInst] getBBox]
 }
-set bin_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
-set bin_index 0
-dict for {bin iterms} $scan_bins {
-  set bin_buffer [odb::dbInst_create $block $bin_master scan_en_buffer_$bin_index]
-  set bin_net [odb::dbNet_create $block scan_en_group_$bin_index]
-  set points {}
+
+proc bin_pins {iterms bin_um} {
+  set bin_size [ord::microns_to_dbu $bin_um]
+  set bins [dict create]
   foreach iterm $iterms {
-    lappend points [box_centre [[$iterm getInst] getBBox]]
-    $iterm disconnect
-    $iterm connect $bin_net
+    lassign [box_centre [pin_box $iterm]] x y
+    dict lappend bins [list [expr {$x / $bin_size}] [expr {$y / $bin_size}]] $iterm
   }
-  [$bin_buffer findITerm A] connect $scan_net
-  [$bin_buffer findITerm Y] connect $bin_net
-  lassign [mean_point $points] x y
-  $bin_buffer setLocation $x $y
-  $bin_buffer setPlacementStatus PLACED
-  incr bin_index
+  return $bins
 }
-puts "scan enable: $bin_index group buffers"
+
+proc buffer_bins {bins driver_net master prefix} {
+  global block
+  set index 0
+  foreach iterms [dict values $bins] {
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
+    set points {}
+    foreach iterm $iterms {
+      lappend points [box_centre [pin_box $iterm]]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    lassign [mean_point $points] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  return $index
+}
+
+set scan_pins {}
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm getInst] ne $scan_buffer} {
+    lappend scan_pins $iterm
+  }
+}
+set group_count [buffer_bins [bin_pins $scan_pins 20.0] $scan_net \
+  [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt] scan_en_group]
+set group_inputs {}
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm getInst] ne $scan_buffer} {
+    lappend group_inputs $iterm
+  }
+}
+set region_count [buffer_bins [bin_pins $group_inputs 80.0] $scan_net \
+  [[ord::get_db] findMaster BUFx8_ASAP7_75t_$primary_vt] scan_en_region]
+$scan_buffer swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$primary_vt]
+puts "scan enable: $group_count group buffers under $region_count region buffers"
 detailed_placement
 write_db $env(TOP_BUILD)/global_place.odb
 

@@ -4,7 +4,7 @@ foreach corner $env(ASAP7_CORNERS) {
 }
 read_db $env(TOP_BUILD)/place.odb
 source $env(AEQ_ROOT)/flow/common/asap7_design.tcl
-read_sdc $env(AEQ_ROOT)/constraints/aeq_func.sdc
+read_sdc $env(AEQ_ROOT)/constraints/aeq_flow.sdc
 # Repair's slew limit. The tiles are timed with a BUFx4 at every input, but the kit's Liberty gives a tile pin no
 # limit, so without one repair left the 4-tile tap nets unbuffered (2.5 ns slew and 836 ps of wire at SS).
 set_max_transition 150 [current_design]

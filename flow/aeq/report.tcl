@@ -4,7 +4,7 @@ foreach corner $env(ASAP7_CORNERS) {
 }
 read_db $env(TOP_BUILD)/place_repair.odb
 source $env(AEQ_ROOT)/flow/common/asap7_design.tcl
-read_sdc $env(AEQ_ROOT)/constraints/aeq_func.sdc
+read_sdc $env(AEQ_ROOT)/constraints/aeq_flow.sdc
 estimate_parasitics -placement
 
 # TOP OUTLINE

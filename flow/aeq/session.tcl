@@ -23,7 +23,7 @@ foreach corner [lrange $env(ASAP7_CORNERS) 1 end] {
 # CONSTRAINTS
 proc read_constraints {} {
   global env
-  read_sdc $env(AEQ_ROOT)/constraints/aeq_func.sdc
+  read_sdc $env(AEQ_ROOT)/constraints/aeq_flow.sdc
   # Repair's slew limit, as in placement: a tile pin has no limit of its own.
   set_max_transition 150 [current_design]
 }

@@ -69,7 +69,8 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_DIR)/floorplan.tcl $(TO
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(TOP_DIR)/pdn.tcl
 	$(call top_stage,pdn,,$(TOP_DIR)/pdn.tcl)
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb $(TOP_DIR)/place.tcl $(AEQ_ROOT)/constraints/aeq_func.sdc
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb $(TOP_DIR)/place.tcl $(AEQ_ROOT)/constraints/aeq_func.sdc \
+    $(AEQ_ROOT)/constraints/aeq_flow.sdc
 	$(call top_stage,place,,$(TOP_DIR)/place.tcl)
 
 $(TOP_BUILD)/place_repair.odb: $(TOP_BUILD)/place.odb $(TOP_DIR)/place_repair.tcl
@@ -78,10 +79,16 @@ $(TOP_BUILD)/place_repair.odb: $(TOP_BUILD)/place.odb $(TOP_DIR)/place_repair.tc
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/place_repair.odb $(TOP_DIR)/scan_stitch.tcl $(TOP_DIR)/session.tcl $(TOP_TILE_DB)
 	$(call top_stage,scan,TOP_TILE_DB=$(abspath $(TOP_TILE_DB)),$(TOP_DIR)/scan_stitch.tcl)
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/scan.odb $(TOP_DIR)/cts.tcl $(AEQ_ROOT)/constraints/aeq_func.sdc
+# The track budget of the placed top must leave spare tracks at every cut before the trees are built.
+$(TOP_BUILD)/track_budget.txt: $(TOP_BUILD)/place.odb $(TOP_DIR)/track_budget.tcl
+	$(call top_stage,track_budget,BUDGET_DB=$(abspath $(TOP_BUILD))/place.odb BUDGET_REPORT=$(abspath $@).tmp,$(TOP_DIR)/track_budget.tcl)
+	mv $@.tmp $@
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/scan.odb $(TOP_BUILD)/track_budget.txt $(TOP_DIR)/cts.tcl \
+    $(AEQ_ROOT)/constraints/aeq_func.sdc $(AEQ_ROOT)/constraints/aeq_flow.sdc
 	$(call top_stage,cts,,$(TOP_DIR)/cts.tcl)
 
-$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_DIR)/grt.tcl
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_DIR)/grt.tcl $(TOP_DIR)/tile_edges.tcl
 	$(call top_stage,grt,,$(TOP_DIR)/grt.tcl)
 
 # The detailed router stops after 30 iterations, so that a run with markers left still ends, and the markers then

@@ -27,7 +27,7 @@ CHECK_LIBERTY = $(foreach vt,LVT RVT SLVT,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 
-OWN_CHECKS = scan-shift reset-x flat-timing metrics
+OWN_CHECKS = scan-shift reset-x flat-timing metrics clock-groups
 
 .PHONY: own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) $(addsuffix -selftest,$(addprefix check-,$(OWN_CHECKS)))
 
@@ -39,6 +39,15 @@ own-checks:
 own-checks-selftest:
 	@status=0; for name in $(OWN_CHECKS); do $(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory check-$$name-selftest || status=1; done; \
 	  tail -q -n 1 $(addprefix $(CHECKS_BUILD)/,$(addsuffix -selftest.txt,$(OWN_CHECKS))); exit $$status
+
+# CLOCK GROUPS
+# Insertion and skew of every group of clk loads (each tile pin, each port module, transport registers, each clock
+# gate's subtree, the rest of TOP) at SS and FF, each group within the port skew limit.
+check-clock-groups:
+	@mkdir -p $(CHECKS_BUILD)
+	CLOCK_GROUPS_DB=$(CHECK_TOP_DB) CLOCK_GROUPS_SPEF=$(CHECK_TOP_SPEF) CLOCK_GROUPS_SDC=$(AEQ_ROOT)/constraints/aeq_func.sdc \
+	  CLOCK_GROUPS_MACRO_LIB=$(CHECK_TILE_VIEW) CLOCK_GROUPS_LIMIT=45.5 CLOCK_GROUPS_OUT=$(CHECKS_BUILD)/clock-groups.txt \
+	  openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) $(CHECKS_DIR)/clock_groups.tcl
 
 # SCAN SHIFT
 check-scan-shift:
@@ -100,6 +109,13 @@ define selftest
 	@cat $(CHECKS_BUILD)/$(1)-selftest.txt
 	@grep -q "^PASS" $(CHECKS_BUILD)/$(1)-selftest.txt
 endef
+
+check-clock-groups-selftest:
+	$(call selftest,clock-groups,CLOCK_GROUPS_DB=$(CHECK_TOP_DB) CLOCK_GROUPS_SPEF=$(CHECK_TOP_SPEF) \
+	  CLOCK_GROUPS_SDC=$(AEQ_ROOT)/constraints/aeq_func.sdc CLOCK_GROUPS_MACRO_LIB=$(CHECK_TILE_VIEW) \
+	  CLOCK_GROUPS_LIMIT=1 CLOCK_GROUPS_OUT=$(CHECKS_BUILD)/clock-groups-selftest.table \
+	  openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) $(CHECKS_DIR)/clock_groups.tcl,\
+	  a skew limit of 1 ps,group skews over)
 
 check-scan-shift-selftest:
 	$(call selftest,scan-shift,python3 -B $(CHECKS_DIR)/scan_shift.py --tile $(CHECK_TILE_DB) --levels tile \
