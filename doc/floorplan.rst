@@ -632,10 +632,10 @@ drop limit at this level is 2.25%, taking 2 mW for each SRAM.
 Clocking
 --------
 
-``clk`` enters at the mouth of H2, level with the middle of TOP, and its tree
-root stands in TOP. The tile clock pin stands in the middle of the east half
-of the tile's north edge (tile x = 116.652 um), between the two halves of
-the pin group, so the tree's leaves at the tiles are:
+``clk`` enters on the notch's west edge 9 um above the inner corner, at the
+foot of TOP. The tile clock pin stands in the middle of the east half of the
+tile's north edge (tile x = 124.740 um), so the tree's leaves at the tiles
+are:
 
 .. list-table::
    :header-rows: 1
@@ -643,44 +643,51 @@ the pin group, so the tree's leaves at the tiles are:
    * - tiles
      - clock pin (um)
    * - ``u_tile_x0`` to ``u_tile_x3``
-     - x = 117.228, y = 93.690, 198.720, 303.750, 408.780
+     - x = 125.3, y = 97.740, 206.820, 315.900, 424.980
    * - ``u_tile_y0``, ``u_tile_y1``
-     - x = 206.916, y = 198.720, 93.690
+     - x = 220.4, y = 206.820, 97.740
    * - ``u_tile_y2``, ``u_tile_y3``
-     - x = 374.400, y = 198.720, 93.690
+     - x = 398.7, y = 206.820, 97.740
 
-The farthest, ``u_tile_y3``, is about 245 um from the nearest corner of TOP.
 ``hclk`` enters at the foot of V0 with the AHB-Lite ports and serves only the
-register block in TOP, about 210 um north of the pin.
+register block in TOP.
 
-``cts.tcl`` builds both trees on the stitched placement:
+``cts.tcl`` builds the trees from groups, all found by query:
 
-* Each clock port drives one BUFx16f at its pin, which is the root of its
-  tree. Without it the builder puts the root at the middle of the sinks, and
-  the port's driver took about 200 ps at SS to charge the wire to it.
-* The port registers get branches of their own from the root (``u_port_in``,
-  ``u_port_out_x``, and ``u_port_out_y`` with ``out_valid``). In one tree over
-  the whole die their leaves, at the die's edges, came up to 250 ps after the
-  mean arrival, from which their port budgets count.
-* The builder balances the tile clock pins, each with the insertion delay of
-  the tile's Liberty view (213 to 252 ps at SS), against the top's flops, so a
-  tile's own flops are clocked with the top's. Clock wires are estimated on
-  M5, and the tree uses BUFx4, BUFx8 and BUFx12f of the first Vt.
+* Every load of a clock joins one group: each tile clock pin on its own,
+  each clock gate (moved to the middle of its registers, with its subtree
+  from the tree builder), and clusters of port, transport or TOP registers
+  within 15 um of each other, split until a cluster spans 60 um at most,
+  each under one buffer at its middle.
+* The root stands at the middle of the groups' bounding box, in TOP. A
+  BUFx16f at the pin and a BUFx12f every 40 um bring the port to it.
+  Repeaters never stand over a tile or in the notch; they move back to the
+  last free row.
+* A spine runs north and south from the root. The groups on each side are
+  put into rows no taller than 12 um, and each row gets a buffer on the
+  spine and a branch along its channel, to which each group connects
+  directly.
+* The tree builder then runs once, on the cluster and gate nets alone, so
+  that the trunk stays as placed.
+* Every group is balanced to the latest group as built (a tile, whose pin
+  carries the insertion delay of its Liberty view): a chain of BUFx4 between
+  the branch and the group is sized so that its worse error over SS and FF
+  is least. The chains are SLVT, because their delay scales from SS to FF as
+  the trunk's does; LVT chains left the padded groups up to 50 ps early at
+  FF.
+* Clock wires are estimated with the mean RC of M4 to M7, the layers of the
+  trunk and the leaf trees, per corner.
 * After the tree, the SDC is read again with ``clock_tree_built`` set, so
-  every port budget counts from the mean arrival at the registers, and setup
-  and hold are repaired at SS and FF. The fast corner gets its own layer RC,
-  because the platform's RC script sets the first corner only.
-* ``scan_en`` stays at 0 for setup repair, as the functional SDC holds it,
-  and is freed for hold repair, so that the shift paths are repaired too. Its
-  own setup paths are left out of repair: the enable is static in function
-  and has the 10 ns period in shift.
+  every port budget counts from the mean arrival at the registers, and
+  setup and hold are repaired at SS and FF, with ``scan_en`` free so that
+  the shift paths are repaired too.
 
-The tree builder's balancing needs long chains of delay buffers here, because
-the tile pins and the gated branches must wait for the tree over the whole
-die: the latency at the top's flops is about 900 ps at SS.
+``scripts/checks/clock_groups.tcl`` (``make check-clock-groups``) reports
+insertion and skew of every group at SS and FF on the routed top, and fails
+when a group's skew exceeds the port skew limit of 45.5 ps.
 
 Inside the tile, ``flow/aeq_tile/cts.tcl`` builds the tile's own tree from its
 clock pin with BUFx12 (LVT) buffers, routed on M4 to M6. The tile's SRAMs hang
 on its register tree, not on a macro tree of their own. On the routed tile
-(run ``tile-r1``) the mean arrival at the tile's registers is 247.6 ps at SS
-and 145.5 ps at FF.
+(run ``tile-r3``) the mean arrival at the tile's registers is 256.1 ps at SS
+and 150.1 ps at FF.
