@@ -28,18 +28,6 @@ proc read_constraints {} {
   set_max_transition 150 [current_design]
 }
 
-# The functional SDC holds scan_en at 0. Hold repair frees it, so that the shift paths are repaired as well. Setup
-# from scan_en stays out: it is static in function and has the 10 ns period in shift, and setup repair with the
-# enable free stalled on its 5,900-pin net.
-proc free_scan_enable {} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
-}
-
-proc hold_scan_enable {} {
-  set_case_analysis 0 [get_ports scan_en]
-}
-
 set block [ord::get_db_block]
 
 # Setup and hold slack at every corner, in ps
