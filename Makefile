@@ -5,6 +5,7 @@ NUM_CORES ?= 8
 include flow/aeq_tile/tile.mk
 include flow/aeq/top.mk
 include scripts/checks/checks.mk
+include eco/eco.mk
 
 .PHONY: ci lock bench vectors images signoff
 

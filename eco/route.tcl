@@ -1,0 +1,23 @@
+set eco_input $env(ECO_BUILD)/swap.odb
+source $env(AEQ_ROOT)/eco/eco_level.tcl
+
+# GLOBAL ROUTE
+# Guides for every net. The router keeps the wires that the swap stage left on unchanged nets.
+if {$level eq "tile"} {
+  set_global_routing_layer_adjustment $signal_layers 0.25
+  global_route -congestion_report_file $eco_build/grt_congestion.rpt -verbose
+} else {
+  set_global_routing_layer_adjustment M2-M3 0.25
+  set_global_routing_layer_adjustment M4-M7 0.05
+  global_route -use_cugr -allow_congestion -verbose
+}
+
+# DETAILED ROUTE
+# The top stops after 30 iterations, as its flow does, so that a run with markers left still ends.
+set route_args {}
+if {$level eq "top"} {
+  set route_args {-droute_end_iter 30}
+}
+detailed_route -output_drc $eco_build/route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$route_args
+check_antennas
+write_db $eco_build/route.odb
