@@ -130,3 +130,15 @@ standard-cell area without the SRAMs or tiles.
      - 41,435
      - 5,349
      - ``aeq_top_r3.rst``
+   * - ``tile-r3``
+     - ``b0ee23a``
+     - ``aeq_tile``
+     - outline for 54%; routed, GDS, sign-off
+     - +5.0
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 72,140
+     - 7,174
+     - ``aeq_tile_r3.rst``
