@@ -6,6 +6,7 @@ include flow/aeq_tile/tile.mk
 include flow/aeq/top.mk
 include scripts/checks/checks.mk
 include eco/eco.mk
+include flow/handoff/handoff.mk
 
 .PHONY: ci lock bench vectors images signoff
 

@@ -230,12 +230,13 @@ same way, from the requirements and the plan alone.
        not the 4 ohm for 140 um that the plan gave, so port registers at the
        west mouths and the new H0 registers would see tens of mV.
      - serious
-     - Each passage keeps the M5 strap pairs nearest a few chosen x
-       positions (the mouths, between mouth and pin groups, under the H0
-       registers, and in the middle of the stretch east of TOP), away from
-       the pin groups and the budget's cut lines. The clock pin is no longer
-       at a west mouth.
-     - sign-off ``ir`` on the top (run ``top-r4``).
+     - First, each passage kept the M5 strap pairs nearest a few chosen x
+       positions; sign-off ``ir`` on run ``top-r4`` then read 14.1% at clock
+       buffers 30 um from a strap. Now the grid is the same in every
+       channel, which the track budget allows. The clock pin is no longer at
+       a west mouth.
+     - sign-off ``ir`` on the top (``top-r4`` failed; the full grid is in
+       run ``top-r5``).
    * - 21
      - Registers 15 um east of the notch's x are reached from TOP through
        H1 or over ``u_tile_y0`` and H0 at equal length, so the router may

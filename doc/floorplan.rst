@@ -433,7 +433,7 @@ Pins
    * - ``out_valid``, ``out_data[119:80]``
      - notch south
      - M5
-     - at the inner corner
+     - 36 to 45 um east of the inner corner, above ``u_tile_y0``
    * - ``out_data[159:120]``
      - notch south
      - M5
@@ -598,10 +598,11 @@ The tiles have their own M1/M2 rails and M5/M6 straps, with the M6 straps as
 their supply pins. The top adds:
 
 * M1 and M2 rails on every top row;
-* M5 strap pairs (0.12 um, every 11.952 um) and M6 strap pairs (0.288 um,
-  every 13.120 um). The M5 pitch is a fourteenth of the tile column pitch and
-  the M6 pitch an eighth of the tile row pitch, so a pair runs up the middle
-  of each vertical channel and along the middle of each horizontal one;
+* M5 strap pairs (0.12 um, every 12.720 um) and M6 strap pairs (0.288 um,
+  every 13.632 um). The M5 pitch is a fourteenth of the tile column pitch and
+  the M6 pitch an eighth of the tile row pitch, each snapped to its tracks,
+  so a pair runs close to the middle of each vertical and each horizontal
+  channel;
 * M7 strap pairs (0.544 um, every 10.8 um) everywhere, which land on the tile
   supply pins (M6) over each tile and on the M6 straps elsewhere;
 * an M8 and M9 mesh (1.6 um, every 21.6 um), with the M9 straps as the supply
@@ -610,20 +611,22 @@ their supply pins. The top adds:
 V6 cuts stand on a 0.078 um pitch and V8 cuts on 0.114 um, because the default
 arrays break the deck's spacing rules.
 
-Four bus passages carry no M5 or M6 supply: the west channels and V0 north of
-``u_tile_x1``, H0 west of V0, and the stretches of H1 and H0 between the
-middle of the first Y pin groups and the second Y column. The grid generator
-lays its straps uniformly, so ``pdn.tcl`` removes the straps, via stacks and
-landing pads inside these boxes after it has run, and then checks that both
-supply nets are in one piece. The rails there are fed from TOP and from the
-straps beyond each passage. They carry only port registers, transport
-registers and repeaters, so the longest unfed rail (about 140 um of M1 and
-M2 in parallel, roughly 4 ohm) drops well under 1 mV.
+The grid is the same in every channel. Earlier floorplans removed the M5
+and M6 straps from the bus passages, whose M4 landings block about one M4
+track in five where a strap crosses a channel, and fed the rails there from
+the passages' ends. Run ``top-r4`` kept only one M5 strap pair in about
+40 um of each passage, and sign-off's drop check read 14.1% on VDD at clock
+buffers in H1 west of V0, 30 um from the nearest strap: the rails (M1 and M2
+in parallel, about 28 ohm/um) cannot carry a register group's current that
+far. With the whole grid, every channel still passes the track budget: a
+channel of 11.88 um keeps 203 M4 tracks where a strap crosses it and 175 M6
+tracks, and the fullest cut (H1 at the notch's west edge, 282 nets in
+``top-r4``) is at 75% of those.
 
 The supply is fed from a bump array on M9. Each rail has a 16 um bump on
 every second M9 strap of its own, 43.2 um apart in x and y, and the two rails
-are offset by half that pitch, so the bumps form a checkerboard (100 VDD and
-95 VSS bumps on the L). Sign-off's drop check takes three feed points on the
+are offset by half that pitch, so the bumps form a checkerboard (90 VDD and
+90 VSS bumps on the L). Sign-off's drop check takes three feed points on the
 strap under each bump, 6 um apart, because M9 is thin and one point a bump
 overstates the drop. ``bumps.tcl`` writes these points as the ``[power]``
 sources of ``signoff/aeq.toml`` from the grid (``make top-bumps``). The static

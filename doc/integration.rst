@@ -96,3 +96,48 @@ Power and layers
   is inside a tile and 2.25% in the top's grid. Each SRAM is counted at
   2 mW. Supplies are fed from a bump array on M9.
 * The carrier-recovery notch carries no cells and no routing of the block.
+
+Hand-off views
+--------------
+
+``make handoff`` collects each level's views under ``build/handoff``, for
+the frozen kit (``frozen``) and for the updated kit of the kit-update ECO
+(``updated``). ``make handoff-frozen`` builds the frozen set alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - comes from
+   * - layout
+     - ``6_final.gds``
+     - the final stage of each level, streamed with the cells' GDS (and, at
+       the top, the tile's GDS)
+   * - abstract
+     - ``aeq_tile.lef``, ``aeq.lef``
+     - ``write_abstract_lef`` on the routed database; the tile's abstract
+       obstructs M1 to M6 over its whole outline, so that no top wire enters
+       it on those layers
+   * - timing
+     - ``aeq_tile_SS.lib``, ``_TT``, ``_FF`` and the same for ``aeq``
+     - ``write_timing_model`` on the routed database with its parasitics,
+       one corner a session, from an SDC without driving cells
+   * - netlist
+     - ``6_final.v``
+     - the final stage, without filler cells
+   * - parasitics
+     - ``6_final.spef``
+     - extraction of the routed wires. The kit has one set of extraction
+       rules, so this file serves every corner
+   * - constraints
+     - ``aeq_tile_func.sdc``, ``aeq_tile_shift.sdc``, ``aeq_func.sdc``,
+       ``aeq_shift.sdc``
+     - ``constraints/``, one file a mode
+
+The top uses the tile's views itself: its synthesis takes the tile as a
+black box from the Liberty view, its floorplan places the abstract eight
+times, and every top stage times the tiles through their Liberty views, in
+which the tile clock pin carries the tile's own insertion delay. The top's
+GDS takes the tile's GDS in. Sign-off reads the same three files for each
+tile instance (``[[macro]]`` in ``signoff/aeq.toml``).

@@ -327,3 +327,54 @@ extracted SPEF files), run on 2026-12-20 right after the final stage of ``top-r3
   -67.1 ps of hold at FF, on the window and tap paths that detour round the
   corner of H1 at the notch.
 
+
+The routed top of ``top-r4``
+----------------------------
+
+``make own-checks CHECK_THREADS=3`` on the final databases of ``tile-r3`` and
+``top-r4``, run right after the final stage of ``top-r4``. A fifth check,
+``clock-groups``, reports insertion and skew per group of clock loads.
+
+* ``scan-shift``: pass. Tile chains of 1,510 flops; top chains of 13,359,
+  13,359, 13,359, 13,360 and 771 flops, each pattern out after exactly its
+  length.
+* ``reset-x``: pass on the RTL and on the routed top netlist.
+* ``metrics``: pass. Tile utilization 54.2% (54 +/- 1%); SLVT 0.5% of the
+  tile (72,140 cells), 22.8% of the top (41,676), 2.0% of the block
+  (618,796); the 13 channels at their planned widths (V0 11.928 um, V1
+  12.000 um); loop 9 cycles in all eight tiles. Clock arrival at the flops,
+  extracted (flops, min, mean, max, ps)::
+
+      aeq_tile SS clk     6040    255.4    274.4    285.8
+      aeq      SS clk     5119    531.8    564.6    606.4
+      aeq      SS hclk     773    466.8    476.0    489.6
+      aeq_tile FF clk     6040    145.1    160.5    169.0
+      aeq      FF clk     5119    334.8    368.3    423.3
+      aeq      FF hclk     773    289.5    297.9    307.4
+
+* ``flat-timing``: fail (ps)::
+
+      mode   corner  setup WNS  setup TNS   hold WNS   hold TNS   into tiles setup/hold  out of tiles setup/hold
+      func   SS         -624.0   -13659.7      -37.4    -1030.3      -624.0        0.9        68.1      133.5
+      func   FF         -174.8     -199.5      -38.8    -2937.4      -174.8      -23.2       415.0       60.2
+      shift  SS          595.6        0.0      -40.9    -1153.9      7584.6        0.9      9159.1      133.5
+      shift  FF          759.1        0.0      -40.4    -3124.8      7761.2      -23.2      9506.0       60.2
+
+  The worst path into the tiles runs from the Y tap register to a tap flop
+  of ``u_tile_y1``. Its net carries 109 fF, and the slew at the tile pin is
+  1.64 ns: the tile's timing view reads the path at -68.1 ps, while the
+  tile's own input hold buffer, timed flat with that slew, adds 1,236 ps.
+
+* ``clock-groups``: fail. Insertion at SS (min, mean, max, skew, ps)::
+
+      port u_port_in         257    513.8   526.2   535.3   21.5
+      port u_port_out_x       80    497.5   525.6   548.3   50.8
+      port u_port_out_y       80    538.8   542.3   546.1    7.4
+      tiles (pin plus view)    8    513.6 to 560.4
+      clock gate subtrees   20 to 347  skew 3.3 to 13.2
+      top                   1475    496.1   520.2   547.1   51.1
+      transport             2043    501.7   532.2   565.8   64.1
+
+  Five groups spread more than the 45.5 ps that the check takes from the
+  port skew limit; sign-off's own clocks check, which measures each port
+  register against the mean arrival, passes.

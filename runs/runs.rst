@@ -142,3 +142,15 @@ standard-cell area without the SRAMs or tiles.
      - 72,140
      - 7,174
      - ``aeq_tile_r3.rst``
+   * - ``top-r4``
+     - ``97d16eb``
+     - ``aeq``
+     - floorplan from the data flow; detail-routed (0 markers), GDS, sign-off
+     - -234.7
+     - -10.9
+     - -12.1
+     - 2,994
+     - 0
+     - 41,676
+     - 5,392
+     - ``aeq_top_r4.rst``

@@ -167,11 +167,13 @@ place_pin_row [lrange $out_x 60 79] notch_west M4 [expr {min([lindex $mouths 3],
 place_pin_row clk notch_west M4 [expr {$notch_y + 9.0}] 0.144
 
 # Y symbols and the output valid
-# Lanes 0 and 1 stand at the inner corner, lanes 2 and 3 above the pin groups of their tiles.
+# Lanes 0 and 1 stand 40 um east of the inner corner, where the buses from TOP turn into H1 (the global router's
+# bottleneck in run top-r4); their symbols can reach them along H0 and over u_tile_y0 on M7. Lanes 2 and 3 stand
+# above the pin groups of their tiles.
 set y_pins_centre [expr {$margin + 2 * $pitch_x + $tile_width / 4}]
-place_pin_row out_valid notch_south M5 [expr {$notch_x + 0.5}] 0.144
-place_pin_row [lrange $out_x 80 99] notch_south M5 [expr {$notch_x + 3.0}] 0.144
-place_pin_row [lrange $out_x 100 119] notch_south M5 [expr {$notch_x + 6.5}] 0.144
+place_pin_row out_valid notch_south M5 [expr {$notch_x + 36.5}] 0.144
+place_pin_row [lrange $out_x 80 99] notch_south M5 [expr {$notch_x + 39.0}] 0.144
+place_pin_row [lrange $out_x 100 119] notch_south M5 [expr {$notch_x + 42.5}] 0.144
 place_pin_row [lrange $out_x 120 139] notch_south M5 [expr {$y_pins_centre - 1.75}] 0.144
 place_pin_row [lrange $out_x 140 159] notch_south M5 [expr {$y_pins_centre + 1.75}] 0.144
 

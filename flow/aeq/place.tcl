@@ -82,6 +82,10 @@ foreach bterm [$block getBTerms] {
   }
   set port_net [$bterm getNet]
   set loads [$port_net getITerms]
+  # An input with no load yet (the fabric chain's scan input) gets its buffer when the chains are stitched.
+  if {![llength $loads]} {
+    continue
+  }
   if {[llength $loads] == 1 && [string match u_port_* [[[lindex $loads 0] getInst] getName]]} {
     continue
   }

@@ -38,7 +38,7 @@ define top_stage
 	  || (tail -n 40 $(TOP_BUILD)/logs/$(1).log; exit 1)
 endef
 
-.PHONY: top-final-unrouted top-bumps top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-post-route top-gds top-final top-report top-clean
+.PHONY: top-budget top-final-unrouted top-bumps top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-post-route top-gds top-final top-report top-clean
 
 # TILE VIEWS
 # Abstract and timing views of the tile, one corner a session.
@@ -162,6 +162,7 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-grt: $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/route.odb
 top-post-route: $(TOP_BUILD)/post_route.odb
+top-budget: $(TOP_BUILD)/track_budget.txt
 top-gds: $(TOP_BUILD)/6_final.gds
 top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/final_report_func.txt $(TOP_BUILD)/final_report_shift.txt
 	cat $(TOP_BUILD)/final_report_func.txt $(TOP_BUILD)/final_report_shift.txt

@@ -11,130 +11,121 @@ crossings; the partition `aeq_tile`, one per symbol lane and output
 polarization, is hardened once and placed eight times, with two
 `fakeram_256x64` SRAMs each.
 
-![routed tile](doc/images/aeq_tile_routed.png)
-
-The routed tile (run `tile-r2`, a rebuild of `tile-r1` with the same
-figures). The top, with its eight tiles and the notch in the north-east,
-detail-routed (run `top-r3`):
-
 ![routed top](doc/images/aeq_routed.png)
+
+The top with its eight tiles and the carrier-recovery notch in the
+north-east, detail-routed with no router marker (run `top-r4`). The routed
+tile (run `tile-r3`) is in `doc/images/aeq_tile_routed.png`.
 
 ## Targets and results
 
-Tile figures come from run `tile-r2` (RTL `f0016b7`; the same figures as
-`tile-r1`) and its sign-off run; top figures from run `top-r3` (flow commits
-`d138d6c` to `8ba3fc7`, RTL `f0016b7`) and its sign-off run; own checks from
-`make own-checks` on those two databases; bench figures from the bench at the
-commit of this README. `runs/runs.rst` lists every run.
+Tile figures come from run `tile-r3` (flow `b0ee23a`, RTL `f0016b7`) and its
+sign-off run, which signed off; top figures from run `top-r4` (flow `66e44b3`
+to `97d16eb`, RTL `f0016b7`) and its sign-off run; own checks from `make
+own-checks` on those two databases; bench figures from the bench at the
+commit of this README. `runs/runs.rst` lists every run. The design is not
+signed off: the top misses timing, slew and static drop (see Open).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile: +11.0 ps setup at SS, extracted, signed off; top: -571.6 ps at SS, extracted (window paths to the second Y column); flat timing -571.6 ps, -528.1 ps into the tiles | `tile-r2`, `top-r3` |
-| fabric clock | 400 MHz | top: hclk setup +113.6 ps, hold +4.9 ps, extracted | `top-r3` |
-| hold | 8 ps uncertainty | tile +5.9 ps (FF, extracted, signed off); top -53.1 ps at FF, extracted, no post-route repair; flat timing -67.1 ps | `tile-r2`, `top-r3` |
+| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile: +4.8 ps setup at SS, extracted, signed off; top: -234.7 ps at SS, extracted, 346 endpoints (Y output of lane 1 behind a detour at the corner of TOP and H1, then the X tap update's step logic at -94.1 ps) | `tile-r3`, `top-r4` |
+| fabric clock | 400 MHz | top: hclk setup +26.2 ps at SS, hold +6.0 ps, extracted | `top-r4` |
+| hold | 8 ps uncertainty | tile +11.8 ps (FF, extracted, signed off); top -12.1 ps at FF (102 endpoints), no post-route repair | `tile-r3`, `top-r4` |
 | throughput | 4 symbols per cycle | 4.0 symbols per cycle and polarization (`bench_symbols_per_cycle`) | bench run `test=workload` |
 | tap update loop | at most 10 core cycles | 9, by an RTL assertion in every bench run and counted in the netlists | bench, `make check-metrics` |
-| SLVT share | at most 28% of cells | tile 0.5%, top 9.3%, whole block 1.1% | `make check-metrics` on `tile-r2` and `top-r3` |
-| partition utilization | 54% (routed) | 49.7% routed | `tile-r2` |
-| top channels | at most 12 um wide | 11.880 um (H), 11.340 um (H1 east of V0), 11.952 and 11.964 um (V0, V1) | `make check-metrics` on `top-r3` |
-| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 66,319 logic cells synthesized, 71,539 routed; top 30,048 logic cells synthesized, 41,435 routed | sign-off `size`, `tile-r2`, `top-r3` |
-| static IR drop | tile 0.75%, top 2.25% | tile 0.30%; top not measured (see Open) | sign-off `ir`, `tile-r2` |
-| tile power | | 35.2 mW on the bench workload at 1.1 GHz, at sign-off's default power corner | sign-off `power`, `tile-r2` |
+| SLVT share | at most 28% of cells | tile 0.5%, top 22.8% | `tile-r3`, `top-r4` final reports |
+| partition utilization | 54% (routed) | 54.2% routed | `tile-r3` |
+| top channels | at most 12 um wide | 11.880 um (H), 11.340 um (H1 east of V0), 11.928 and 12.000 um (V0, V1) | floorplan of `top-r4` |
+| outline | bounding box at most 232,400 um2 (locked goal) | 524.016 x 437.400 um = 229,205 um2 | floorplan of `top-r4` |
+| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 41,676 routed | `tile-r3`, `top-r4` |
+| static IR drop | tile 0.75%, top 2.25% | tile within its limit (sign-off `ir` passes); top 14.1% on VDD and 13.0% on VSS, at clock buffers in H1 west of V0 | sign-off `ir`, `tile-r3`, `top-r4` |
+| power | | tile 34.97 mW on the bench workload at 1.1 GHz, at sign-off's default power corner; top passes its power check with each tile at that figure | sign-off `power`, `tile-r3`, `top-r4` |
 | bench coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30, 16 of 20 | `signoff --only mutants` |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | `signoff --only mutants` |
 
 ## RTL freeze
 
 The RTL was frozen at commit `6d0d56d`. Later changes need a reason from a
 report, a review or a failing test. One change since: `f0016b7` makes the
 tap update's accumulators packed arrays, because sign-off's `rtl` check
-paired 464 of the top's accumulator registers wrongly by name; on `top-r3`
-the check passes. The top's outline, from the routed database of `top-r3`,
-is an L in a bounding box of 565.164 x 437.400 um (247,202 um2, which
-sign-off reports as `die_area_um2`), whose north-east quarter is cut away;
-the L itself covers 185,402 um2.
+paired 464 of the top's accumulator registers wrongly by name. The top's
+outline is an L in a bounding box of 524.016 x 437.400 um (229,205 um2,
+which sign-off reports as `die_area_um2`), whose north-east quarter is cut
+away; the L itself covers 171,904 um2. No pipeline stage was added for the
+new floorplan.
 
 ## Status
 
 Closed:
 
 * Specification, interface, floorplan and integration notes in `doc/`, and
-  the review table with the fourteen findings of the plan's review and the
-  four cases of its second review (`doc/design_review.rst`).
+  the review table with the findings of the plan's reviews, the latest for
+  the changed top floorplan (`doc/design_review.rst`, findings 19 to 29).
 * Reference model, vectors and a self-checking bench of twelve runs; all
-  pass, with 100% line and branch coverage and the mutant bars met.
-* The second review's cases: an AHB transfer in the first two `hclk` cycles
-  after `hresetn` rises is now held and carried out (it was dropped); a
-  fabric reset that cuts an `APPLY` no longer loads the snapshot; the other
-  cases were already handled and now have runs (`reinit`, `apply_reset`,
-  `registers`, `fabric_reset`).
-* The tile from RTL to GDS: scan (four chains of 1,510 flops), clock tree,
-  routing with no overflow and no router marker, hold repair on extracted
-  parasitics, GDS, and views for the top written one corner a session.
-  `signoff run signoff/aeq_tile.toml` gives SIGNOFF PASS (28 checks, DRC and
-  LVS included) on the database of `tile-r2`, rebuilt from the sources at
-  RTL `f0016b7` (`runs/aeq_tile_routed.rst`, `runs/aeq_top_r3.rst`).
-* The top from RTL to GDS (run `top-r3`, `runs/aeq_top_r3.rst`): each tile's
-  transport registers at its own pin group, scan, clock trees, CUGR global
-  routing and detailed routing in 30 iterations down to 16 markers, GDS with
-  the tiles' GDS. A full `signoff run signoff/aeq.toml --record` in both
-  modes ran on it (results under Open).
-* Top scan: four core chains from `scan_in` through all eight tiles, as the
-  RTL connects them, then through the top (13,359 or 13,360 flops), and one
-  `hclk` chain (771 flops), checked by a shift simulation. Equivalence and
-  the RTL match find no mismatch with the scan inserted (on `top-r3` they
-  failed only on their old pending rows).
-* The project's own checks (`make own-checks`, `runs/own_checks.rst`) on the
-  routed tile and the routed top: scan shift through every chain at both
-  levels and the four-state reset simulation pass; the metrics pass; flat
-  timing ran and fails (see Open). Each check was seen to fail on a bad
-  input.
-* CI (`make ci`) with coverage in the bench step from the RTL freeze on:
-  8 steps passed, 0 failed, from a clean clone of `e59c84f` with an empty
-  HOME (13.6 minutes on 15 cores).
+  pass, with 100% line and branch coverage and the mutant bars met. The
+  error-saturation mutant is now killed by the `saturation` run; the four
+  control survivors are reasoned out in `runs/bench.rst`.
+* The tile at 54.2% utilization (outline 166.320 x 97.200 um), routed with
+  no marker, hold margin 12 ps: `signoff run signoff/aeq_tile.toml --record`
+  gives SIGNOFF PASS (27 checks) on run `tile-r3` (`runs/aeq_tile_r3.rst`).
+* The top's floorplan redesigned from the data flow (`doc/floorplan.rst`):
+  the south leg's traffic split between H0 and H1, a track budget per cut
+  that the flow checks (`flow/aeq/track_budget.tcl`), the tile abstract and
+  M7 edge blockages that keep top wires out of the tiles, a planned scan
+  enable tree, port buffers, and a clock tree built from groups with its
+  root in TOP. Run `top-r4` routed with no marker (`runs/aeq_top_r4.rst`).
+  Its sign-off passed 21 checks, among them LVS, clocks (port skew and
+  clock slew), grid, power, placement, equivalence, RTL match, crossings,
+  bench, coverage and mutants.
+* Own checks on `tile-r3` and `top-r4`: scan shift through every chain of
+  both levels, the four-state reset simulation and the metrics (tile
+  utilization, SLVT shares, channel widths, the tap update loop) pass
+  (`runs/own_checks.rst`); flat timing and the clock group report fail (see
+  Open). Each check was seen to fail on a bad input.
+* The kit-update scripts (`eco/`, `make kit-update kit-update-check
+  tile-eco top-eco`), the ECO sign-off configurations and the hand-off views
+  target (`make handoff`); see Open for what they have run on.
+* CI (`make ci`): 8 steps passed, 0 failed, from a clean clone of `35547eb`
+  with an empty HOME, in 24.3 minutes while a top route ran beside it.
 
 Open:
 
-* Not signed off. `signoff run signoff/aeq.toml --record` on `top-r3`
-  (both modes) ended SIGNOFF FAIL: 14 checks pass (placement, grid, macros,
-  levels, size, structure, crossings, bench, coverage, mutants, gatesim,
-  goals, design, lock); routing, DRC, LVS, slack, clocks, electrical, power
-  and IR are open under their rows of `signoff/pending`; equiv, rtl,
-  parasitics, corners, sdc, constrained, exceptions and record failed only
-  because their old pending rows were still listed ("nothing fails under the
-  pending row: remove the row"), and those rows are now removed. The top's
-  row of `runs/signoff.csv` was written by this run.
-* Power and IR drop of the top are not measured: the locked limits give
-  `power.macro_mw` for `fakeram_256x64`, which is inside the tile and not a
-  macro of the top's layout, and sign-off stops on it. The limit misstates
-  the top; the row stays in `signoff/pending`.
-* The scan enable net is not buffered between its port buffer and its 98
-  group buffers (up to 7.8 ns of slew; 4,975 pins over the limit at SS).
-* Top timing: -571.6 ps setup at SS and -53.1 ps hold at FF on extracted
-  parasitics. Every net from TOP to the second Y column, the Y outputs and
-  that column's taps passes the 11.34 um of H1 between TOP and the notch,
-  and the routers detour round it (a 664 um net between buffers 113 um
-  apart) rather than cross the first Y column on M7. The clock gates of the
-  tap updates are skewed against their launching flops by 80 to 180 ps.
-  Flat timing reads the same: func SS setup -571.6 ps (-528.1 ps into the
-  tiles), hold -67.1 ps at FF.
-* The post-route repair stage (`make top-post-route`) exists, but its
-  incremental global route did not end in 40 minutes, so the final views
-  come from the routes without repair.
-* 16 router markers: M6 jogs of eight nets at the edges of `u_tile_y0` and
-  `u_tile_x3`, which short the tiles' M6 supply; sign-off's routing and LVS
-  checks report them. An ECO stage for them (`flow/aeq/route_repair.tcl`)
-  was written and is on trial, not yet in the flow.
-* The clk tree reaches 726.5 ps at the top's flops at SS; port registers
-  differ from the mean by up to 84 ps where sign-off allows 45.5 ps.
-* The tile's utilization is 49.7% where the outline was meant for 54%.
-* The tile's scan stitching leaves the old port buffers on `scan_out`; the
-  tile's final stage removes them.
+* Not signed off. `signoff run signoff/aeq.toml --record` on `top-r4`
+  passed 21 checks and failed structure, electrical, slack and IR, each
+  under its row of `signoff/pending` with its figure and cause; the DRC
+  result is in `runs/aeq_top_r4.rst`. The top's row of `runs/signoff.csv`
+  was written by this run.
+* Top timing: -234.7 ps of setup at SS (346 endpoints) and -12.1 ps of hold
+  at FF on the routed top, with no repair after routing; 121 pins over the
+  slew limit. The worst nets detour round the corner of TOP and H1, where
+  the buses to the far Y column turn east. Flat timing reads -624.0 ps into
+  the tiles on a tap net with 1.64 ns of slew at the tile pin.
+* Global routing left 2,994 overflows with every cut of the track budget
+  within 85% of its tracks; the plan's gate before detailed routing (no
+  overflow, setup within 45 ps) was not met, and the run was routed to
+  measure the floorplan.
+* Static drop at the top: 14.1% on VDD, at clock buffers in H1 west of V0,
+  30 um from the nearest of the few supply straps kept in the bus passages.
+  The grid is now whole in every channel; run `top-r5` (the whole grid, the
+  Y outputs of lanes 0 and 1 moved 40 um east of the inner corner, the
+  scan-input buffer fixed) is routing and not yet recorded.
+* The post-route stage (`make top-post-route`) stops itself at 30 minutes
+  or 18 GB. On the routed top of `top-r4` it stopped at 18 GB in its first
+  whole-die detailed pass, so the final views come from the routes without
+  repair.
+* The clock groups spread more than 45.5 ps in the TOP and transport
+  registers and the X output registers (`signoff/pending`, `clock_groups`);
+  sign-off's clocks check passes.
+* Kit-update ECO: the scripts ran on a trial copy of the previous tile
+  (`doc/kit_update.rst`); on the signed-off tile of `tile-r3` the ECO's
+  route stage stopped on a pin without access point (DRT-1231), now
+  retried by `eco/route.tcl`, and the ECO was started again. The top's ECO,
+  the ECO sign-off runs, `make handoff` and release 1.0 have not run.
 * Cell counts are about 2.6 times the plan's estimates (the ASAP7 cells that
   ABC's area script maps to are small); synthesis is within 1.5 times the
   locked limits.
 * `make signoff` from a clean checkout has not been run end to end.
-* Six mutants survive the bench, within the bars (`runs/bench.rst`).
+* Five mutants survive the bench, within the bars (`runs/bench.rst`).
 
 ## Layout of the repository
 
@@ -150,6 +141,7 @@ Open:
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `scripts/` | CI, the floorplan and scan check, and the own checks (`scripts/checks/`) |
+| `eco/` | the kit-update scripts: the updated kit, its check, the ECO stages of both levels |
 
 ## Tools
 
@@ -176,6 +168,8 @@ project's own checks (`make own-checks`). It takes several hours.
 
 Other targets: `make bench` (the twelve bench runs), `make vectors` (the
 reference vectors), `make tile-final tile-final-report`, `make top-place
-top-report`, `make top-final-unrouted` (the top's final views from its
-global routes), `make own-checks` and `make own-checks-selftest`, and `make
-images`, which reduces the layout pictures into `doc/images` with ImageMagick.
+top-report`, `make top-budget` (the track budget of the placed top), `make top-post-route`, `make own-checks` and
+`make own-checks-selftest`, `make kit-update kit-update-check`, `make
+tile-eco top-eco` (the kit-update ECO of each level), `make handoff` (the
+hand-off views of both levels for both kits), and `make images`, which
+reduces the layout pictures into `doc/images` with ImageMagick.
