@@ -1,9 +1,11 @@
 Kit update ECO
 ==============
 
-The tile ``aeq_tile`` and the top ``aeq`` are signed off on the installed
-ASAP7 kit. A later release of the kit bans two kinds of standard cell and
-raises the wire capacitance. We apply it by script to the frozen routed
+The ECO applies a later release of the ASAP7 kit to the frozen design. The
+tile ``aeq_tile`` is signed off on the installed kit (run ``tile-r3``); the
+top ``aeq`` is not yet, so its ECO would start from its best routed
+database. The release bans two kinds of standard cell and raises the wire
+capacitance. We apply it by script to the frozen routed
 databases, with the same limits, and keep the outlines, the pins and the
 macro placement. The RTL, the constraints and the flow scripts of the frozen
 design stay as they are.

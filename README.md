@@ -118,9 +118,11 @@ Open:
   sign-off's clocks check passes.
 * Kit-update ECO: the scripts ran on a trial copy of the previous tile
   (`doc/kit_update.rst`); on the signed-off tile of `tile-r3` the ECO's
-  route stage stopped on a pin without access point (DRT-1231), now
-  retried by `eco/route.tcl`, and the ECO was started again. The top's ECO,
-  the ECO sign-off runs, `make handoff` and release 1.0 have not run.
+  route stage stopped on a pin without access point (DRT-1231), which
+  `eco/route.tcl` now retries after clearing the wires around that pin; the
+  retried run was stopped unfinished to free memory for the top's runs. The
+  top's ECO, the ECO sign-off runs, `make handoff` and release 1.0 have not
+  run.
 * Cell counts are about 2.6 times the plan's estimates (the ASAP7 cells that
   ABC's area script maps to are small); synthesis is within 1.5 times the
   locked limits.
