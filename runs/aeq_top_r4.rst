@@ -173,9 +173,12 @@ Sign-off and own checks
 -----------------------
 
 ``signoff run signoff/aeq.toml -j 10 --record`` (both modes) on the final
-database. Passed: lock, size, design, bench, equiv, coverage, crossings,
-placement, gatesim, rtl, mutants, power, LVS, grid, macros, parasitics,
-corners, exceptions, clocks, constrained, sdc and routing. The M6 shorts of
+database: SIGNOFF FAIL, 25 passed. Passed: lock, size, design, bench, equiv,
+coverage, crossings, placement, gatesim, rtl, mutants, power (304.63 mW for
+the block, each tile at the 34.97 mW of its own run), LVS, grid, macros,
+parasitics, corners, exceptions, clocks, constrained, sdc, routing, DRC (on
+467 of the die's 2,332 windows, in 75 minutes), levels and goals
+(``die_area_um2`` 229,200). The M6 shorts of
 ``top-r3`` are gone, and the clocks check (port skew and clock slew) passes.
 Failed, each under its row of ``signoff/pending``:
 

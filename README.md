@@ -39,7 +39,7 @@ signed off: the top misses timing, slew and static drop (see Open).
 | outline | bounding box at most 232,400 um2 (locked goal) | 524.016 x 437.400 um = 229,205 um2 | floorplan of `top-r4` |
 | size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 41,676 routed | `tile-r3`, `top-r4` |
 | static IR drop | tile 0.75%, top 2.25% | tile within its limit (sign-off `ir` passes); top 14.1% on VDD and 13.0% on VSS, at clock buffers in H1 west of V0 | sign-off `ir`, `tile-r3`, `top-r4` |
-| power | | tile 34.97 mW on the bench workload at 1.1 GHz, at sign-off's default power corner; top passes its power check with each tile at that figure | sign-off `power`, `tile-r3`, `top-r4` |
+| power | | tile 34.97 mW, whole block 304.6 mW (each tile at the figure of its own run), on the bench workload at 1.1 GHz, at sign-off's default power corner | sign-off `power`, `tile-r3`, `top-r4` |
 | bench coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | `signoff --only mutants` |
 
@@ -74,9 +74,9 @@ Closed:
   M7 edge blockages that keep top wires out of the tiles, a planned scan
   enable tree, port buffers, and a clock tree built from groups with its
   root in TOP. Run `top-r4` routed with no marker (`runs/aeq_top_r4.rst`).
-  Its sign-off passed 21 checks, among them LVS, clocks (port skew and
-  clock slew), grid, power, placement, equivalence, RTL match, crossings,
-  bench, coverage and mutants.
+  Its sign-off passed 25 checks, among them DRC, LVS, routing, clocks (port
+  skew and clock slew), grid, power, goals (the outline), placement,
+  equivalence, RTL match, crossings, bench, coverage and mutants.
 * Own checks on `tile-r3` and `top-r4`: scan shift through every chain of
   both levels, the four-state reset simulation and the metrics (tile
   utilization, SLVT shares, channel widths, the tap update loop) pass
@@ -91,10 +91,9 @@ Closed:
 Open:
 
 * Not signed off. `signoff run signoff/aeq.toml --record` on `top-r4`
-  passed 21 checks and failed structure, electrical, slack and IR, each
-  under its row of `signoff/pending` with its figure and cause; the DRC
-  result is in `runs/aeq_top_r4.rst`. The top's row of `runs/signoff.csv`
-  was written by this run.
+  passed 25 checks and failed structure, electrical, slack and IR, each
+  under its row of `signoff/pending` with its figure and cause. The top's
+  row of `runs/signoff.csv` was written by this run.
 * Top timing: -234.7 ps of setup at SS (346 endpoints) and -12.1 ps of hold
   at FF on the routed top, with no repair after routing; 121 pins over the
   slew limit. The worst nets detour round the corner of TOP and H1, where
