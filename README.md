@@ -85,8 +85,8 @@ Closed:
 * The kit-update scripts (`eco/`, `make kit-update kit-update-check
   tile-eco top-eco`), the ECO sign-off configurations and the hand-off views
   target (`make handoff`); see Open for what they have run on.
-* CI (`make ci`): 8 steps passed, 0 failed, from a clean clone of `35547eb`
-  with an empty HOME, in 24.3 minutes while a top route ran beside it.
+* CI (`make ci`): 8 steps passed, 0 failed, from a clean clone of `bc30eca`
+  with an empty HOME, in 19.5 minutes while a top route ran beside it.
 
 Open:
 
