@@ -102,16 +102,17 @@ $(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(TOP_DIR)/extract.tcl
 	$(call top_stage,route_extract,TOP_DB=$(abspath $(TOP_BUILD))/route.odb TOP_SPEF=$(abspath $@),$(TOP_DIR)/extract.tcl)
 
 # The post-route stage stops itself after TOP_POST_ROUTE_LIMIT seconds or above TOP_POST_ROUTE_MEMORY GB. Its
-# detailed route makes one pass over the die and TOP_POST_ROUTE_PASSES passes where markers are left.
-TOP_POST_ROUTE_LIMIT ?= 1800
-TOP_POST_ROUTE_MEMORY ?= 18
+# detailed route makes one pass over the die and TOP_POST_ROUTE_PASSES passes where markers are left. That pass
+# needs about as much memory as the first detailed route (22 GB in run top-r4), and the stage stopped at 18 GB.
+TOP_POST_ROUTE_LIMIT ?= 3600
+TOP_POST_ROUTE_MEMORY ?= 28
 TOP_POST_ROUTE_PASSES ?= 6
 $(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_DIR)/post_route.tcl $(TOP_DIR)/session.tcl
 	$(call top_stage,post_route,TOP_POST_ROUTE_LIMIT=$(TOP_POST_ROUTE_LIMIT) TOP_POST_ROUTE_MEMORY=$(TOP_POST_ROUTE_MEMORY) TOP_POST_ROUTE_PASSES=$(TOP_POST_ROUTE_PASSES),$(TOP_DIR)/post_route.tcl)
 
 # The final stage starts from the routed database. The post-route repair stage is built on request
-# (TOP_FINAL_INPUT=post_route): on the routed top of run top-r3 its whole-die detailed pass needed more than the
-# stage's 30 minutes and 18 GB, so the top's final views come from the routes without repair.
+# (TOP_FINAL_INPUT=post_route): on the routed tops of runs top-r3 and top-r4 its whole-die detailed pass went past
+# 18 GB, so the top's final views come from the routes without repair.
 TOP_FINAL_INPUT ?= route
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_INPUT).odb $(TOP_DIR)/final.tcl
 	$(call top_stage,final,TOP_FINAL_INPUT=$(TOP_FINAL_INPUT),$(TOP_DIR)/final.tcl)
