@@ -79,3 +79,29 @@ arrives with 1.84 ns of slew, where repair after routing would rebuffer it::
 
 The next are the window control of ``u_tile_x0`` (-35.4 ps), another Y tap
 path (-32.7 ps) and the Y tap update's sum (-26.7 ps).
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/aeq.toml -j 10 --record`` (both modes) on the final
+database: SIGNOFF FAIL, 24 passed, among them DRC, LVS, clocks, grid, power
+(304.04 mW for the block), goals and the bench, equivalence and RTL checks.
+
+* slack (open): setup -89.6 ps at SS, 64 endpoints; hold -26.7 ps at FF,
+  137 endpoints.
+* electrical (open): 91 pins over the slew limit at SS, worst 1.243 ns; no
+  capacitance violation.
+* ir (open): 4.21% on VDD at ``u_tile_x3`` (83.7, 374.8 um) and 4.00% on VSS
+  at ``u_tile_y1`` (262.0, 47.2 um), against 14.1% in ``top-r4``.
+* routing (fail): one M4 corner spacing violation between ``net843`` and a
+  cell of ``u_xport_win_y2`` at (398.205, 207.924 um), which the detailed
+  router did not report.
+* structure (fail): only the pending row of ``top-r4``'s dangling buffer,
+  which this run no longer has; the row is removed.
+
+``make own-checks CHECK_THREADS=3``: scan shift, four-state reset and the
+metrics pass (SLVT 9.9% of the top, 1.1% of the block); flat timing fails
+(func SS setup -612.6 ps into the tiles, hold -52.7 ps at SS, -54.8 ps in
+shift) and so does the clock group report (TOP registers 65.5 ps, transport
+registers 83.9 ps, sample input registers 52.2 ps at SS). Clock arrival at
+the top's flops is 497.3 to 594.3 ps at SS (mean 538.8 ps).

@@ -378,3 +378,26 @@ The routed top of ``top-r4``
   Five groups spread more than the 45.5 ps that the check takes from the
   port skew limit; sign-off's own clocks check, which measures each port
   register against the mean arrival, passes.
+
+The routed top of ``top-r5``
+----------------------------
+
+``make own-checks CHECK_THREADS=3`` on the final databases of ``tile-r3`` and
+``top-r5``:
+
+* ``scan-shift``, ``reset-x``: pass, as on ``top-r4``.
+* ``metrics``: pass. SLVT 9.9% of the top (41,185 cells), 1.1% of the block
+  (618,305); clock arrival at the top's flops 497.3 / 538.8 / 594.3 ps at SS
+  (min, mean, max) and 320.5 / 348.9 / 410.9 ps at FF.
+* ``flat-timing``: fail (ps)::
+
+      mode   corner  setup WNS  setup TNS   hold WNS   hold TNS   into tiles setup/hold  out of tiles setup/hold
+      func   SS         -612.6    -4851.4      -52.7    -1780.6      -612.6       15.0        17.3      144.5
+      func   FF         -197.8     -366.3      -47.7    -3030.1      -197.8       -9.8       368.9       57.7
+      shift  SS          530.7        0.0      -54.8    -1937.1      7576.6       15.0      9108.3      144.5
+      shift  FF          725.7        0.0      -49.4    -3165.9      7748.1       -9.8      9459.9       57.7
+
+* ``clock-groups``: fail. Six group spreads over 45.5 ps: ``u_port_in``
+  52.2 ps (SS) and 55.1 ps (FF), TOP 65.5 and 67.7 ps, transport 83.9 and
+  79.9 ps. The tiles' arrivals (pin plus view) lie -18.1 to +67.5 ps from
+  the mean at SS.

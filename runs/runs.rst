@@ -154,3 +154,15 @@ standard-cell area without the SRAMs or tiles.
      - 41,676
      - 5,392
      - ``aeq_top_r4.rst``
+   * - ``top-r5``
+     - ``bc30eca``
+     - ``aeq``
+     - whole grid, Y outputs off the corner; detail-routed (0 markers), GDS, sign-off
+     - -89.6
+     - -0.71
+     - -26.7
+     - 3,539
+     - 0
+     - 41,185
+     - 5,327
+     - ``aeq_top_r5.rst``

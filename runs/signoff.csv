@@ -1,19 +1,19 @@
 name,figure,value
 aeq,bench_cycles,10795
 aeq,bench_symbols_per_cycle,4
-aeq,cell_area_um2,5392.27
+aeq,cell_area_um2,5327.3
 aeq,core_area_um2,228167
 aeq,die_area_um2,229205
 aeq,excepted_endpoints,1620
 aeq,exceptions,14
-aeq,hold_slack_ns,-0.012084
+aeq,hold_slack_ns,-0.026706
 aeq,max_delays_ns,0.909
 aeq,period_ns,0.909
-aeq,power_mw,304.634
-aeq,setup_slack_ns,-0.234705
+aeq,power_mw,304.042
+aeq,setup_slack_ns,-0.089583
 aeq,synth_cells,30698
 aeq,timed_endpoints,27974
-aeq,wire_length_um,723761
+aeq,wire_length_um,660110
 aeq_tile,bench_cycles,10795
 aeq_tile,bench_symbols_per_cycle,4
 aeq_tile,cell_area_um2,7173.87

@@ -14,32 +14,33 @@ polarization, is hardened once and placed eight times, with two
 ![routed top](doc/images/aeq_routed.png)
 
 The top with its eight tiles and the carrier-recovery notch in the
-north-east, detail-routed with no router marker (run `top-r4`). The routed
+north-east, detail-routed with no router marker (run `top-r5`). The routed
 tile (run `tile-r3`) is in `doc/images/aeq_tile_routed.png`.
 
 ## Targets and results
 
 Tile figures come from run `tile-r3` (flow `b0ee23a`, RTL `f0016b7`) and its
-sign-off run, which signed off; top figures from run `top-r4` (flow `66e44b3`
-to `97d16eb`, RTL `f0016b7`) and its sign-off run; own checks from `make
-own-checks` on those two databases; bench figures from the bench at the
+sign-off run, which signed off; top figures from run `top-r5` (flow
+`bc30eca`, RTL `f0016b7`) and its sign-off run, with `top-r4` (flow
+`66e44b3` to `97d16eb`) where named; own checks from `make own-checks` on
+the tile of `tile-r3` and the top of `top-r5`; bench figures from the bench at the
 commit of this README. `runs/runs.rst` lists every run. The design is not
 signed off: the top misses timing, slew and static drop (see Open).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile: +4.8 ps setup at SS, extracted, signed off; top: -234.7 ps at SS, extracted, 346 endpoints (Y output of lane 1 behind a detour at the corner of TOP and H1, then the X tap update's step logic at -94.1 ps) | `tile-r3`, `top-r4` |
+| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile: +4.8 ps setup at SS, extracted, signed off; top: -89.6 ps at SS, extracted, 64 endpoints, 0.71 ns in all (Y tap nets into `u_tile_y1` with 1.8 ns of slew; -234.7 ps in `top-r4`); flat timing -612.6 ps into the tiles | `tile-r3`, `top-r5` |
 | fabric clock | 400 MHz | top: hclk setup +26.2 ps at SS, hold +6.0 ps, extracted | `top-r4` |
-| hold | 8 ps uncertainty | tile +11.8 ps (FF, extracted, signed off); top -12.1 ps at FF (102 endpoints), no post-route repair | `tile-r3`, `top-r4` |
+| hold | 8 ps uncertainty | tile +11.8 ps (FF, extracted, signed off); top -26.7 ps at FF (137 endpoints), no post-route repair (-12.1 ps in `top-r4`) | `tile-r3`, `top-r5` |
 | throughput | 4 symbols per cycle | 4.0 symbols per cycle and polarization (`bench_symbols_per_cycle`) | bench run `test=workload` |
 | tap update loop | at most 10 core cycles | 9, by an RTL assertion in every bench run and counted in the netlists | bench, `make check-metrics` |
-| SLVT share | at most 28% of cells | tile 0.5%, top 22.8% | `tile-r3`, `top-r4` final reports |
+| SLVT share | at most 28% of cells | tile 0.5%, top 9.9%, whole block 1.1% | `make check-metrics` on `tile-r3` and `top-r5` |
 | partition utilization | 54% (routed) | 54.2% routed | `tile-r3` |
-| top channels | at most 12 um wide | 11.880 um (H), 11.340 um (H1 east of V0), 11.928 and 12.000 um (V0, V1) | floorplan of `top-r4` |
-| outline | bounding box at most 232,400 um2 (locked goal) | 524.016 x 437.400 um = 229,205 um2 | floorplan of `top-r4` |
-| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 41,676 routed | `tile-r3`, `top-r4` |
-| static IR drop | tile 0.75%, top 2.25% | tile within its limit (sign-off `ir` passes); top 14.1% on VDD and 13.0% on VSS, at clock buffers in H1 west of V0 | sign-off `ir`, `tile-r3`, `top-r4` |
-| power | | tile 34.97 mW, whole block 304.6 mW (each tile at the figure of its own run), on the bench workload at 1.1 GHz, at sign-off's default power corner | sign-off `power`, `tile-r3`, `top-r4` |
+| top channels | at most 12 um wide | 11.880 um (H), 11.340 um (H1 east of V0), 11.928 and 12.000 um (V0, V1) | `make check-metrics` on `top-r5` |
+| outline | bounding box at most 232,400 um2 (locked goal) | 524.016 x 437.400 um = 229,205 um2 | sign-off `goals`, `top-r5` |
+| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 41,185 routed | `tile-r3`, `top-r5` |
+| static IR drop | tile 0.75%, top 2.25% | tile within its limit (sign-off `ir` passes); top 4.21% on VDD and 4.00% on VSS, at places inside `u_tile_x3` and `u_tile_y1` (14.1% in `top-r4` with sparse straps) | sign-off `ir`, `tile-r3`, `top-r5` |
+| power | | tile 34.97 mW, whole block 304.0 mW (each tile at the figure of its own run), on the bench workload at 1.1 GHz, at sign-off's default power corner | sign-off `power`, `tile-r3`, `top-r5` |
 | bench coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | `signoff --only mutants` |
 
@@ -73,11 +74,12 @@ Closed:
   that the flow checks (`flow/aeq/track_budget.tcl`), the tile abstract and
   M7 edge blockages that keep top wires out of the tiles, a planned scan
   enable tree, port buffers, and a clock tree built from groups with its
-  root in TOP. Run `top-r4` routed with no marker (`runs/aeq_top_r4.rst`).
-  Its sign-off passed 25 checks, among them DRC, LVS, routing, clocks (port
-  skew and clock slew), grid, power, goals (the outline), placement,
-  equivalence, RTL match, crossings, bench, coverage and mutants.
-* Own checks on `tile-r3` and `top-r4`: scan shift through every chain of
+  root in TOP. Runs `top-r4` and `top-r5` routed with no router marker
+  (`runs/aeq_top_r4.rst`, `runs/aeq_top_r5.rst`). The sign-off of `top-r5`
+  passed 24 checks, among them DRC, LVS, clocks (port skew and clock
+  slew), grid, power, goals (the outline), placement, equivalence, RTL
+  match, crossings, bench, coverage and mutants.
+* Own checks on `tile-r3` and `top-r5`: scan shift through every chain of
   both levels, the four-state reset simulation and the metrics (tile
   utilization, SLVT shares, channel widths, the tap update loop) pass
   (`runs/own_checks.rst`); flat timing and the clock group report fail (see
@@ -90,31 +92,31 @@ Closed:
 
 Open:
 
-* Not signed off. `signoff run signoff/aeq.toml --record` on `top-r4`
-  passed 25 checks and failed structure, electrical, slack and IR, each
-  under its row of `signoff/pending` with its figure and cause. The top's
-  row of `runs/signoff.csv` was written by this run.
-* Top timing: -234.7 ps of setup at SS (346 endpoints) and -12.1 ps of hold
-  at FF on the routed top, with no repair after routing; 121 pins over the
-  slew limit. The worst nets detour round the corner of TOP and H1, where
-  the buses to the far Y column turn east. Flat timing reads -624.0 ps into
-  the tiles on a tap net with 1.64 ns of slew at the tile pin.
-* Global routing left 2,994 overflows with every cut of the track budget
-  within 85% of its tracks; the plan's gate before detailed routing (no
-  overflow, setup within 45 ps) was not met, and the run was routed to
-  measure the floorplan.
-* Static drop at the top: 14.1% on VDD, at clock buffers in H1 west of V0,
-  30 um from the nearest of the few supply straps kept in the bus passages.
-  The grid is now whole in every channel; run `top-r5` (the whole grid, the
-  Y outputs of lanes 0 and 1 moved 40 um east of the inner corner, the
-  scan-input buffer fixed) is routing and not yet recorded.
-* The post-route stage (`make top-post-route`) stops itself at 30 minutes
-  or 18 GB. On the routed top of `top-r4` it stopped at 18 GB in its first
-  whole-die detailed pass, so the final views come from the routes without
-  repair.
-* The clock groups spread more than 45.5 ps in the TOP and transport
-  registers and the X output registers (`signoff/pending`, `clock_groups`);
-  sign-off's clocks check passes.
+* Not signed off. `signoff run signoff/aeq.toml --record` on `top-r5`
+  passed 24 checks; slack, electrical and IR stay open under their rows of
+  `signoff/pending`, routing failed on one M4 corner spacing violation that
+  the router did not report (new row), and structure failed only because
+  its pending row, fixed by this run, was still listed (row now removed).
+  The top's row of `runs/signoff.csv` was written by this run.
+* Top timing: -89.6 ps of setup at SS (64 endpoints) and -26.7 ps of hold
+  at FF (137 endpoints) on the routed top, with no repair after routing; 91
+  pins over the slew limit, on long tap and window nets into the lower Y
+  tiles. Flat timing reads -612.6 ps into the tiles, where those nets
+  arrive with over 1.8 ns of slew. Run `top-r4` (before the whole grid and
+  the moved Y outputs) read -234.7 ps and -12.1 ps.
+* Global routing left 3,539 overflows (2,994 in `top-r4`) with every cut of
+  the track budget within 85% of its tracks; the plan's gate before detailed
+  routing (no overflow, setup within 45 ps) was not met, and both runs were
+  routed to measure the floorplan.
+* Static drop at the top: 4.21% on VDD and 4.00% on VSS with the whole grid
+  (2.25% allowed), inside two tiles; 14.1% in `top-r4`.
+* The post-route stage (`make top-post-route`) stops itself at a time and
+  memory bound. On the routed top of `top-r4` it stopped at 18 GB in its
+  first whole-die detailed pass, so the final views come from the routes
+  without repair; the bound is now 60 minutes and 28 GB, not yet tried.
+* The clock groups spread more than 45.5 ps in the TOP, transport and
+  sample input registers (`signoff/pending`, `clock_groups`); sign-off's
+  clocks check passes.
 * Kit-update ECO: the scripts ran on a trial copy of the previous tile
   (`doc/kit_update.rst`); on the signed-off tile of `tile-r3` the ECO's
   route stage stopped on a pin without access point (DRT-1231), which
