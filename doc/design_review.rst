@@ -235,8 +235,9 @@ same way, from the requirements and the plan alone.
        buffers 30 um from a strap. Now the grid is the same in every
        channel, which the track budget allows. The clock pin is no longer at
        a west mouth.
-     - sign-off ``ir`` on the top (``top-r4`` failed; the full grid is in
-       run ``top-r5``).
+     - sign-off ``ir`` on the top: 14.1% on ``top-r4``, 4.21% on
+       ``top-r5`` with the whole grid, still over the 2.25% allowed (open in
+       ``signoff/pending``).
    * - 21
      - Registers 15 um east of the notch's x are reached from TOP through
        H1 or over ``u_tile_y0`` and H0 at equal length, so the router may
