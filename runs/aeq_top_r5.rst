@@ -105,3 +105,18 @@ metrics pass (SLVT 9.9% of the top, 1.1% of the block); flat timing fails
 shift) and so does the clock group report (TOP registers 65.5 ps, transport
 registers 83.9 ps, sample input registers 52.2 ps at SS). Clock arrival at
 the top's flops is 497.3 to 594.3 ps at SS (mean 538.8 ps).
+
+Post-route stage on a copy
+--------------------------
+
+After sign-off, the post-route stage ran on a copy of this run's routed
+database with 8 threads and its new bound (60 minutes, 28 GB). Its repair on
+the extracted parasitics reached, by its own estimate (new nets without
+wires), +0.1 ps of setup at SS and +6.0 ps of hold at FF, in 93 s. Its
+access points and CUGR guides were done at 276 s. The detailed route then
+stopped on a pin without access point (DRT-1231) of ``scan_en_group_net_22``,
+which the stage cleared and routed again, and its whole-die pass ended with
+15,989 markers; the passes at markers had not brought them down when the
+stage reached its time bound. The repair's estimate shows what repair after
+routing would gain; a detailed route that keeps the unchanged wires and
+routes only the changed nets is still missing.

@@ -113,17 +113,21 @@ Open:
 * The post-route stage (`make top-post-route`) stops itself at a time and
   memory bound. On the routed top of `top-r4` it stopped at 18 GB in its
   first whole-die detailed pass, so the final views come from the routes
-  without repair; the bound is now 60 minutes and 28 GB, not yet tried.
+  without repair. With a bound of 60 minutes and 28 GB on a copy of
+  `top-r5`, its repair reached +0.1 ps of setup and +6.0 ps of hold by its
+  own estimate, but its whole-die detailed pass left 15,989 markers
+  (`runs/aeq_top_r5.rst`).
 * The clock groups spread more than 45.5 ps in the TOP, transport and
   sample input registers (`signoff/pending`, `clock_groups`); sign-off's
   clocks check passes.
 * Kit-update ECO: the scripts ran on a trial copy of the previous tile
   (`doc/kit_update.rst`); on the signed-off tile of `tile-r3` the ECO's
   route stage stopped on a pin without access point (DRT-1231), which
-  `eco/route.tcl` now retries after clearing the wires around that pin; the
-  retried run was stopped unfinished to free memory for the top's runs. The
-  top's ECO, the ECO sign-off runs, `make handoff` and release 1.0 have not
-  run.
+  `eco/route.tcl` now retries after clearing the wires around that pin. A
+  rerun hit the same stop on other pins in its first two attempts (10,109
+  and 645 markers when they stopped) and was still routing at this commit;
+  each attempt starts the route from the beginning. The top's ECO, the ECO
+  sign-off runs, `make handoff` and release 1.0 have not run.
 * Cell counts are about 2.6 times the plan's estimates (the ASAP7 cells that
   ABC's area script maps to are small); synthesis is within 1.5 times the
   locked limits.
