@@ -116,7 +116,8 @@ wires), +0.1 ps of setup at SS and +6.0 ps of hold at FF, in 93 s. Its
 access points and CUGR guides were done at 276 s. The detailed route then
 stopped on a pin without access point (DRT-1231) of ``scan_en_group_net_22``,
 which the stage cleared and routed again, and its whole-die pass ended with
-15,989 markers; the passes at markers had not brought them down when the
-stage reached its time bound. The repair's estimate shows what repair after
+15,989 markers. The first pass at markers was down to 9,305 at 60% of the
+die when the stage stopped itself at its time bound (3,619 s, 25.4 GB at
+its peak). The repair's estimate shows what repair after
 routing would gain; a detailed route that keeps the unchanged wires and
 routes only the changed nets is still missing.
