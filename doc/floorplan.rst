@@ -598,15 +598,15 @@ The tiles have their own M1/M2 rails and M5/M6 straps, with the M6 straps as
 their supply pins. The top adds:
 
 * M1 and M2 rails on every top row;
-* M5 strap pairs (0.12 um, every 12.720 um) and M6 strap pairs (0.288 um,
-  every 13.632 um). The M5 pitch is a fourteenth of the tile column pitch and
+* M5 strap pairs (0.12 um, every 6.384 um) and M6 strap pairs (0.288 um,
+  every 13.632 um). The M5 pitch is a 28th of the tile column pitch and
   the M6 pitch an eighth of the tile row pitch, each snapped to its tracks,
   so a pair runs close to the middle of each vertical and each horizontal
   channel;
 * M7 strap pairs (0.544 um, every 10.8 um) everywhere, which land on the tile
   supply pins (M6) over each tile and on the M6 straps elsewhere;
-* an M8 and M9 mesh (1.6 um, every 21.6 um), with the M9 straps as the supply
-  pins where the bumps connect.
+* an M8 and M9 mesh (1.6 um straps, a VDD and VSS pair every 5.4 um), with
+  the M9 straps as the supply pins where the bumps connect.
 
 V6 cuts stand on a 0.078 um pitch and V8 cuts on 0.114 um, because the default
 arrays break the deck's spacing rules.
@@ -623,14 +623,41 @@ channel of 11.88 um keeps 203 M4 tracks where a strap crosses it and 175 M6
 tracks, and the fullest cut (H1 at the notch's west edge, 282 nets in
 ``top-r4``) is at 75% of those.
 
-The supply is fed from a bump array on M9. Each rail has a 16 um bump on
-every second M9 strap of its own, 43.2 um apart in x and y, and the two rails
-are offset by half that pitch, so the bumps form a checkerboard (90 VDD and
-90 VSS bumps on the L). Sign-off's drop check takes three feed points on the
-strap under each bump, 6 um apart, because M9 is thin and one point a bump
-overstates the drop. ``bumps.tcl`` writes these points as the ``[power]``
-sources of ``signoff/aeq.toml`` from the grid (``make top-bumps``). The static
-drop limit at this level is 2.25%, taking 2 mW for each SRAM.
+M8 and M9 carry nothing but the supply, so their density costs no signal
+track. With a pair every 21.6 um (run ``top-r5``), the drop check read 4.2%
+at ``u_tile_x3``. The largest currents (9 mA) ran in the M9 straps next to the
+bump feed points, up to 10.8 um to the next M8 strap of their net, so most
+of the drop was in M9 and M8 near the bumps. A pair every 5.4 um gives each
+rail four times the metal on both layers and an M8 crossing every 5.4 um
+along each M9 strap. The M9 pairs stand 0.6 um west of the M8 pattern, so
+that the last pair of the north leg fits inside the notch's west edge.
+
+With the denser mesh, the worst drop moved to the register clusters near the
+inner corner (3.0%, the sample transport registers at (205, 210) um and the X
+output registers along the notch's west edge). Their current reaches the M5
+straps through the rail-to-M5 via stacks, which have a single cut on every
+level (V2 to V4, about 46 ohm), and at a 12.7 um M5 pitch one stack carried
+0.17 mA (8 mV). Halving the M5 pitch doubles the stacks. M5 is vertical, so
+the extra straps take 2.5% more of the M5 tracks in TOP, and each cut of a
+horizontal channel still loses the same M4 tracks to one strap pair.
+
+pdngen ends the M7 straps of the channels at the nearest M8 strap, so their
+ends moved with the M8 pitch, and the changed grid needs a new detailed
+route. A trial with ``top-r5``'s placement and this grid
+(``make top-regrid``, then ``signoff --only ir``) read 1.95% on VDD and
+2.16% on VSS, both at tiles (``u_tile_x3`` and ``u_tile_y1``), with a median
+cell drop of 1.8 mV.
+
+The supply is fed from a bump array on M9. Each rail has a 16 um bump
+every 43.2 um in x and y, centred on one of its own M9 straps, and the two
+rails are offset by half that pitch, so the bumps form a checkerboard (90 VDD
+and 90 VSS bumps on the L). A bump is a pad above M9 with V9 cuts onto every
+M9 strap of its net that runs under it, three at the 5.4 um pitch. Sign-off's
+drop check takes three feed points on each of those straps, 6 um apart,
+because M9 is thin and one point a bump overstates the drop. ``bumps.tcl``
+writes these points as the ``[power]`` sources of ``signoff/aeq.toml`` from
+the grid (``make top-bumps``). The static drop limit at this level is 2.25%,
+taking 2 mW for each SRAM.
 
 Clocking
 --------

@@ -105,6 +105,21 @@ proc destroy_stale_wires {block before} {
 
 # Legalization that moves only the cells in the list. Every other cell is locked for the pass and placed again
 # after it, so that the frozen placement stays where legal.
+# Removes the wires of every signal net and returns their count. An ECO route that kept the wires of unchanged
+# nets stopped on DRT-1231 (a pin of an unchanged neighbour left without an access point) in each of four
+# attempts on the tile, at a new pin each time, so the ECO routes the whole level again from its guides.
+proc destroy_all_wires {block} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[set wire [$net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
 proc legalize_cells {block movable} {
   set locked {}
   foreach inst [$block getInsts] {

@@ -14,8 +14,13 @@ report_kit_slack routed
 report_kit_slack routed $report
 
 # REPAIR ON EXTRACTED PARASITICS
-# Only nets whose pins change or move lose their wires and are routed again, by incremental global routing.
-global_route -start_incremental
+# At the tile, nets whose pins change or move get new guides by incremental global routing. The top's incremental
+# FastRoute did not end in 40 minutes (it takes its iteration limit at -start_incremental), so the top is routed
+# globally again by CUGR after repair. Either level is then routed again in detail.
+set incremental [expr {$level eq "tile"}]
+if {$incremental} {
+  global_route -start_incremental
+}
 set before [net_pins $block]
 set frozen {}
 foreach inst [$block getInsts] {
@@ -25,8 +30,10 @@ foreach inst [$block getInsts] {
 repair_design
 # The buffers of repair_design are routed before setup repair, which otherwise stopped with RSZ-0074 (no global
 # route to all pins of a net that repair_design had split).
-global_route -end_incremental
-global_route -start_incremental
+if {$incremental} {
+  global_route -end_incremental
+  global_route -start_incremental
+}
 
 # Changed nets are timed on their global routes until they are detail-routed. In the trial the first round came
 # out 29 ps worse at SS once routed, so setup is repaired with a margin.
@@ -48,12 +55,22 @@ set stale [destroy_stale_wires $block $before]
 puts $report "nets to route again: $stale"
 puts "nets to route again: $stale"
 close $report
-global_route -end_incremental
+if {$incremental} {
+  global_route -end_incremental
+}
 set route_args {}
 if {$level eq "top"} {
   set route_args {-droute_end_iter 30}
 }
 if {$stale} {
+  puts "wires of [destroy_all_wires $block] nets removed; the level is routed again from its guides"
+  if {!$incremental} {
+    # CUGR needs the access points of the new cells (GRT-0076).
+    pin_access
+    set_global_routing_layer_adjustment M2-M3 0.25
+    set_global_routing_layer_adjustment M4-M7 0.05
+    global_route -use_cugr -allow_congestion -verbose
+  }
   detailed_route -output_drc $eco_build/${output}_drc.rpt -verbose 1 {*}$route_args
 }
 write_db $eco_build/$output.odb

@@ -55,15 +55,15 @@ foreach inst [$block getInsts] {
 
 # REPAIR ON EXTRACTED PARASITICS
 # Slew and load first, then setup and hold. Nets that repair creates or splits have no parasitics until they are
-# routed and are timed without wire (EST-0027), so the hold margin covers their wire.
+# routed and are timed without wire (EST-0027), and every net is routed again below, so both repairs keep a margin.
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 10 -max_iterations 60
-repair_timing -hold -hold_margin 6 -max_buffer_percent 10
+repair_timing -setup -setup_margin 15 -repair_tns 10 -max_iterations 60
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 report_corners "repaired"
 report_time "repair"
 
 # LEGALIZATION
-# Cells that kept their width are locked, so that only new and resized cells move and no other net changes.
+# Cells that kept their width are locked, so that only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -78,100 +78,46 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+global_connect
 
-# CHANGED NETS
-# A net loses its wires only when one of its pin shapes changed, so a Vt swap keeps them.
 set after [net_pins $block]
-set changed {}
+set changed 0
 dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    incr changed
+  }
+}
+puts "post_route: $changed nets changed their pins"
+
+# ROUTING AGAIN
+# Every signal net loses its wires and the die is routed again, global and detailed, as in grt.tcl and route.tcl.
+# Routing only the changed nets among the kept wires did not end: on top-r5 (1,484 changed nets) the new cells sat
+# under kept wires, the first pass over the die left 15,989 markers and the second had 9,305 left at 60% when the
+# stage reached its 60-minute bound; a pin whose neighbour changed also lost its access point (DRT-1231) and
+# stopped the router. The first route of the same die ended with no marker in 51 minutes.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   if {[set wire [$net getWire]] ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr cleared
   }
-  lappend changed $name
 }
-puts "nets to route again: [llength $changed]"
+puts "post_route: wires of $cleared nets removed"
 
-# PIN ACCESS
-# CUGR places pins at the access points that the detailed router stored in the database. Cells added by repair
-# have none, and CUGR then stops with GRT-0076 (a net without guides). Access is computed once here and the
-# detailed router reuses it.
+# CUGR places pins at the access points that the detailed router keeps in the database, and cells added by
+# repair have none (GRT-0076), so access is computed first.
 pin_access
 report_time "pin access"
 
-# GLOBAL ROUTE
-# CUGR plans every net again in about 30 s, with the adjustments of grt.tcl. Only the changed nets lost their wires.
-# The incremental FastRoute is not used. It takes its iteration limit at -start_incremental, and with the default
-# of 50 its maze stage on the 2,257 changed nets of top-r3 had not ended after 40 minutes. With none it put the
-# vertical runs of the nets that cross a tile on M3 and M5, which the tile blocks (51,983 overflows), and the
-# detailed router had 11,301 markers a tenth of the way through its first pass.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.05
-global_route -use_cugr -allow_congestion
+global_route -use_cugr -allow_congestion -verbose
 report_time "global route"
 
-# DETAILED ROUTE
-# The first pass uses ripup mode 3, which on top-r3 left the same 737 markers a tenth of the way through as the
-# router's own first iteration, where mode 1 left 19,166. Mode 0 routes no net without wires. The first pass
-# works through the whole die and cost as much as the first pass of the full route. The TOP_POST_ROUTE_PASSES
-# passes after it work only where markers are left (ripup mode 0).
-# An ECO route can stop with DRT-1231 (a pin without access point) on nets that were not changed. Those nets lose
-# their wires too and the router runs once more.
-set passes [expr {[info exists env(TOP_POST_ROUTE_PASSES)] ? $env(TOP_POST_ROUTE_PASSES) : 6}]
-set log_file $env(TOP_BUILD)/logs/post_route.log
-proc access_nets {block log_file} {
-  set nets {}
-  set log [open $log_file]
-  foreach line [split [read $log] \n] {
-    if {![string match {*DRT-1231*} $line]} continue
-    foreach word [regexp -all -inline {[^\s,;:()']+} $line] {
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  close $log
-  return $nets
-}
-
-# Worker size, offset, maze iterations, DRC, marker and fixed-shape costs, marker decay, ripup mode, guides
-proc route_passes {passes} {
-  global env
-  detailed_route -output_drc $env(TOP_BUILD)/post_route_drc.rpt -verbose 1 -no_pin_access -single_step_dr
-  drt::step_dr 7 0 3 8 0 8 0.95 3 1
-  set offsets {-2 -5 0 -3 -1 -4}
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    set marker_cost [expr {$pass < 3 ? 32 : 64}]
-    drt::step_dr 7 [lindex $offsets [expr {($pass - 1) % 6}]] 8 8 $marker_cost 16 0.9 0 0
-  }
-  drt::step_end
-}
-
-if {[catch {route_passes $passes} message]} {
-  if {$message ne "DRT-1231"} {
-    error $message
-  }
-  set access [access_nets $block $log_file]
-  if {[dict size $access] == 0} {
-    error "post_route: DRT-1231 names no net that can be routed again"
-  }
-  puts "post_route: DRT-1231 on [dict size $access] nets ([join [dict keys $access] {, }]), routed again"
-  dict for {name net} $access {
-    if {[set wire [$net getWire]] ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  route_passes $passes
-}
+set trial_args [expr {[info exists env(TOP_DRT_ARGS)] ? $env(TOP_DRT_ARGS) : ""}]
+detailed_route -output_drc $env(TOP_BUILD)/post_route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$trial_args
 report_time "detailed route"
 
 check_antennas

@@ -38,7 +38,7 @@ define top_stage
 	  || (tail -n 40 $(TOP_BUILD)/logs/$(1).log; exit 1)
 endef
 
-.PHONY: top-budget top-final-unrouted top-bumps top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-post-route top-gds top-final top-report top-clean
+.PHONY: top-regrid top-budget top-final-unrouted top-bumps top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-post-route top-gds top-final top-report top-clean
 
 # TILE VIEWS
 # Abstract and timing views of the tile, one corner a session.
@@ -66,7 +66,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_DIR)/floorplan.tcl $(TO
     $(TOP_TILE_VIEWS)/aeq_tile_TT.lib $(TOP_TILE_VIEWS)/aeq_tile_FF.lib $(AEQ_ROOT)/flow/common/asap7.tcl
 	$(call top_stage,floorplan,,$(TOP_DIR)/floorplan.tcl)
 
-$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(TOP_DIR)/pdn.tcl
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(TOP_DIR)/pdn.tcl $(TOP_DIR)/pdn_grid.tcl
 	$(call top_stage,pdn,,$(TOP_DIR)/pdn.tcl)
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb $(TOP_DIR)/place.tcl $(AEQ_ROOT)/constraints/aeq_func.sdc \
@@ -101,19 +101,16 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb $(TOP_DIR)/route.tcl
 $(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(TOP_DIR)/extract.tcl
 	$(call top_stage,route_extract,TOP_DB=$(abspath $(TOP_BUILD))/route.odb TOP_SPEF=$(abspath $@),$(TOP_DIR)/extract.tcl)
 
-# The post-route stage stops itself after TOP_POST_ROUTE_LIMIT seconds or above TOP_POST_ROUTE_MEMORY GB. Its
-# detailed route makes one pass over the die and TOP_POST_ROUTE_PASSES passes where markers are left. That pass
-# needs about as much memory as the first detailed route (22 GB in run top-r4), and the stage stopped at 18 GB.
-TOP_POST_ROUTE_LIMIT ?= 3600
+# The post-route stage repairs on the extracted parasitics and routes the die again, globally and in detail. It
+# stops itself after TOP_POST_ROUTE_LIMIT seconds or above TOP_POST_ROUTE_MEMORY GB; its detailed route needs
+# about as much memory as the first (22 GB in run top-r4).
+TOP_POST_ROUTE_LIMIT ?= 5400
 TOP_POST_ROUTE_MEMORY ?= 28
-TOP_POST_ROUTE_PASSES ?= 6
 $(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_DIR)/post_route.tcl $(TOP_DIR)/session.tcl
-	$(call top_stage,post_route,TOP_POST_ROUTE_LIMIT=$(TOP_POST_ROUTE_LIMIT) TOP_POST_ROUTE_MEMORY=$(TOP_POST_ROUTE_MEMORY) TOP_POST_ROUTE_PASSES=$(TOP_POST_ROUTE_PASSES),$(TOP_DIR)/post_route.tcl)
+	$(call top_stage,post_route,TOP_POST_ROUTE_LIMIT=$(TOP_POST_ROUTE_LIMIT) TOP_POST_ROUTE_MEMORY=$(TOP_POST_ROUTE_MEMORY) TOP_DRT_ARGS="$(TOP_DRT_ARGS)",$(TOP_DIR)/post_route.tcl)
 
-# The final stage starts from the routed database. The post-route repair stage is built on request
-# (TOP_FINAL_INPUT=post_route): on the routed tops of runs top-r3 and top-r4 its whole-die detailed pass went past
-# 18 GB, so the top's final views come from the routes without repair.
-TOP_FINAL_INPUT ?= route
+# The final stage starts from the repaired database (TOP_FINAL_INPUT=route takes the first routes).
+TOP_FINAL_INPUT ?= post_route
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_INPUT).odb $(TOP_DIR)/final.tcl
 	$(call top_stage,final,TOP_FINAL_INPUT=$(TOP_FINAL_INPUT),$(TOP_DIR)/final.tcl)
 
@@ -141,6 +138,16 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_TILE_GDS)
 	  klayout -zz -rd design_name=aeq -rd in_def=6_final.def -rd in_files="$(TOP_GDS_CELLS) $(abspath $(TOP_TILE_GDS))" \
 	  -rd seal_file= -rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || (tail -n 40 logs/gds.log; exit 1)
+
+# REGRID
+# Carries a routed database (TOP_REGRID_DB) over to the current pdn_grid.tcl, where the grid changed only on M8 and
+# M9, which the placer and the routers never see. The stage stops unless M1 to M7 and V0 to V6 come back unchanged,
+# or unless TOP_REGRID_REROUTE=1 says that the database goes to the post-route stage, which routes every net again.
+TOP_REGRID_DB ?= $(TOP_BUILD)/route.odb
+TOP_REGRID_OUT ?= $(TOP_BUILD)/route_regrid.odb
+TOP_REGRID_REROUTE ?= 0
+top-regrid:
+	$(call top_stage,regrid,REGRID_DB=$(abspath $(TOP_REGRID_DB)) REGRID_OUT=$(abspath $(TOP_REGRID_OUT)) REGRID_REROUTE=$(TOP_REGRID_REROUTE),$(TOP_DIR)/regrid.tcl)
 
 # BUMPS
 # The bump array for sign-off's drop check, as [power] sources for signoff/aeq.toml.
