@@ -21,16 +21,23 @@ bench:
 	signoff run signoff/aeq.toml --only lock,design,bench --out build/signoff/bench
 
 # SIGN-OFF
-# Both levels from the sources to GDS, the tile's views from its routed database, then signoff at each level and
-# the project's own checks. Every step runs even when an earlier sign-off run is not clean.
+# Both levels from the sources to GDS, the tile's views from its routed database, then the kit-update ECO of both
+# levels and the hand-off views. Sign-off runs on every configuration, with the project's own checks. Every step
+# runs even when an earlier sign-off run is not clean.
 signoff:
 	$(MAKE) tile-final tile-final-report
 	$(MAKE) top-views TOP_TILE_DB=$(TILE_BUILD)/6_final.odb
 	$(MAKE) top-final TOP_TILE_DB=$(TILE_BUILD)/6_final.odb
+	$(MAKE) kit-update tile-eco tile-eco-views
+	$(MAKE) top-eco
 	@status=0; \
 	signoff run signoff/aeq_tile.toml -j $(NUM_CORES) || status=1; \
 	signoff run signoff/aeq.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/aeq_tile_eco.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/aeq_eco.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) kit-update-check tile-eco-check top-eco-check || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # REFERENCE VECTORS

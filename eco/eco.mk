@@ -47,7 +47,13 @@ $(KIT_UPDATE_DIR)/summary.json: $(ECO_DIR)/kit_update.py
 	  || (cat $(KIT_UPDATE_DIR)/kit_update.log; exit 1)
 	head -n 5 $(KIT_UPDATE_DIR)/kit_update.log
 
-kit-update: $(KIT_UPDATE_DIR)/summary.json
+# Liberty of the banned cells alone, marked dont_use, which sign-off of the ECO levels reads for the frozen
+# synthesized netlist.
+$(KIT_UPDATE_DIR)/banned.stamp: $(KIT_UPDATE_DIR)/summary.json $(ECO_DIR)/banned_lib.py
+	python3 $(ECO_DIR)/banned_lib.py --kit $(KIT_UPDATE_DIR)
+	touch $@
+
+kit-update: $(KIT_UPDATE_DIR)/summary.json $(KIT_UPDATE_DIR)/banned.stamp
 
 kit-update-check: $(KIT_UPDATE_DIR)/summary.json
 	python3 $(ECO_DIR)/check_kit_update.py --kit $(KIT_UPDATE_DIR)
@@ -78,7 +84,16 @@ $(TILE_ECO_BUILD)/post_route.spef: $(TILE_ECO_BUILD)/post_route.odb $(ECO_DIR)/e
 $(TILE_ECO_BUILD)/post_route_2.odb: $(TILE_ECO_BUILD)/post_route.odb $(TILE_ECO_BUILD)/post_route.spef $(ECO_DIR)/post_route.tcl
 	$(call eco_stage,$(TILE_ECO_BUILD),post_route_2,ECO_LEVEL=tile ECO_ROUTE_INPUT=post_route ECO_ROUTE_OUTPUT=post_route_2,$(ECO_DIR)/post_route.tcl)
 
-TILE_ECO_FINAL_INPUT ?= post_route_2
+$(TILE_ECO_BUILD)/post_route_2.spef: $(TILE_ECO_BUILD)/post_route_2.odb $(ECO_DIR)/extract.tcl
+	$(call eco_stage,$(TILE_ECO_BUILD),post_route_2_extract,ECO_LEVEL=tile ECO_DB=$(abspath $<) ECO_SPEF=$(abspath $@),$(ECO_DIR)/extract.tcl)
+
+# Vt swaps alone on the extracted parasitics, which need no new wire.
+$(TILE_ECO_BUILD)/trim.odb: $(TILE_ECO_BUILD)/post_route_2.odb $(TILE_ECO_BUILD)/post_route_2.spef $(ECO_DIR)/trim.tcl \
+    $(AEQ_ROOT)/flow/common/trim_apply.tcl
+	$(call eco_stage,$(TILE_ECO_BUILD),trim,ECO_LEVEL=tile ECO_TRIM_INPUT=post_route_2,$(ECO_DIR)/trim.tcl)
+	$(call eco_stage,$(TILE_ECO_BUILD),trim_apply,TRIM_INPUT=$(abspath $(TILE_ECO_BUILD))/post_route_2.odb TRIM_SWAPS=$(abspath $(TILE_ECO_BUILD))/trim_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
+
+TILE_ECO_FINAL_INPUT ?= trim
 $(TILE_ECO_BUILD)/6_final.odb: $(TILE_ECO_BUILD)/$(TILE_ECO_FINAL_INPUT).odb $(ECO_DIR)/final.tcl
 	$(call eco_stage,$(TILE_ECO_BUILD),final,ECO_LEVEL=tile ECO_FINAL_INPUT=$(TILE_ECO_FINAL_INPUT),$(ECO_DIR)/final.tcl)
 
@@ -127,16 +142,19 @@ $(TOP_ECO_BUILD)/route.odb: $(TOP_ECO_BUILD)/swap.odb $(ECO_DIR)/route.tcl
 $(TOP_ECO_BUILD)/route.spef: $(TOP_ECO_BUILD)/route.odb $(ECO_DIR)/extract.tcl
 	$(call eco_stage,$(TOP_ECO_BUILD),route_extract,$(TOP_ECO_ENV) ECO_DB=$(abspath $<) ECO_SPEF=$(abspath $@),$(ECO_DIR)/extract.tcl)
 
-$(TOP_ECO_BUILD)/post_route.odb: $(TOP_ECO_BUILD)/route.odb $(TOP_ECO_BUILD)/route.spef $(ECO_DIR)/post_route.tcl
-	$(call eco_stage,$(TOP_ECO_BUILD),post_route,$(TOP_ECO_ENV) ECO_ROUTE_INPUT=route ECO_ROUTE_OUTPUT=post_route,$(ECO_DIR)/post_route.tcl)
-
+# One round of repair on extracted parasitics, in a session of its own, then the whole top routed again.
+$(TOP_ECO_BUILD)/post_route_repair.odb: $(TOP_ECO_BUILD)/route.odb $(TOP_ECO_BUILD)/route.spef $(ECO_DIR)/post_repair.tcl
+	$(call eco_stage,$(TOP_ECO_BUILD),post_repair,$(TOP_ECO_ENV) ECO_ROUTE_INPUT=route ECO_ROUTE_OUTPUT=post_route,$(ECO_DIR)/post_repair.tcl)
+$(TOP_ECO_BUILD)/post_route.odb: $(TOP_ECO_BUILD)/post_route_repair.odb $(ECO_DIR)/post_reroute.tcl
+	$(call eco_stage,$(TOP_ECO_BUILD),post_route,$(TOP_ECO_ENV) ECO_ROUTE_OUTPUT=post_route,$(ECO_DIR)/post_reroute.tcl)
 $(TOP_ECO_BUILD)/post_route.spef: $(TOP_ECO_BUILD)/post_route.odb $(ECO_DIR)/extract.tcl
 	$(call eco_stage,$(TOP_ECO_BUILD),post_route_extract,$(TOP_ECO_ENV) ECO_DB=$(abspath $<) ECO_SPEF=$(abspath $@),$(ECO_DIR)/extract.tcl)
+$(TOP_ECO_BUILD)/trim.odb: $(TOP_ECO_BUILD)/post_route.odb $(TOP_ECO_BUILD)/post_route.spef $(ECO_DIR)/trim.tcl \
+    $(AEQ_ROOT)/flow/common/trim_apply.tcl
+	$(call eco_stage,$(TOP_ECO_BUILD),trim,$(TOP_ECO_ENV) ECO_TRIM_INPUT=post_route,$(ECO_DIR)/trim.tcl)
+	$(call eco_stage,$(TOP_ECO_BUILD),trim_apply,TRIM_INPUT=$(abspath $(TOP_ECO_BUILD))/post_route.odb TRIM_SWAPS=$(abspath $(TOP_ECO_BUILD))/trim_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
 
-$(TOP_ECO_BUILD)/post_route_2.odb: $(TOP_ECO_BUILD)/post_route.odb $(TOP_ECO_BUILD)/post_route.spef $(ECO_DIR)/post_route.tcl
-	$(call eco_stage,$(TOP_ECO_BUILD),post_route_2,$(TOP_ECO_ENV) ECO_ROUTE_INPUT=post_route ECO_ROUTE_OUTPUT=post_route_2,$(ECO_DIR)/post_route.tcl)
-
-TOP_ECO_FINAL_INPUT ?= post_route_2
+TOP_ECO_FINAL_INPUT ?= trim
 $(TOP_ECO_BUILD)/6_final.odb: $(TOP_ECO_BUILD)/$(TOP_ECO_FINAL_INPUT).odb $(ECO_DIR)/final.tcl
 	$(call eco_stage,$(TOP_ECO_BUILD),final,$(TOP_ECO_ENV) ECO_FINAL_INPUT=$(TOP_ECO_FINAL_INPUT),$(ECO_DIR)/final.tcl)
 

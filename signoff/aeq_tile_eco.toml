@@ -23,20 +23,24 @@ reason = "the kit update ECO replaces banned cells and repairs timing on the sig
 
 # CORNERS OF THE UPDATED KIT
 # Liberty without the banned cells and extraction rules with the raised wire capacitance, as eco/kit_update.py
-# builds them (make kit-update).
+# builds them (make kit-update). The banned cells come in as extra Liberty marked dont_use (eco/banned_lib.py),
+# because the frozen synthesized netlist, which the equivalence and size checks read, still holds them.
 [[corner]]
 name = "SS"
 lib = ["$kit/lib/asap7sc7p5t_*_SS_nldm_*.lib*"]
+extra_lib = ["$kit/banned/asap7sc7p5t_*_SS_nldm_*.lib*"]
 rcx = "$kit/rcx_patterns.rules"
 
 [[corner]]
 name = "TT"
 lib = ["$kit/lib/asap7sc7p5t_*_TT_nldm_*.lib*"]
+extra_lib = ["$kit/banned/asap7sc7p5t_*_TT_nldm_*.lib*"]
 rcx = "$kit/rcx_patterns.rules"
 
 [[corner]]
 name = "FF"
 lib = ["$kit/lib/asap7sc7p5t_*_FF_nldm_*.lib*"]
+extra_lib = ["$kit/banned/asap7sc7p5t_*_FF_nldm_*.lib*"]
 rcx = "$kit/rcx_patterns.rules"
 
 [[mode]]

@@ -1,6 +1,5 @@
-set stage_input $env(TOP_BUILD)/route.odb
+set stage_input $env(TOP_BUILD)/post_repair.odb
 source $env(AEQ_ROOT)/flow/aeq/session.tcl
-set ::clock_tree_built 1
 
 # TIME AND MEMORY LIMITS
 # A running router cannot be stopped from Tcl, so a watchdog shell ends the session once it has run
@@ -23,71 +22,6 @@ proc report_time {step} {
   global stage_start
   puts [format "post_route: %s done at %d s" $step [expr {[clock seconds] - $stage_start}]]
 }
-
-# PARASITICS
-foreach corner $env(ASAP7_CORNERS) {
-  read_spef -corner $corner $env(TOP_BUILD)/route.spef
-}
-read_constraints
-report_corners "routed"
-
-# Pin shapes of every net, to find the nets that need new wires
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set items {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend items [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    dict set pins [$net getName] [lsort $items]
-  }
-  return $pins
-}
-
-set before [net_pins $block]
-set widths {}
-foreach inst [$block getInsts] {
-  dict set widths [$inst getName] [[$inst getMaster] getWidth]
-}
-
-# REPAIR ON EXTRACTED PARASITICS
-# Slew and load first, then setup and hold. Nets that repair creates or splits have no parasitics until they are
-# routed and are timed without wire (EST-0027), and every net is routed again below, so both repairs keep a margin.
-repair_design
-repair_timing -setup -setup_margin 15 -repair_tns 10 -max_iterations 60
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-report_corners "repaired"
-report_time "repair"
-
-# LEGALIZATION
-# Cells that kept their width are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $widths $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[[$inst getMaster] getWidth] == [dict get $widths $name]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-set after [net_pins $block]
-set changed 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    incr changed
-  }
-}
-puts "post_route: $changed nets changed their pins"
 
 # ROUTING AGAIN
 # Every signal net loses its wires and the die is routed again, global and detailed, as in grt.tcl and route.tcl.

@@ -38,7 +38,7 @@ define top_stage
 	  || (tail -n 40 $(TOP_BUILD)/logs/$(1).log; exit 1)
 endef
 
-.PHONY: top-regrid top-budget top-final-unrouted top-bumps top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-post-route top-gds top-final top-report top-clean
+.PHONY: top-trim top-regrid top-budget top-final-unrouted top-bumps top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-post-route top-gds top-final top-report top-clean
 
 # TILE VIEWS
 # Abstract and timing views of the tile, one corner a session.
@@ -101,16 +101,29 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb $(TOP_DIR)/route.tcl
 $(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(TOP_DIR)/extract.tcl
 	$(call top_stage,route_extract,TOP_DB=$(abspath $(TOP_BUILD))/route.odb TOP_SPEF=$(abspath $@),$(TOP_DIR)/extract.tcl)
 
-# The post-route stage repairs on the extracted parasitics and routes the die again, globally and in detail. It
-# stops itself after TOP_POST_ROUTE_LIMIT seconds or above TOP_POST_ROUTE_MEMORY GB; its detailed route needs
-# about as much memory as the first (22 GB in run top-r4).
+# Repair on the extracted parasitics of the first routes, then a stage that routes the die again, globally and in
+# detail. The second stops itself after TOP_POST_ROUTE_LIMIT seconds or above TOP_POST_ROUTE_MEMORY GB. In one
+# session with the repair's timing data, the detailed route of top-r6 held 34 GB; alone it needs about what the
+# first route needs (21 GB in top-r5).
 TOP_POST_ROUTE_LIMIT ?= 5400
-TOP_POST_ROUTE_MEMORY ?= 28
-$(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_DIR)/post_route.tcl $(TOP_DIR)/session.tcl
+TOP_POST_ROUTE_MEMORY ?= 30
+$(TOP_BUILD)/post_repair.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_DIR)/post_repair.tcl $(TOP_DIR)/session.tcl
+	$(call top_stage,post_repair,,$(TOP_DIR)/post_repair.tcl)
+
+$(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_repair.odb $(TOP_DIR)/post_route.tcl
 	$(call top_stage,post_route,TOP_POST_ROUTE_LIMIT=$(TOP_POST_ROUTE_LIMIT) TOP_POST_ROUTE_MEMORY=$(TOP_POST_ROUTE_MEMORY) TOP_DRT_ARGS="$(TOP_DRT_ARGS)",$(TOP_DIR)/post_route.tcl)
 
-# The final stage starts from the repaired database (TOP_FINAL_INPUT=route takes the first routes).
-TOP_FINAL_INPUT ?= post_route
+$(TOP_BUILD)/post_route.spef: $(TOP_BUILD)/post_route.odb $(TOP_DIR)/extract.tcl
+	$(call top_stage,post_route_extract,TOP_DB=$(abspath $(TOP_BUILD))/post_route.odb TOP_SPEF=$(abspath $@),$(TOP_DIR)/extract.tcl)
+
+# Vt swaps alone on the extracted parasitics of the repaired routes, which need no new wire.
+$(TOP_BUILD)/trim.odb: $(TOP_BUILD)/post_route.odb $(TOP_BUILD)/post_route.spef $(TOP_DIR)/trim.tcl $(TOP_DIR)/session.tcl \
+    $(AEQ_ROOT)/flow/common/trim_apply.tcl
+	$(call top_stage,trim,,$(TOP_DIR)/trim.tcl)
+	$(call top_stage,trim_apply,TRIM_INPUT=$(abspath $(TOP_BUILD))/post_route.odb TRIM_SWAPS=$(abspath $(TOP_BUILD))/trim_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
+
+# The final stage starts from the trimmed database (TOP_FINAL_INPUT=route takes the first routes).
+TOP_FINAL_INPUT ?= trim
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_INPUT).odb $(TOP_DIR)/final.tcl
 	$(call top_stage,final,TOP_FINAL_INPUT=$(TOP_FINAL_INPUT),$(TOP_DIR)/final.tcl)
 
@@ -170,6 +183,8 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-grt: $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/route.odb
 top-post-route: $(TOP_BUILD)/post_route.odb
+
+top-trim: $(TOP_BUILD)/trim.odb
 top-budget: $(TOP_BUILD)/track_budget.txt
 top-gds: $(TOP_BUILD)/6_final.gds
 top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/final_report_func.txt $(TOP_BUILD)/final_report_shift.txt

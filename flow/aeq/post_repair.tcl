@@ -1,0 +1,72 @@
+set stage_input $env(TOP_BUILD)/route.odb
+source $env(AEQ_ROOT)/flow/aeq/session.tcl
+set ::clock_tree_built 1
+
+# PARASITICS
+# Placement estimates first, so that the nets that repair changes are estimated from placement once they lose their
+# extracted parasitics, instead of on wire load models (EST-0027).
+estimate_parasitics -placement
+foreach corner $env(ASAP7_CORNERS) {
+  read_spef -corner $corner $env(TOP_BUILD)/route.spef
+}
+read_constraints
+report_corners "routed"
+
+# Pin shapes of every net, to find the nets that need new wires
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set items {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend items [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+
+set before [net_pins $block]
+set widths {}
+foreach inst [$block getInsts] {
+  dict set widths [$inst getName] [[$inst getMaster] getWidth]
+}
+
+# REPAIR ON EXTRACTED PARASITICS
+# Slew and load first, then setup and hold. Every net is routed again in the next stage, so both repairs keep a
+# margin.
+repair_design
+repair_timing -setup -setup_margin 15 -repair_tns 10 -max_iterations 60
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+report_corners "repaired"
+
+# LEGALIZATION
+# Cells that kept their width are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $widths $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[[$inst getMaster] getWidth] == [dict get $widths $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+set after [net_pins $block]
+set changed 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    incr changed
+  }
+}
+puts "post_repair: $changed nets changed their pins"
+
+write_db $env(TOP_BUILD)/post_repair.odb

@@ -1,0 +1,63 @@
+# Last setup repair on the extracted parasitics of the repaired and routed top, by Vt swaps alone. The kit's Vt
+# flavours of a cell share its layout and pins, so no wire changes and nothing is routed again.
+set stage_input $env(TOP_BUILD)/post_route.odb
+source $env(AEQ_ROOT)/flow/aeq/session.tcl
+set ::clock_tree_built 1
+
+foreach corner $env(ASAP7_CORNERS) {
+  read_spef -corner $corner $env(TOP_BUILD)/post_route.spef
+}
+read_constraints
+report_corners "routed"
+
+# Pin shapes of every instance, with its size and place
+proc pin_boxes {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set items [list [$inst getLocation] [$inst getOrient] [$master getWidth] [$master getHeight]]
+    foreach iterm [$inst getITerms] {
+      set box [$iterm getBBox]
+      lappend items [[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    dict set boxes [$inst getName] $items
+  }
+  return $boxes
+}
+
+# VT SWAPS
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set before [pin_boxes $block]
+# The global router's callbacks on a cell swap crash unless it is set up for incremental work. It is never ended,
+# since no net changes.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100
+if {[pin_boxes $block] ne $before} {
+  error "trim: a pin moved or changed, so the wires would no longer fit"
+}
+# The swaps are written out and made on the routed database in a session of its own (trim_apply.tcl), because
+# the resizer's cell swap drops the wires of the nets on the cell.
+set swap_list {}
+foreach inst [$block getInsts] {
+  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    dict set swap_list [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# SLEW
+# Drivers of pins within 20 ps of the kit's 320 ps slew limit go one Vt faster.
+source $env(AEQ_ROOT)/flow/common/slew_swaps.tcl
+set slew_swaps [slew_vt_swaps $block 300]
+puts "trim: [dict size $slew_swaps] Vt swaps for slew"
+set swap_list [dict merge $slew_swaps $swap_list]
+set swapped [dict size $swap_list]
+set swaps [open $env(TOP_BUILD)/trim_swaps.txt w]
+dict for {name master} $swap_list {
+  puts $swaps [list $name $master]
+}
+close $swaps
+report_corners "trimmed"
+puts "trim: $swapped Vt swaps"
