@@ -36,6 +36,7 @@ signoff:
 	signoff run signoff/aeq_tile_eco.toml -j $(NUM_CORES) || status=1; \
 	signoff run signoff/aeq_eco.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	$(MAKE) kit-update-check tile-eco-check top-eco-check || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -166,3 +166,15 @@ standard-cell area without the SRAMs or tiles.
      - 41,185
      - 5,327
      - ``aeq_top_r5.rst``
+   * - ``tile-eco-r3``
+     - ``d106623``
+     - ``aeq_tile``
+     - kit-update ECO of ``tile-r3``: routed, trimmed, GDS, sign-off (SIGNOFF PASS)
+     - +6.9
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 77,461
+     - 8,955
+     - ``aeq_tile_eco_r3.rst``

@@ -28,3 +28,17 @@ aeq_tile,setup_slack_ns,0.004845
 aeq_tile,synth_cells,67962
 aeq_tile,timed_endpoints,30655
 aeq_tile,wire_length_um,239548
+aeq_tile_eco,bench_cycles,10795
+aeq_tile_eco,bench_symbols_per_cycle,4
+aeq_tile_eco,cell_area_um2,8955.05
+aeq_tile_eco,core_area_um2,15921.1
+aeq_tile_eco,die_area_um2,16166.3
+aeq_tile_eco,excepted_endpoints,0
+aeq_tile_eco,exceptions,1
+aeq_tile_eco,hold_slack_ns,0.010909
+aeq_tile_eco,period_ns,0.909
+aeq_tile_eco,power_mw,41.2747
+aeq_tile_eco,setup_slack_ns,0.006952
+aeq_tile_eco,synth_cells,67962
+aeq_tile_eco,timed_endpoints,30655
+aeq_tile_eco,wire_length_um,249502

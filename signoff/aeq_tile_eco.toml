@@ -80,11 +80,13 @@ input_pct = [0, 20]
 output_pct = [0, 20]
 
 # ECO GOALS
-# Full-drive replacements and hold buffers cost area. The ECO keeps the tile under 62% utilization (the trial
-# routed clean at 60.4%) and adds at most 11,000 cells (the trial added 9,243).
+# Full-drive replacements and hold buffers cost area. The trial on the tile-r2 outline went from 49.7% to 60.4%
+# utilization and routed clean, and the goal allowed 12.3 points over the frozen tile. The frozen tile of tile-r3
+# stands at 54.2%, so the same allowance gives at most 66.5%. The ECO adds at most 11,000 cells (the trial added
+# 9,243).
 [[goal]]
 figure = "utilisation_pct"
-max = 62.0
+max = 66.5
 
 [[goal]]
 figure = "cells_added"

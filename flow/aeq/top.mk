@@ -102,11 +102,11 @@ $(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(TOP_DIR)/extract.tcl
 	$(call top_stage,route_extract,TOP_DB=$(abspath $(TOP_BUILD))/route.odb TOP_SPEF=$(abspath $@),$(TOP_DIR)/extract.tcl)
 
 # Repair on the extracted parasitics of the first routes, then a stage that routes the die again, globally and in
-# detail. The second stops itself after TOP_POST_ROUTE_LIMIT seconds or above TOP_POST_ROUTE_MEMORY GB. In one
-# session with the repair's timing data, the detailed route of top-r6 held 34 GB; alone it needs about what the
-# first route needs (21 GB in top-r5).
+# detail. The second stops itself after TOP_POST_ROUTE_LIMIT seconds or above TOP_POST_ROUTE_MEMORY GB. Its session
+# held 32 GB at the detailed router's fourth iteration on top-r6 (34 GB with the repair in the same session), where
+# the router counted 24 GB at its peak.
 TOP_POST_ROUTE_LIMIT ?= 5400
-TOP_POST_ROUTE_MEMORY ?= 30
+TOP_POST_ROUTE_MEMORY ?= 40
 $(TOP_BUILD)/post_repair.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_DIR)/post_repair.tcl $(TOP_DIR)/session.tcl
 	$(call top_stage,post_repair,,$(TOP_DIR)/post_repair.tcl)
 

@@ -29,12 +29,19 @@ CHECK_LIBERTY = $(foreach vt,LVT RVT SLVT,\
 
 OWN_CHECKS = scan-shift reset-x flat-timing metrics clock-groups
 
-.PHONY: own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) $(addsuffix -selftest,$(addprefix check-,$(OWN_CHECKS)))
+.PHONY: own-checks own-checks-eco own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) $(addsuffix -selftest,$(addprefix check-,$(OWN_CHECKS)))
 
 # Every check runs even when an earlier one fails.
 own-checks:
 	@status=0; for name in $(OWN_CHECKS); do $(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory check-$$name || status=1; done; \
 	  tail -q -n 1 $(addprefix $(CHECKS_BUILD)/,$(addsuffix .txt,$(OWN_CHECKS))); exit $$status
+
+# The same checks on the kit-update ECO of both levels, timed with the updated kit's Liberty.
+own-checks-eco:
+	$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory own-checks CHECKS_BUILD=build/checks_eco \
+	  CHECK_TILE_DB=build/aeq_tile_eco/6_final.odb CHECK_TOP_DB=build/aeq_eco/6_final.odb \
+	  CHECK_TILE_VIEW=build/aeq_tile_eco/views/aeq_tile_CORNER.lib CHECK_TILE_SPEF=build/aeq_tile_eco/6_final.spef \
+	  CHECK_TOP_SPEF=build/aeq_eco/6_final.spef CHECK_LIBERTY_DIR=build/kit_update/lib
 
 own-checks-selftest:
 	@status=0; for name in $(OWN_CHECKS); do $(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory check-$$name-selftest || status=1; done; \
@@ -78,9 +85,11 @@ check-reset-x:
 	tail -n 1 $(CHECKS_BUILD)/reset-x.txt; exit $$status
 
 # FLAT TIMING
+# CHECK_LIBERTY_DIR names the updated kit's Liberty for the ECO levels.
+CHECK_LIBERTY_DIR ?=
 check-flat-timing:
 	mkdir -p $(CHECKS_BUILD)
-	python3 -B $(CHECKS_DIR)/flat_timing.py --tile $(CHECK_TILE_DB) --top $(CHECK_TOP_DB) \
+	FLAT_LIBERTY_DIR=$(abspath $(CHECK_LIBERTY_DIR)) python3 -B $(CHECKS_DIR)/flat_timing.py --tile $(CHECK_TILE_DB) --top $(CHECK_TOP_DB) \
 	  --tile-spef $(CHECK_TILE_SPEF) --top-spef $(CHECK_TOP_SPEF) --sdc-dir $(AEQ_ROOT)/constraints \
 	  --threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/flat-timing --result $(CHECKS_BUILD)/flat-timing.txt
 

@@ -1,7 +1,9 @@
 # LIBRARIES
 set mode $env(FLAT_MODE)
 set corner $env(FLAT_CORNER)
-set liberty_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set kit_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# FLAT_LIBERTY_DIR names an updated kit's Liberty folder (the kit-update ECO), with the installed kit's file names.
+set liberty_dir [expr {[info exists env(FLAT_LIBERTY_DIR)] && $env(FLAT_LIBERTY_DIR) ne "" ? $env(FLAT_LIBERTY_DIR) : $kit_dir}]
 suppress_msg 1111
 suppress_msg 1212
 foreach vt {LVT RVT SLVT} {
@@ -11,7 +13,7 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $liberty_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
   read_liberty $liberty_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
-read_liberty $liberty_dir/fakeram_256x64.lib
+read_liberty $kit_dir/fakeram_256x64.lib
 
 # NETLISTS
 read_verilog $env(FLAT_TILE_NETLIST)
