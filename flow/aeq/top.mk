@@ -116,11 +116,22 @@ $(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_repair.odb $(TOP_DIR)/post_route.
 $(TOP_BUILD)/post_route.spef: $(TOP_BUILD)/post_route.odb $(TOP_DIR)/extract.tcl
 	$(call top_stage,post_route_extract,TOP_DB=$(abspath $(TOP_BUILD))/post_route.odb TOP_SPEF=$(abspath $@),$(TOP_DIR)/extract.tcl)
 
-# Vt swaps alone on the extracted parasitics of the repaired routes, which need no new wire.
-$(TOP_BUILD)/trim.odb: $(TOP_BUILD)/post_route.odb $(TOP_BUILD)/post_route.spef $(TOP_DIR)/trim.tcl $(TOP_DIR)/session.tcl \
+# Sizing and hold repair on the extracted parasitics of the new routes, then a route of the changed nets among the
+# kept wires, which also clears the router's last markers.
+$(TOP_BUILD)/post_eco.odb: $(TOP_BUILD)/post_route.odb $(TOP_BUILD)/post_route.spef $(TOP_DIR)/post_eco.tcl
+	$(call top_stage,post_eco,POST_ECO_INPUT=post_route,$(TOP_DIR)/post_eco.tcl)
+
+$(TOP_BUILD)/post_fix.odb: $(TOP_BUILD)/post_eco.odb $(TOP_DIR)/route_fix.tcl
+	$(call top_stage,route_fix,ROUTE_FIX_INPUT=post_eco ROUTE_FIX_OUTPUT=post_fix ROUTE_FIX_MARKERS=$(abspath $(TOP_BUILD))/post_route_drc.rpt,$(TOP_DIR)/route_fix.tcl)
+
+$(TOP_BUILD)/post_fix.spef: $(TOP_BUILD)/post_fix.odb $(TOP_DIR)/extract.tcl
+	$(call top_stage,post_fix_extract,TOP_DB=$(abspath $(TOP_BUILD))/post_fix.odb TOP_SPEF=$(abspath $@),$(TOP_DIR)/extract.tcl)
+
+# Vt swaps alone on the extracted parasitics, which need no new wire.
+$(TOP_BUILD)/trim.odb: $(TOP_BUILD)/post_fix.odb $(TOP_BUILD)/post_fix.spef $(TOP_DIR)/trim.tcl $(TOP_DIR)/session.tcl \
     $(AEQ_ROOT)/flow/common/trim_apply.tcl
 	$(call top_stage,trim,,$(TOP_DIR)/trim.tcl)
-	$(call top_stage,trim_apply,TRIM_INPUT=$(abspath $(TOP_BUILD))/post_route.odb TRIM_SWAPS=$(abspath $(TOP_BUILD))/trim_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
+	$(call top_stage,trim_apply,TRIM_INPUT=$(abspath $(TOP_BUILD))/post_fix.odb TRIM_SWAPS=$(abspath $(TOP_BUILD))/trim_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
 
 # The final stage starts from the trimmed database (TOP_FINAL_INPUT=route takes the first routes).
 TOP_FINAL_INPUT ?= trim

@@ -1,11 +1,11 @@
 # Last setup repair on the extracted parasitics of the repaired and routed top, by Vt swaps alone. The kit's Vt
 # flavours of a cell share its layout and pins, so no wire changes and nothing is routed again.
-set stage_input $env(TOP_BUILD)/post_route.odb
+set stage_input $env(TOP_BUILD)/post_fix.odb
 source $env(AEQ_ROOT)/flow/aeq/session.tcl
 set ::clock_tree_built 1
 
 foreach corner $env(ASAP7_CORNERS) {
-  read_spef -corner $corner $env(TOP_BUILD)/post_route.spef
+  read_spef -corner $corner $env(TOP_BUILD)/post_fix.spef
 }
 read_constraints
 report_corners "routed"
@@ -35,8 +35,14 @@ set before [pin_boxes $block]
 # since no net changes.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100
-if {[pin_boxes $block] ne $before} {
-  error "trim: a pin moved or changed, so the wires would no longer fit"
+# The Vt move also sizes some cells up. Those changes would need new wires, so only the cells whose pins kept
+# their shapes are swapped.
+set after [pin_boxes $block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict get $after $name] ne [dict get $before $name]} {
+    dict set masters $name [[$inst getMaster] getName]
+  }
 }
 # The swaps are written out and made on the routed database in a session of its own (trim_apply.tcl), because
 # the resizer's cell swap drops the wires of the nets on the cell.
