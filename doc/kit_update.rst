@@ -292,9 +292,9 @@ buffers.
 Top
 ---
 
-The top's ECO has not run on the current frozen top. It needs the frozen
-top's final database (run ``top-r6``) and a detailed route session of about
-32 GB a stage, two of them in its flow.
+The top's ECO has not run. It starts from the best routed top (run
+``top-r5`` until a later run signs off), and each of its two route stages
+needs a session of about 32 GB.
 
 Faults found in the trial
 -------------------------

@@ -178,3 +178,15 @@ standard-cell area without the SRAMs or tiles.
      - 77,461
      - 8,955
      - ``aeq_tile_eco_r3.rst``
+   * - ``top-r6``
+     - ``29ee03f``
+     - ``aeq``
+     - ``top-r5`` on the denser grid, repaired and routed again (7 markers); no final database, no sign-off
+     - -269.7
+     - -0.73
+     - -15.9
+     - 4,430
+     - 7
+     -
+     -
+     - ``aeq_top_r6.rst``

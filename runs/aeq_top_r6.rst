@@ -1,0 +1,109 @@
+aeq: denser supply mesh and post-route repair by routing again
+================================================================
+
+Run ``top-r6``: the routed top of ``top-r5`` carried to the new power grid
+of ``ea6c3f6`` (``make top-regrid TOP_REGRID_REROUTE=1``), then repaired on
+its extracted parasitics and routed again (``post_repair.tcl``,
+``post_route.tcl``, eight threads). It did not reach a final database, and
+sign-off was not run on it. The README's sign-off figures stay those of
+``top-r5``.
+
+Supply grid
+-----------
+
+``top-r5`` dropped 4.21% on VDD (2.25% allowed). The largest currents ran
+in M9 next to the bump feed points (9 mA in a 1.6 um strap), up to 10.8 um
+from the next M8 strap of their net::
+
+    M9,267.1400,176.8000,M9,267.1400,177.7310,9.016e-03
+
+An M8 and M9 pair every 5.4 um instead of 21.6 um, and feed points on
+every strap of the bump's net under the 16 um pad, moved the worst drop to
+the register clusters at the inner corner (3.0%). There the current of the
+rails reaches M5 through single-cut V2 to V4 stacks; one stack carried
+0.17 mA, about 8 mV. With the M5 pitch halved as well, a trial on
+``top-r5``'s placement passed the drop check::
+
+    signoff run build/exp/aeq_ir.toml --only ir   (the top's configuration, odb of the regridded top-r5)
+    PASS  ir           2 of 2 items passed, 498 s
+    VDD  Worstcase IR drop: 1.37e-02 V  Percentage drop: 1.95 %
+    VSS  Worstcase IR drop: 1.51e-02 V  Percentage drop: 2.16 %
+
+The worst places are now the tiles (``u_tile_x3`` on VDD, ``u_tile_y1`` on
+VSS); the median cell drops 1.8 mV. The trial used ``top-r5``'s cells,
+without the repair cells of this run.
+
+pdngen ends the M7 straps of the channels at the nearest M8 strap, so the
+regrid changed 208 M7 shapes of VDD and 256 of VSS, and the routed wires no
+longer fit them. ``regrid.tcl`` reports that and the post-route stage routes
+every net again. Its first regrid also kept the old M9 supply pins, and
+pdngen then left out every other M9 strap; the stage now removes them first.
+
+Post-route repair and routing again
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - SS setup
+     - FF hold
+     - notes
+   * - ``top-r5`` routes, extracted
+     - -89.6 ps (TNS -0.71 ns)
+     - -26.7 ps
+     -
+   * - repair's estimate
+     - +3.5 ps
+     - +10.0 ps
+     - 1,772 nets changed
+   * - routed again, extracted
+     - -269.7 ps (TNS -0.73 ns, 19 endpoints)
+     - -15.9 ps (TNS -0.17 ns)
+     - 7 markers after 30 iterations, 76 min
+   * - sizing and hold repair's estimate
+     - +0.9 ps
+     - -4.0 ps
+     - 23 drivers sized up, 45 Vt swaps, 4 hold buffers
+
+The route again began from CUGR guides with 4,430 overflows (3,539 in
+``top-r5``, before the extra M5 straps). Three nets into the Y tap and the
+lower Y window registers detoured, one of them with 108 fF on a ``BUFx3``::
+
+    1  108.1  347.8   69.3  895.3 ^ wire1105/Y (BUFx3_ASAP7_75t_L)
+             1807.3  604.2 1499.5 ^ u_xport_tap_y/q[88]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                             -269.7   slack (VIOLATED)
+
+The seven markers are shorts and spacing faults between M7 signal wires and
+the ends of channel M7 straps at y = 206.94 um, where the new stubs meet
+an M8 strap.
+
+The stage needed more memory than planned. With the repair in the same
+session, its detailed route reached 34 GB at the fourth iteration, and alone
+32 GB; the router itself counted 24 GB at its peak. The first two attempts
+were stopped by the stage's own bound (28 and 30 GB), each in its last
+minutes; the bound is now 40 GB, and repair and route run in separate
+sessions.
+
+The last repair (``post_eco.tcl``) changed 105 cells, and 228 nets were
+routed again among the kept wires with the seven markers' nets
+(``route_fix.tcl``). Its first pass over the die left 1,651 markers, and
+its first marker pass had reached 20% after ten minutes, so the stage will
+not end within this session. A first trial of the same stage with only the
+seven markers' nets was 10% through its first pass with no marker when it
+was stopped.
+
+What this run shows
+-------------------
+
+* The denser mesh meets the drop limit on ``top-r5``'s placement; a routed
+  and signed-off top with it does not exist yet.
+* Routing the whole top again after repair moves the detours instead of
+  removing them: the worst path went from -89.6 to -269.7 ps. The corner
+  of TOP and the notch has no spare tracks (4,430 overflows), so the
+  global router's guides decide where the tap and window nets detour.
+* Repair among kept wires is slow on this die when the repaired cells sit
+  in the congested corner.
+
+The congestion at the corner is the cause that remains, and it needs a new
+placement run rather than another post-route pass.

@@ -19,30 +19,32 @@ tile (run `tile-r3`) is in `doc/images/aeq_tile_routed.png`.
 
 ## Targets and results
 
-Tile figures come from run `tile-r3` (flow `b0ee23a`, RTL `f0016b7`) and its
-sign-off run, which signed off; top figures from run `top-r5` (flow
-`bc30eca`, RTL `f0016b7`) and its sign-off run, with `top-r4` (flow
-`66e44b3` to `97d16eb`) where named; own checks from `make own-checks` on
-the tile of `tile-r3` and the top of `top-r5`; bench figures from the bench at the
+Frozen-kit figures come from run `tile-r3` (flow `b0ee23a`, RTL `f0016b7`)
+and its sign-off run, which signed off, and from run `top-r5` (flow
+`bc30eca`, RTL `f0016b7`) and its sign-off run, with `top-r4` and `top-r6`
+where named; own checks from `make own-checks` on `tile-r3` and `top-r5`.
+Updated-kit figures come from the kit-update ECO of the tile, run
+`tile-eco-r3` (scripts of `d106623`), and its sign-off run, which signed
+off; the top's ECO has not run. Bench figures come from the bench at the
 commit of this README. `runs/runs.rst` lists every run. The design is not
 signed off: the top misses timing, slew and static drop (see Open).
 
-| target | specification | measured | from |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile: +4.8 ps setup at SS, extracted, signed off; top: -89.6 ps at SS, extracted, 64 endpoints, 0.71 ns in all (Y tap nets into `u_tile_y1` with 1.8 ns of slew; -234.7 ps in `top-r4`); flat timing -612.6 ps into the tiles | `tile-r3`, `top-r5` |
-| fabric clock | 400 MHz | top: hclk setup +26.2 ps at SS, hold +6.0 ps, extracted | `top-r4` |
-| hold | 8 ps uncertainty | tile +11.8 ps (FF, extracted, signed off); top -26.7 ps at FF (137 endpoints), no post-route repair (-12.1 ps in `top-r4`) | `tile-r3`, `top-r5` |
-| throughput | 4 symbols per cycle | 4.0 symbols per cycle and polarization (`bench_symbols_per_cycle`) | bench run `test=workload` |
-| tap update loop | at most 10 core cycles | 9, by an RTL assertion in every bench run and counted in the netlists | bench, `make check-metrics` |
-| SLVT share | at most 28% of cells | tile 0.5%, top 9.9%, whole block 1.1% | `make check-metrics` on `tile-r3` and `top-r5` |
-| partition utilization | 54% (routed) | 54.2% routed | `tile-r3` |
-| top channels | at most 12 um wide | 11.880 um (H), 11.340 um (H1 east of V0), 11.928 and 12.000 um (V0, V1) | `make check-metrics` on `top-r5` |
-| outline | bounding box at most 232,400 um2 (locked goal) | 524.016 x 437.400 um = 229,205 um2 | sign-off `goals`, `top-r5` |
-| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 41,185 routed | `tile-r3`, `top-r5` |
-| static IR drop | tile 0.75%, top 2.25% | tile within its limit (sign-off `ir` passes); top 4.21% on VDD and 4.00% on VSS, at places inside `u_tile_x3` and `u_tile_y1` (14.1% in `top-r4` with sparse straps) | sign-off `ir`, `tile-r3`, `top-r5` |
-| power | | tile 34.97 mW, whole block 304.0 mW (each tile at the figure of its own run), on the bench workload at 1.1 GHz, at sign-off's default power corner | sign-off `power`, `tile-r3`, `top-r5` |
-| bench coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | `signoff --only mutants` |
+| target | specification | frozen kit | updated kit (ECO) | from |
+|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile +4.8 ps setup at SS, signed off; top -89.6 ps (64 endpoints, 0.71 ns in all; Y tap nets into `u_tile_y1` with 1.8 ns of slew); `top-r6` -269.7 ps after repair and a route of the whole die again; flat timing -612.6 ps into the tiles | tile +6.9 ps, signed off; top not run | `tile-r3`, `top-r5`, `top-r6`, `tile-eco-r3` |
+| fabric clock | 400 MHz | top hclk setup +26.2 ps at SS, hold +6.0 ps | top not run | `top-r4` |
+| hold | 8 ps uncertainty | tile +11.8 ps at FF, signed off; top -26.7 ps at FF (137 endpoints), no post-route repair | tile +10.9 ps at FF, signed off | `tile-r3`, `top-r5`, `tile-eco-r3` |
+| throughput | 4 symbols per cycle | 4.0 symbols per cycle and polarization (`bench_symbols_per_cycle`) | 4 (the ECO tile's sign-off bench) | bench run `test=workload` |
+| tap update loop | at most 10 core cycles | 9, by an RTL assertion in every bench run and counted in the netlists | not measured | bench, `make check-metrics` |
+| SLVT share | at most 28% of cells | tile 0.5%, top 9.9%, whole block 1.1% | tile 0.6% | `make check-metrics`, `eco/report.tcl` |
+| partition utilization | 54% (routed) | 54.2% routed | 65.4%: the ECO keeps the outline and the full-drive cells add 25% of cell area (`signoff/pending`) | `tile-r3`, `tile-eco-r3` |
+| top channels | at most 12 um wide | 11.880 um (H), 11.340 um (H1 east of V0), 11.928 and 12.000 um (V0, V1) | unchanged | `make check-metrics` on `top-r5` |
+| outline | bounding box at most 232,400 um2 (locked goal) | 524.016 x 437.400 um = 229,205 um2 | unchanged | sign-off `goals` |
+| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 41,185 routed | tile 77,461 (8,603 added, 3,282 removed, 49,305 resized; no banned cell) | `tile-r3`, `top-r5`, `tile-eco-r3` |
+| static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 4.21% VDD and 4.00% VSS on `top-r5`; with the denser mesh now in the flow, a trial on `top-r5`'s placement reads 1.95% VDD and 2.16% VSS | tile within its limit, signed off | sign-off `ir`, `top-r5`, `top-r6` |
+| power | | tile 34.97 mW, whole block 304.0 mW, on the bench workload at 1.1 GHz | tile 41.3 mW | sign-off `power` |
+| bench coverage | 90% lines and branches | 100% and 100% | 100% and 100% | `signoff --only coverage` |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | the same run | `signoff --only mutants` |
 
 ## RTL freeze
 
@@ -84,50 +86,62 @@ Closed:
   utilization, SLVT shares, channel widths, the tap update loop) pass
   (`runs/own_checks.rst`); flat timing and the clock group report fail (see
   Open). Each check was seen to fail on a bad input.
-* The kit-update scripts (`eco/`, `make kit-update kit-update-check
-  tile-eco top-eco`), the ECO sign-off configurations and the hand-off views
-  target (`make handoff`); see Open for what they have run on.
-* CI (`make ci`): 8 steps passed, 0 failed, from a clean clone of `bc30eca`
-  with an empty HOME, in 19.5 minutes while a top route ran beside it.
+* Kit-update ECO of the tile: `make kit-update tile-eco tile-eco-views`
+  on the signed-off tile of `tile-r3` (run `tile-eco-r3`) replaces all
+  52,467 banned instances, closes at +6.9 ps of setup at SS and +10.9 ps
+  of hold at FF on the updated kit, and `signoff run
+  signoff/aeq_tile_eco.toml --record` gives SIGNOFF PASS (29 checks). The
+  cost per level is in `doc/kit_update.rst`, the run in
+  `runs/aeq_tile_eco_r3.rst`.
+* A post-route trim stage at both levels: Vt swaps alone on the extracted
+  parasitics, for the last setup misses and for pins near the slew limit,
+  made on the routed database so that no wire changes.
+* CI (`make ci`): 8 steps passed, 0 failed, from a clean clone of
+  `321686a` with an empty HOME, in 15.7 minutes while a top route ran
+  beside it.
 
 Open:
 
 * Not signed off. `signoff run signoff/aeq.toml --record` on `top-r5`
   passed 24 checks; slack, electrical and IR stay open under their rows of
-  `signoff/pending`, routing failed on one M4 corner spacing violation that
-  the router did not report (new row), and structure failed only because
-  its pending row, fixed by this run, was still listed (row now removed).
-  The top's row of `runs/signoff.csv` was written by this run.
+  `signoff/pending`, and routing failed on one M4 corner spacing violation
+  that the router did not report. The top's row of `runs/signoff.csv` was
+  written by this run.
 * Top timing: -89.6 ps of setup at SS (64 endpoints) and -26.7 ps of hold
-  at FF (137 endpoints) on the routed top, with no repair after routing; 91
-  pins over the slew limit, on long tap and window nets into the lower Y
-  tiles. Flat timing reads -612.6 ps into the tiles, where those nets
-  arrive with over 1.8 ns of slew. Run `top-r4` (before the whole grid and
-  the moved Y outputs) read -234.7 ps and -12.1 ps.
-* Global routing left 3,539 overflows (2,994 in `top-r4`) with every cut of
-  the track budget within 85% of its tracks; the plan's gate before detailed
-  routing (no overflow, setup within 45 ps) was not met, and both runs were
-  routed to measure the floorplan.
-* Static drop at the top: 4.21% on VDD and 4.00% on VSS with the whole grid
-  (2.25% allowed), inside two tiles; 14.1% in `top-r4`.
-* The post-route stage (`make top-post-route`) stops itself at a time and
-  memory bound. On the routed top of `top-r4` it stopped at 18 GB in its
-  first whole-die detailed pass, so the final views come from the routes
-  without repair. With a bound of 60 minutes and 28 GB on a copy of
-  `top-r5`, its repair reached +0.1 ps of setup and +6.0 ps of hold by its
-  own estimate, but its whole-die detailed pass left 15,989 markers
-  (`runs/aeq_top_r5.rst`).
+  at FF (137 endpoints) on `top-r5`, with no repair after routing; 91 pins
+  over the slew limit, on long tap and window nets into the lower Y tiles.
+  Flat timing reads -612.6 ps into the tiles, where those nets arrive with
+  over 1.8 ns of slew.
+* Post-route repair (`runs/aeq_top_r6.rst`). Routing only the repaired nets
+  among the kept wires did not end on the top (15,989 markers after its
+  first pass in `top-r5`), so the post-route stage now repairs and then
+  routes the whole die again. On `top-r6` that took 76 minutes and 32 GB and
+  left 7 markers, and the new routes detoured three tap and window nets
+  through the corner of TOP and the notch: -269.7 ps at SS and -15.9 ps at
+  FF. The sizing repair after it (`post_eco.tcl`, +0.9 ps by its estimate)
+  needs 228 nets routed among the kept wires, and that route
+  (`route_fix.tcl`) had 1,651 markers after its first pass and did not end
+  in this session. No final database of `top-r6` exists.
+* Congestion at the corner of TOP and the notch is the cause behind the
+  detours: global routing left 3,539 overflows in `top-r5` and 4,430 in
+  `top-r6` (with the denser M5 straps), although every cut of the track
+  budget is within 85% of its tracks. The plan's gate before detailed
+  routing (no overflow, setup within 45 ps) has not been met.
+* Static drop at the top: 4.21% on VDD and 4.00% on VSS on `top-r5`
+  (2.25% allowed). The grid now has M8 and M9 pairs every 5.4 um, M5 pairs
+  every 6.4 um and bumps fed on every strap under their pad; sign-off's
+  drop check on `top-r5`'s placement with that grid passes (1.95% VDD,
+  2.16% VSS), but no routed top with it has been signed off.
 * The clock groups spread more than 45.5 ps in the TOP, transport and
   sample input registers (`signoff/pending`, `clock_groups`); sign-off's
   clocks check passes.
-* Kit-update ECO: the scripts ran on a trial copy of the previous tile
-  (`doc/kit_update.rst`); on the signed-off tile of `tile-r3` the ECO's
-  route stage stopped on a pin without access point (DRT-1231), which
-  `eco/route.tcl` now retries after clearing the wires around that pin. A
-  rerun hit the same stop on other pins in its first two attempts (10,109
-  and 645 markers when they stopped) and was still routing at this commit;
-  each attempt starts the route from the beginning. The top's ECO, the ECO
-  sign-off runs, `make handoff` and release 1.0 have not run.
+* Kit-update ECO of the top: not run. It starts from the best routed top
+  (`top-r5` until a later run signs off), and each of its route stages needs
+  a session of about 32 GB. The own checks on the ECO levels
+  (`make own-checks-eco`) need it; on the tile alone the scan shift check
+  passes. The ECO tile stands at 65.4% utilization against the
+  specification's 54% (`signoff/pending`, `eco_utilization`).
+* `make handoff` and release 1.0 have not run.
 * Cell counts are about 2.6 times the plan's estimates (the ASAP7 cells that
   ABC's area script maps to are small); synthesis is within 1.5 times the
   locked limits.
@@ -170,12 +184,15 @@ its constraint, macro, supply, floorplan and scan checks, the tile's views
 and the top's synthesis, and `signoff run --early` on both levels.
 
 `make signoff` builds both levels from the sources to GDS (`tile-final`,
-`top-views`, `top-final`), runs `signoff` on each level and then the
-project's own checks (`make own-checks`). It takes several hours.
+`top-views`, `top-final`), then the kit-update ECO of both levels
+(`kit-update`, `tile-eco`, `tile-eco-views`, `top-eco`), runs `signoff` on
+all four configurations, the project's own checks on both kits
+(`make own-checks`, `make own-checks-eco`), the ECO checks and
+`make handoff`. It takes many hours.
 
 Other targets: `make bench` (the twelve bench runs), `make vectors` (the
 reference vectors), `make tile-final tile-final-report`, `make top-place
-top-report`, `make top-budget` (the track budget of the placed top), `make top-post-route`, `make own-checks` and
+top-report`, `make top-budget` (the track budget of the placed top), `make top-post-route top-trim`, `make top-regrid` (a routed top carried to a changed grid), `make own-checks` and
 `make own-checks-selftest`, `make kit-update kit-update-check`, `make
 tile-eco top-eco` (the kit-update ECO of each level), `make handoff` (the
 hand-off views of both levels for both kits), and `make images`, which
