@@ -292,9 +292,14 @@ buffers.
 Top
 ---
 
-The top's ECO has not run. It starts from the best routed top (run
-``top-r5`` until a later run signs off), and each of its two route stages
-needs a session of about 32 GB.
+The top's ECO starts from the best routed top (run ``top-r5`` until a later
+run signs off). Its swap stage has run (17 minutes, four threads): it
+resized 17,397 banned instances and rebuilt 1,692 from 3,384 cells. The
+replacement alone left the top at -117.6 ps of setup at SS and -114.6 ps of
+hold at FF on placement estimates, because its ``HB`` hold cells became
+buffers, and the stage's repair brought both to 0.0 and +6.0 ps by those
+estimates. 33,205 of 47,684 nets lost their wires. The route stages have
+not run; each needs a session of about 32 GB.
 
 Faults found in the trial
 -------------------------

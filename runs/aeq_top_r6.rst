@@ -74,6 +74,12 @@ lower Y window registers detoured, one of them with 108 fF on a ``BUFx3``::
              1807.3  604.2 1499.5 ^ u_xport_tap_y/q[88]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
                              -269.7   slack (VIOLATED)
 
+The buffer ``wire1105`` stands at (230.2, 209.0) um in H1 and the register
+``u_xport_tap_y/q[88]`` at (229.7, 103.4) um in H0, so the net crosses
+``u_tile_y0``, over which only M7 is free. It carries 108 fF, far more than
+a straight run of 105 um. The Y tap registers are split by bit between H1
+and H0, and the bits for H0 all cross the same tile near the same x.
+
 The seven markers are shorts and spacing faults between M7 signal wires and
 the ends of channel M7 straps at y = 206.94 um, where the new stubs meet
 an M8 strap.
