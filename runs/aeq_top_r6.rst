@@ -4,9 +4,9 @@ aeq: denser supply mesh and post-route repair by routing again
 Run ``top-r6``: the routed top of ``top-r5`` carried to the new power grid
 of ``ea6c3f6`` (``make top-regrid TOP_REGRID_REROUTE=1``), then repaired on
 its extracted parasitics and routed again (``post_repair.tcl``,
-``post_route.tcl``, eight threads). It did not reach a final database, and
-sign-off was not run on it. The README's sign-off figures stay those of
-``top-r5``.
+``post_route.tcl``, eight threads), then repaired once more on the new
+routes and routed among the kept wires (``post_eco.tcl``,
+``route_fix.tcl``), trimmed by Vt swaps, and finished (``make top-final``).
 
 Supply grid
 -----------
@@ -91,25 +91,43 @@ were stopped by the stage's own bound (28 and 30 GB), each in its last
 minutes; the bound is now 40 GB, and repair and route run in separate
 sessions.
 
-The last repair (``post_eco.tcl``) changed 105 cells, and 228 nets were
-routed again among the kept wires with the seven markers' nets
-(``route_fix.tcl``). Its first pass over the die left 1,651 markers, and
-its first marker pass had reached 20% after ten minutes, so the stage will
-not end within this session. A first trial of the same stage with only the
-seven markers' nets was 10% through its first pass with no marker when it
-was stopped.
+The last repair (``post_eco.tcl``) changed 105 cells (23 drivers sized up,
+45 Vt swaps, 4 hold buffers; among them ``wire1105`` to ``BUFx16f``), and
+228 nets were routed again among the kept wires with the seven markers'
+nets (``route_fix.tcl``, 75 min, 32 GB). Its first pass over the die left
+1,651 markers, the first marker pass 2, and five more passes left one
+spacing fault between ``net1833`` and the end of a VDD strap, 0.2 um from
+the obstruction that the stage put there::
+
+    violation type: Metal Spacing
+        srcs: net:VDD net:net1833
+        bbox = (218.9120, 206.9400) - (218.9720, 206.9550) on Layer M7
+
+The trim stage then swapped the drivers of 186 pins over 300 ps of slew to a
+faster Vt. The final database (``final_report_func.txt``)::
+
+    func   SS  setup WNS      7.3 ps  TNS        0.0 ps  hold WNS     22.5 ps  TNS        0.0 ps
+    func   FF  setup WNS    209.0 ps  TNS        0.0 ps  hold WNS    -15.1 ps  TNS      -15.1 ps
+    shift  FF  setup WNS    725.2 ps  TNS        0.0 ps  hold WNS      4.2 ps  TNS        0.0 ps
+    cells 42043 (5431.9 um2), SLVT 12.8%, physical cells 1206074
+
+The one hold miss is the tap net itself: setup repair made every cell from
+``u_tap_update_y.tap_data[87]`` to ``u_xport_tap_y/q[88]`` SLVT and the last
+driver a ``BUFx16f``, and hold repair (4 buffers, stopped by RSZ-0064) did
+not reach it.
 
 What this run shows
 -------------------
 
-* The denser mesh meets the drop limit on ``top-r5``'s placement; a routed
-  and signed-off top with it does not exist yet.
+* The denser mesh meets the drop limit on ``top-r5``'s placement (the
+  sign-off of this run's final database is recorded below).
 * Routing the whole top again after repair moves the detours instead of
   removing them: the worst path went from -89.6 to -269.7 ps. The corner
   of TOP and the notch has no spare tracks (4,430 overflows), so the
   global router's guides decide where the tap and window nets detour.
-* Repair among kept wires is slow on this die when the repaired cells sit
-  in the congested corner.
+* A second repair on those routes, routed among the kept wires, closed
+  setup (+7.3 ps at SS) but left one hold miss and one spacing fault, and
+  each such route pass costs over an hour and 32 GB on this die.
 
 The congestion at the corner is the cause that remains, and it needs a new
-placement run rather than another post-route pass.
+placement run rather than more post-route passes.

@@ -181,12 +181,12 @@ standard-cell area without the SRAMs or tiles.
    * - ``top-r6``
      - ``29ee03f``
      - ``aeq``
-     - ``top-r5`` on the denser grid, repaired and routed again (7 markers); no final database, no sign-off
-     - -269.7
-     - -0.73
-     - -15.9
+     - ``top-r5`` on the denser grid, repaired and routed again (-269.7 ps, 7 markers), repaired and routed among kept wires (1 marker), trimmed, GDS, sign-off
+     - +7.3
+     - 0
+     - -15.1
      - 4,430
-     - 7
-     -
-     -
+     - 1
+     - 42,043
+     - 5,432
      - ``aeq_top_r6.rst``
