@@ -401,3 +401,26 @@ The routed top of ``top-r5``
   52.2 ps (SS) and 55.1 ps (FF), TOP 65.5 and 67.7 ps, transport 83.9 and
   79.9 ps. The tiles' arrivals (pin plus view) lie -18.1 to +67.5 ps from
   the mean at SS.
+
+Run top-r6
+----------
+
+``make own-checks CHECK_THREADS=2`` on the final databases of ``tile-r3`` and
+``top-r6``:
+
+* ``scan-shift``, ``reset-x``: pass. Top chains of 13,359, 13,359, 13,359,
+  13,360 and 771 flops.
+* ``metrics``: pass. SLVT 12.8% of the top (42,043 cells), 1.3% of the block
+  (619,163); the tap update loop is 9 cycles.
+* ``flat-timing``: fail (ps)::
+
+      mode   corner  setup WNS  setup TNS   hold WNS   hold TNS   into tiles setup/hold  out of tiles setup/hold
+      func   SS         -470.9    -6625.4      -57.6    -2008.2      -470.9       14.6       -13.1      144.4
+      func   FF          -72.9      -81.8      -52.1    -3541.6       -72.9      -12.5      343.1       42.1
+      shift  SS          533.4        0.0      -59.9    -2234.5      7555.6       14.6     9077.9      144.4
+      shift  FF          725.2        0.0      -53.9    -3811.4      7752.8      -12.5     9434.1       42.1
+
+* ``clock-groups``: fail. Seven group spreads over 45.5 ps: ``u_port_in``
+  82.5 ps (SS) and 79.3 ps (FF), ``u_port_out_x`` 49.1 ps (SS), TOP 82.3
+  and 84.3 ps, transport 100.2 and 94.9 ps. The post-route stage had routed
+  the clock nets again; it now keeps their wires.

@@ -24,14 +24,18 @@ proc report_time {step} {
 }
 
 # ROUTING AGAIN
-# Every signal net loses its wires and the die is routed again, global and detailed, as in grt.tcl and route.tcl.
+# Every signal net but the clocks loses its wires and the die is routed again, global and detailed, as in grt.tcl
+# and route.tcl.
 # Routing only the changed nets among the kept wires did not end: on top-r5 (1,484 changed nets) the new cells sat
 # under kept wires, the first pass over the die left 15,989 markers and the second had 9,305 left at 60% when the
 # stage reached its 60-minute bound; a pin whose neighbour changed also lost its access point (DRT-1231) and
 # stopped the router. The first route of the same die ended with no marker in 51 minutes.
+# The clock nets keep their wires, so that the trees stay as balanced as they were built. In run top-r6, with the
+# clock nets routed again and the root buffer made SLVT by the trim, a port register's clock arrival stood 57 ps
+# from the mean (45.5 ps allowed, 38.5 ps in top-r5).
 set cleared 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
   if {[set wire [$net getWire]] ne "NULL"} {
     odb::dbWire_destroy $wire
     incr cleared
