@@ -116,11 +116,38 @@ The one hold miss is the tap net itself: setup repair made every cell from
 driver a ``BUFx16f``, and hold repair (4 buffers, stopped by RSZ-0064) did
 not reach it.
 
+Sign-off
+--------
+
+``signoff run signoff/aeq.toml --record`` on the final database (the top's
+row of ``runs/signoff.csv``)::
+
+    OPEN  slack        34 of 36 items passed
+            fail hold/func/FF: -0.015068 ns (at least 0), u_tap_update_y.tap_data[87]$_SDFF_PP0_/QN to u_xport_tap_y/q[88]$_DFF_P_/D; 1 of 13429 endpoints miss
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 96 pins over; worst wire2991/A 1.202 ns (at most 0.32)
+    FAIL  clocks       13 of 16 items passed
+            fail port_skew/func/SS/clk: 0.056701 ns (at most 0.04545), u_port_in/q[44]$_DFF_P_/CLK at 0.5624, mean 0.5057; 100 of 421 port registers over
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row aeq:ir: remove the row
+    OPEN  routing      5 of 6 items passed
+            fail rules/Metal_Spacing/M7: 1 ... VDD and net1833 at 218.942 206.947 um
+    PASS  drc          3 of 3 items passed, 4732 s
+    figures: ... cell_area_um2=5431.9 wire_length_um=6.6982e+05 power_mw=304.27 ... setup_slack_ns=0.007252 hold_slack_ns=-0.015068
+    SIGNOFF FAIL aeq (not signed off): 24 passed; failed: ir, clocks; open: routing, slack, electrical
+
+The drop items pass (1.95% on VDD, 2.16% on VSS, at the tiles), and the
+``aeq:ir`` row is removed. Setup is met at every corner. Port skew passed in
+``top-r5`` (38.5 ps): here the clock nets were routed again with the rest
+and the trim made the root buffer SLVT, so both stages now leave the clock
+nets as built. DRC, LVS, placement, grid, macros, power (304.3 mW), bench,
+equivalence, RTL match, crossings, coverage and mutants pass, 24 checks in
+all. The sign-off took 80 minutes, most of it in DRC.
+
 What this run shows
 -------------------
 
-* The denser mesh meets the drop limit on ``top-r5``'s placement (the
-  sign-off of this run's final database is recorded below).
+* The denser mesh meets the drop limit on the routed top.
 * Routing the whole top again after repair moves the detours instead of
   removing them: the worst path went from -89.6 to -269.7 ps. The corner
   of TOP and the notch has no spare tracks (4,430 overflows), so the

@@ -1,19 +1,19 @@
 name,figure,value
 aeq,bench_cycles,10795
 aeq,bench_symbols_per_cycle,4
-aeq,cell_area_um2,5327.3
+aeq,cell_area_um2,5431.94
 aeq,core_area_um2,228167
 aeq,die_area_um2,229205
 aeq,excepted_endpoints,1620
 aeq,exceptions,14
-aeq,hold_slack_ns,-0.026706
+aeq,hold_slack_ns,-0.015068
 aeq,max_delays_ns,0.909
 aeq,period_ns,0.909
-aeq,power_mw,304.042
-aeq,setup_slack_ns,-0.089583
+aeq,power_mw,304.268
+aeq,setup_slack_ns,0.007252
 aeq,synth_cells,30698
 aeq,timed_endpoints,27974
-aeq,wire_length_um,660110
+aeq,wire_length_um,669821
 aeq_tile,bench_cycles,10795
 aeq_tile,bench_symbols_per_cycle,4
 aeq_tile,cell_area_um2,7173.87

@@ -34,7 +34,7 @@ slew on long nets, port skew and one routing spacing rule (see Open).
 | target | specification | frozen kit | updated kit (ECO) | from |
 |---|---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile +4.8 ps setup at SS, signed off; top +7.3 ps at SS, every corner met (`top-r5`: -89.6 ps); flat timing -470.9 ps into the tiles, on tap and window nets with 1.2 ns of slew | tile +6.9 ps, signed off; top not run | `tile-r3`, `top-r6`, `tile-eco-r3` |
-| fabric clock | 400 MHz | top hclk setup +26.2 ps at SS, hold +6.0 ps | top not run | `top-r4` |
+| fabric clock | 400 MHz | top: hclk setup and hold met at every corner (the worst setup over both clocks is +7.3 ps) | top not run | `top-r6` sign-off `slack` |
 | hold | 8 ps uncertainty | tile +11.8 ps at FF, signed off; top -15.1 ps at FF on one endpoint (the detoured tap net into `u_xport_tap_y/q[88]`), +4.2 ps in shift mode | tile +10.9 ps at FF, signed off | `tile-r3`, `top-r6`, `tile-eco-r3` |
 | throughput | 4 symbols per cycle | 4.0 symbols per cycle and polarization (`bench_symbols_per_cycle`) | 4 (the ECO tile's sign-off bench) | bench run `test=workload` |
 | tap update loop | at most 10 core cycles | 9, by an RTL assertion in every bench run and counted in the netlists | not measured | bench, `make check-metrics` |
@@ -44,7 +44,7 @@ slew on long nets, port skew and one routing spacing rule (see Open).
 | outline | bounding box at most 232,400 um2 (locked goal) | 524.016 x 437.400 um = 229,205 um2 | unchanged | sign-off `goals` |
 | size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 42,043 routed | tile 77,461 (8,603 added, 3,282 removed, 49,305 resized; no banned cell) | `tile-r3`, `top-r6`, `tile-eco-r3` |
 | static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.95% on VDD and 2.16% on VSS, at tiles (`top-r5`, with a sparser mesh: 4.21%) | tile within its limit, signed off | sign-off `ir`, `top-r6` |
-| power | | tile 34.97 mW, whole block 304.0 mW, on the bench workload at 1.1 GHz | tile 41.3 mW | sign-off `power` |
+| power | | tile 34.97 mW, whole block 304.3 mW (each tile at the figure of its own run), on the bench workload at 1.1 GHz | tile 41.3 mW | sign-off `power`, `tile-r3`, `top-r6`, `tile-eco-r3` |
 | bench coverage | 90% lines and branches | 100% and 100% | 100% and 100% | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | the same run | `signoff --only mutants` |
 
@@ -83,11 +83,14 @@ Closed:
   passed 24 checks, among them DRC, LVS, clocks (port skew and clock
   slew), grid, power, goals (the outline), placement, equivalence, RTL
   match, crossings, bench, coverage and mutants.
-* Own checks on `tile-r3` and `top-r5`: scan shift through every chain of
+* Own checks on `tile-r3` and `top-r6`: scan shift through every chain of
   both levels, the four-state reset simulation and the metrics (tile
   utilization, SLVT shares, channel widths, the tap update loop) pass
   (`runs/own_checks.rst`); flat timing and the clock group report fail (see
   Open). Each check was seen to fail on a bad input.
+* The top's static drop: with M8 and M9 pairs every 5.4 um, M5 pairs every
+  6.4 um and bumps fed on every strap under their pad, sign-off's drop
+  check passes on `top-r6` (1.95% VDD, 2.16% VSS; 4.21% in `top-r5`).
 * Kit-update ECO of the tile: `make kit-update tile-eco tile-eco-views`
   on the signed-off tile of `tile-r3` (run `tile-eco-r3`) replaces all
   52,467 banned instances, closes at +6.9 ps of setup at SS and +10.9 ps
@@ -104,41 +107,30 @@ Closed:
 
 Open:
 
-* Not signed off. `signoff run signoff/aeq.toml --record` on `top-r5`
-  passed 24 checks; slack, electrical and IR stay open under their rows of
-  `signoff/pending`, and routing failed on one M4 corner spacing violation
-  that the router did not report. The top's row of `runs/signoff.csv` was
-  written by this run.
-* Top timing: -89.6 ps of setup at SS (64 endpoints) and -26.7 ps of hold
-  at FF (137 endpoints) on `top-r5`, with no repair after routing; 91 pins
-  over the slew limit, on long tap and window nets into the lower Y tiles.
-  Flat timing reads -612.6 ps into the tiles, where those nets arrive with
-  over 1.8 ns of slew.
-* Post-route repair (`runs/aeq_top_r6.rst`). Routing only the repaired nets
-  among the kept wires did not end on the top (15,989 markers after its
-  first pass in `top-r5`), so the post-route stage now repairs and then
-  routes the whole die again. On `top-r6` that took 76 minutes and 32 GB and
-  left 7 markers, and the new routes detoured three tap and window nets
-  through the corner of TOP and the notch: -269.7 ps at SS and -15.9 ps at
-  FF. The sizing repair after it (`post_eco.tcl`, +0.9 ps by its estimate)
-  needs 228 nets routed among the kept wires, and that route
-  (`route_fix.tcl`) had 1,651 markers after its first pass and did not end
-  in this session. No final database of `top-r6` exists.
-* Congestion at the corner of TOP and the notch is the cause behind the
-  detours: global routing left 3,539 overflows in `top-r5` and 4,430 in
-  `top-r6` (with the denser M5 straps), although every cut of the track
-  budget is within 85% of its tracks. The plan's gate before detailed
-  routing (no overflow, setup within 45 ps) has not been met.
-* Static drop at the top: 4.21% on VDD and 4.00% on VSS on `top-r5`
-  (2.25% allowed). The grid now has M8 and M9 pairs every 5.4 um, M5 pairs
-  every 6.4 um and bumps fed on every strap under their pad; sign-off's
-  drop check on `top-r5`'s placement with that grid passes (1.95% VDD,
-  2.16% VSS), but no routed top with it has been signed off.
+* Not signed off. `signoff run signoff/aeq.toml --record` on `top-r6`:
+  setup is met at every corner and the static drop passes (1.95% VDD,
+  2.16% VSS); hold misses by 15.1 ps at FF on one endpoint, 96 pins are over
+  the slew limit (worst 1.20 ns), port skew is 56.7 ps (45.45 ps allowed)
+  and one M7 spacing fault is left at the end of a VDD strap. Each stands in
+  `signoff/pending` with its cause (`runs/aeq_top_r6.rst`).
+* The cause behind the timing, slew and hold misses is congestion at the
+  corner of TOP and the notch: global routing left 3,539 overflows in
+  `top-r5` and 4,430 when `top-r6` was routed again, and the Y tap bits for
+  H0 cross `u_tile_y0` on M7 near one x. Routing the repaired top again
+  moved the detours (-269.7 ps before the last repair); each post-route pass
+  costs over an hour and 32 GB. The plan's gate before detailed routing (no
+  overflow, setup within 45 ps) has not been met, and the next step is a new
+  placement run.
+* Port skew passed in `top-r5`. In `top-r6` the post-route stage routed the
+  clock nets again and the trim made the clock root buffer SLVT; both now
+  leave the clock nets as built, which no run has yet shown.
+* Flat timing fails (-470.9 ps setup into the tiles at SS, on the same long
+  nets, and -57.6 ps hold).
 * The clock groups spread more than 45.5 ps in the TOP, transport and
-  sample input registers (`signoff/pending`, `clock_groups`); sign-off's
-  clocks check passes.
-* Kit-update ECO of the top: not run. It starts from the best routed top
-  (`top-r5` until a later run signs off), and each of its route stages needs
+  sample input registers (`signoff/pending`, `clock_groups`; 100.2 ps in
+  the transport registers of `top-r6`).
+* Kit-update ECO of the top: only its swap stage has run, on `top-r5`. It
+  starts from the best routed top, and each of its route stages needs
   a session of about 32 GB. The own checks on the ECO levels
   (`make own-checks-eco`) need it; on the tile alone the scan shift check
   passes. The ECO tile stands at 65.4% utilization against the
