@@ -102,8 +102,7 @@ Closed:
   parasitics, for the last setup misses and for pins near the slew limit,
   made on the routed database so that no wire changes.
 * CI (`make ci`): 8 steps passed, 0 failed, from a clean clone of
-  `d6b45a1` with an empty HOME, in 15.6 minutes while a top route ran
-  beside it.
+  `3a9f7b5` with an empty HOME, in 11.0 minutes.
 
 Open:
 
