@@ -4,7 +4,9 @@ set output $env(ECO_ROUTE_OUTPUT)
 set eco_input $env(ECO_BUILD)/${output}_repair.odb
 source $env(AEQ_ROOT)/eco/eco_level.tcl
 
-puts "wires of [destroy_all_wires $block] nets removed; the level is routed again"
+# The clock nets keep their wires (see route.tcl).
+source $env(AEQ_ROOT)/eco/top_wires.tcl
+puts "wires of [destroy_signal_wires $block] nets removed, clock nets kept; the level is routed again"
 # CUGR needs the access points of the new cells (GRT-0076).
 pin_access
 set_global_routing_layer_adjustment M2-M3 0.25

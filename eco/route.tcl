@@ -20,7 +20,14 @@ set route_args {}
 if {$level eq "top"} {
   set route_args {-droute_end_iter 30}
 }
-puts "wires of [destroy_all_wires $block] nets removed; the level is routed again from its guides"
+# At the top the clock nets keep their wires, as in the frozen flow's post-route stage, so that the trees stay as
+# balanced as they were built; a clock net whose pins the swap changed has lost its wires already.
+if {$level eq "top"} {
+  source $env(AEQ_ROOT)/eco/top_wires.tcl
+  puts "wires of [destroy_signal_wires $block] nets removed, clock nets kept; the level is routed again from its guides"
+} else {
+  puts "wires of [destroy_all_wires $block] nets removed; the level is routed again from its guides"
+}
 detailed_route -output_drc $eco_build/route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$route_args
 check_antennas
 write_db $eco_build/route.odb
