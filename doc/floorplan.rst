@@ -400,6 +400,30 @@ confirm that nothing is flagged. After detailed routing the rows get plain
 filler cells only, since decap cells placed after routing can break spacing to
 the wires.
 
+Channel use after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/analysis/channel_use.py`` measures, from a routed DEF, the share of
+each layer's tracks that the wires take in every 10 um of H0 and H1, and
+lists the detoured nets. On the final routes of run ``top-r6`` (supply
+shapes not subtracted, so about 90% is a full layer)::
+
+    H1, x 270 to 280 um:  M4 88%  M6 81%      H0, x 270 to 280 um:  M4 82%  M6 75%
+    H1, x 290 to 300 um:  M4 87%  M6 85%      H0, x 290 to 300 um:  M4 83%  M6 72%
+    147 detoured nets
+
+Both channels between the two Y columns are full on their horizontal layers,
+and the track budget (66% at the notch's west edge) did not foresee it: 147
+nets run more than twice their pins' spacing, nearly all between H0 and H1
+under TOP (x = 215 to 250 um), where the Y tap registers, the pin groups of
+``u_tile_y0`` and ``u_tile_y1`` and the far column's registers meet. Their
+direct way up over ``u_tile_y0`` on M7 is about 55% used there; the router
+instead takes them east along H0, up V1 on M3 and back west along H1, 360
+to 690 um. The outline leaves no room to widen the channels (12 um at most)
+or to add a strip of top logic along H1 (the bounding box would pass the
+232,400 um2 goal). The routed top therefore gets repeaters on those routes
+after detailed routing (``flow/aeq/detour_buffers.tcl``, run ``top-r7``).
+
 Pins
 ----
 

@@ -128,7 +128,8 @@ session with the updated kit:
        estimates, and removes the wires of every net whose pins changed
    * - route
      - ``eco/route.tcl``
-     - routes the whole level again, globally and in detail
+     - routes the whole level again, globally and in detail; at the top
+       the clock nets keep their wires (``eco/top_wires.tcl``)
    * - extract
      - ``eco/extract.tcl``
      - extracts with the updated rules
@@ -136,7 +137,7 @@ session with the updated kit:
      - ``eco/post_route.tcl``; top ``eco/post_repair.tcl`` and
        ``eco/post_reroute.tcl``
      - repairs on the extracted parasitics, setup with a 15 ps margin, and
-       routes the level again
+       routes the level again (at the top, every net but the clock nets)
    * - trim
      - ``eco/trim.tcl``, ``flow/common/trim_apply.tcl``
      - Vt swaps alone on the extracted parasitics for the last setup misses

@@ -190,3 +190,15 @@ standard-cell area without the SRAMs or tiles.
      - 42,043
      - 5,432
      - ``aeq_top_r6.rst``
+   * - ``top-r7``
+     - ``dc47a3c``
+     - ``aeq``
+     - ``top-r6``'s repaired routes routed again with the clock nets kept (-270.1 ps, 7 markers), repeaters on 140 detoured nets, routed among kept wires (5 markers): the repeaters' nets detoured further
+     - -1851.3
+     - -10.69
+     - +1.9
+     - 4,430
+     - 5
+     - 42,176
+     - 5,451
+     - ``aeq_top_r7.rst``

@@ -193,6 +193,7 @@ proc insert_detour_repeaters {block} {
     }
   }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set detour_next_index 0
   set inserted 0
   set nets_buffered 0
   set skipped 0
@@ -304,7 +305,11 @@ proc insert_detour_repeaters {block} {
     foreach place $places {
       incr repeater_index
       lassign [lindex $place 1] x y
-      set repeater_name detour_repeater_${inserted}
+      # Names continue after those of an earlier round.
+      while {[$block findInst detour_repeater_$detour_next_index] ne "NULL"} {
+        incr detour_next_index
+      }
+      set repeater_name detour_repeater_$detour_next_index
       set repeater [odb::dbInst_create $block $detour_master $repeater_name]
       set out_net [odb::dbNet_create $block ${repeater_name}_net]
       [$repeater findITerm A] connect $upstream_net

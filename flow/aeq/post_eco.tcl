@@ -1,10 +1,17 @@
-# Last repair on the extracted parasitics of the routed top: repeaters on detoured routes, setup by Vt swaps and
-# larger drivers, hold by buffers.
+# Last repair on the extracted parasitics of the routed top: setup by Vt swaps and larger drivers, hold by buffers.
 # Changed and new cells are legalized with every other cell locked, and the nets on them lose their wires, which
 # route_fix.tcl routes again among the kept wires of all other nets.
 set stage_input $env(TOP_BUILD)/$env(POST_ECO_INPUT).odb
 source $env(AEQ_ROOT)/flow/aeq/session.tcl
 set ::clock_tree_built 1
+
+# PARASITICS
+estimate_parasitics -placement
+foreach corner $env(ASAP7_CORNERS) {
+  read_spef -corner $corner $env(TOP_BUILD)/$env(POST_ECO_INPUT).spef
+}
+read_constraints
+report_corners "routed"
 
 set masters {}
 set places {}
@@ -12,31 +19,6 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
   dict set places [$inst getName] [$inst getLocation]
 }
-
-# REPEATERS ON DETOURED ROUTES
-# See detour_buffers.tcl. A split net keeps its name on the driver's side, so its extracted RC, which holds the
-# whole old route, is left out of the SPEF that this stage reads, and the net is estimated from placement.
-source $env(AEQ_ROOT)/flow/aeq/detour_buffers.tcl
-set detour_split_nets {}
-insert_detour_repeaters $block
-set spef $env(TOP_BUILD)/$env(POST_ECO_INPUT).spef
-if {[llength $detour_split_nets]} {
-  set split_file [open $env(TOP_BUILD)/post_eco_split_nets.txt w]
-  puts $split_file [join $detour_split_nets \n]
-  close $split_file
-  set kept_spef $env(TOP_BUILD)/post_eco_kept.spef
-  puts [exec python3 $env(AEQ_ROOT)/flow/common/spef_drop_nets.py $spef $kept_spef \
-    $env(TOP_BUILD)/post_eco_split_nets.txt]
-  set spef $kept_spef
-}
-
-# PARASITICS
-estimate_parasitics -placement
-foreach corner $env(ASAP7_CORNERS) {
-  read_spef -corner $corner $spef
-}
-read_constraints
-report_corners "routed"
 
 # REPAIR
 # The global router's callbacks on a cell change crash unless it is set up for incremental work. Its routes are

@@ -2,16 +2,6 @@ set stage_input $env(TOP_BUILD)/route.odb
 source $env(AEQ_ROOT)/flow/aeq/session.tcl
 set ::clock_tree_built 1
 
-# PARASITICS
-# Placement estimates first, so that the nets that repair changes are estimated from placement once they lose their
-# extracted parasitics, instead of on wire load models (EST-0027).
-estimate_parasitics -placement
-foreach corner $env(ASAP7_CORNERS) {
-  read_spef -corner $corner $env(TOP_BUILD)/route.spef
-}
-read_constraints
-report_corners "routed"
-
 # Pin shapes of every net, to find the nets that need new wires
 proc net_pins {block} {
   set pins {}
@@ -33,6 +23,38 @@ set widths {}
 foreach inst [$block getInsts] {
   dict set widths [$inst getName] [[$inst getMaster] getWidth]
 }
+
+# REPEATERS ON DETOURED ROUTES
+# See detour_buffers.tcl. The nets that the first route had to take around the full crossing between H0 and H1
+# get repeaters on that detour, in V1 and the channels east of TOP, before the post-route stage routes the whole
+# die again: those nets are then held to the detour with their slew restored, and the crossing is left to the
+# others. In run top-r7 the repeaters went in after the second route instead, and the route of their nets among
+# the kept wires took the halves up to 1,004 um round (-1,911 ps at SS). A split net keeps its name on the driver's
+# side, so its extracted RC, which holds the whole old route, is left out of the SPEF read here.
+set spef $env(TOP_BUILD)/route.spef
+source $env(AEQ_ROOT)/flow/aeq/detour_buffers.tcl
+set detour_split_nets {}
+insert_detour_repeaters $block
+if {[llength $detour_split_nets]} {
+  set split_file [open $env(TOP_BUILD)/post_repair_split_nets.txt w]
+  puts $split_file [join $detour_split_nets \n]
+  close $split_file
+  set kept_spef $env(TOP_BUILD)/post_repair_kept.spef
+  puts [exec python3 $env(AEQ_ROOT)/flow/common/spef_drop_nets.py $spef $kept_spef \
+    $env(TOP_BUILD)/post_repair_split_nets.txt]
+  set spef $kept_spef
+}
+
+# PARASITICS
+# Placement estimates first, so that the nets that repair changes are estimated from placement once they lose their
+# extracted parasitics, instead of on wire load models (EST-0027).
+estimate_parasitics -placement
+foreach corner $env(ASAP7_CORNERS) {
+  read_spef -corner $corner $spef
+}
+read_constraints
+report_corners "routed"
+
 
 # REPAIR ON EXTRACTED PARASITICS
 # Slew and load first, then setup and hold. Every net is routed again in the next stage, so both repairs keep a

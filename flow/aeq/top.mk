@@ -107,7 +107,8 @@ $(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(TOP_DIR)/extract.tcl
 # the router counted 24 GB at its peak.
 TOP_POST_ROUTE_LIMIT ?= 5400
 TOP_POST_ROUTE_MEMORY ?= 40
-$(TOP_BUILD)/post_repair.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_DIR)/post_repair.tcl $(TOP_DIR)/session.tcl
+$(TOP_BUILD)/post_repair.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_DIR)/post_repair.tcl $(TOP_DIR)/session.tcl \
+    $(TOP_DIR)/detour_buffers.tcl $(AEQ_ROOT)/flow/common/spef_drop_nets.py
 	$(call top_stage,post_repair,,$(TOP_DIR)/post_repair.tcl)
 
 $(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_repair.odb $(TOP_DIR)/post_route.tcl
