@@ -142,14 +142,11 @@ $(TOP_ECO_BUILD)/route.odb: $(TOP_ECO_BUILD)/swap.odb $(ECO_DIR)/route.tcl
 $(TOP_ECO_BUILD)/route.spef: $(TOP_ECO_BUILD)/route.odb $(ECO_DIR)/extract.tcl
 	$(call eco_stage,$(TOP_ECO_BUILD),route_extract,$(TOP_ECO_ENV) ECO_DB=$(abspath $<) ECO_SPEF=$(abspath $@),$(ECO_DIR)/extract.tcl)
 
-# One round of repair on extracted parasitics, with repeaters on detoured routes, in a session of its own; then the
-# changed nets and the router's markers are routed among the kept wires of every other net, by the frozen flow's
-# route_fix.tcl. (eco/post_reroute.tcl, which routes every net but the clocks again, is kept for a second round.)
-$(TOP_ECO_BUILD)/post_route_repair.odb: $(TOP_ECO_BUILD)/route.odb $(TOP_ECO_BUILD)/route.spef $(ECO_DIR)/post_repair.tcl \
-    $(AEQ_ROOT)/flow/aeq/detour_buffers.tcl $(AEQ_ROOT)/flow/common/spef_drop_nets.py
+# One round of repair on extracted parasitics, in a session of its own, then the whole top routed again.
+$(TOP_ECO_BUILD)/post_route_repair.odb: $(TOP_ECO_BUILD)/route.odb $(TOP_ECO_BUILD)/route.spef $(ECO_DIR)/post_repair.tcl
 	$(call eco_stage,$(TOP_ECO_BUILD),post_repair,$(TOP_ECO_ENV) ECO_ROUTE_INPUT=route ECO_ROUTE_OUTPUT=post_route,$(ECO_DIR)/post_repair.tcl)
-$(TOP_ECO_BUILD)/post_route.odb: $(TOP_ECO_BUILD)/post_route_repair.odb $(AEQ_ROOT)/flow/aeq/route_fix.tcl
-	$(call eco_stage,$(TOP_ECO_BUILD),post_route,$(TOP_ECO_ENV) TOP_BUILD=$(abspath $(TOP_ECO_BUILD)) TOP_TILE_VIEWS=$(TILE_ECO_VIEWS) ROUTE_FIX_INPUT=post_route_repair ROUTE_FIX_OUTPUT=post_route ROUTE_FIX_MARKERS=$(abspath $(TOP_ECO_BUILD))/route_drc.rpt,$(AEQ_ROOT)/flow/aeq/route_fix.tcl)
+$(TOP_ECO_BUILD)/post_route.odb: $(TOP_ECO_BUILD)/post_route_repair.odb $(ECO_DIR)/post_reroute.tcl
+	$(call eco_stage,$(TOP_ECO_BUILD),post_route,$(TOP_ECO_ENV) ECO_ROUTE_OUTPUT=post_route,$(ECO_DIR)/post_reroute.tcl)
 $(TOP_ECO_BUILD)/post_route.spef: $(TOP_ECO_BUILD)/post_route.odb $(ECO_DIR)/extract.tcl
 	$(call eco_stage,$(TOP_ECO_BUILD),post_route_extract,$(TOP_ECO_ENV) ECO_DB=$(abspath $<) ECO_SPEF=$(abspath $@),$(ECO_DIR)/extract.tcl)
 $(TOP_ECO_BUILD)/trim.odb: $(TOP_ECO_BUILD)/post_route.odb $(TOP_ECO_BUILD)/post_route.spef $(ECO_DIR)/trim.tcl \

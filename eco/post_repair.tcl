@@ -1,47 +1,28 @@
 # One round of repair on extracted parasitics at the top, from ECO_ROUTE_INPUT (a routed database with its SPEF
-# beside it) to ECO_ROUTE_OUTPUT_repair: repeaters on detoured routes, then slew, setup and hold. The frozen flow's
-# route_fix.tcl then routes the changed nets among the kept wires, in a session of its own, because the detailed
-# route of the top in one session with the repair's timing data held 34 GB.
+# beside it) to ECO_ROUTE_OUTPUT_repair; post_reroute.tcl then routes it again. The two run apart, because the
+# detailed route of the top in one session with the repair's timing data held 34 GB.
 set eco_input $env(ECO_BUILD)/$env(ECO_ROUTE_INPUT).odb
 source $env(AEQ_ROOT)/eco/eco_level.tcl
 set output $env(ECO_ROUTE_OUTPUT)
 set report [open $eco_build/${output}_report.txt w]
-
-set before [net_pins $block]
-set frozen {}
-foreach inst [$block getInsts] {
-  dict set frozen [$inst getName] [[$inst getMaster] getName]
-}
-
-# REPEATERS ON DETOURED ROUTES
-# As in the frozen flow's post-route ECO (flow/aeq/post_eco.tcl): repeaters on the routed path of every detoured
-# net, and the split nets' old RC left out of the SPEF.
-set spef $eco_build/$env(ECO_ROUTE_INPUT).spef
-source $env(AEQ_ROOT)/flow/aeq/detour_buffers.tcl
-set detour_split_nets {}
-insert_detour_repeaters $block
-if {[llength $detour_split_nets]} {
-  set split_file [open $eco_build/${output}_split_nets.txt w]
-  puts $split_file [join $detour_split_nets \n]
-  close $split_file
-  puts [exec python3 $env(AEQ_ROOT)/flow/common/spef_drop_nets.py $spef $eco_build/${output}_kept.spef \
-    $eco_build/${output}_split_nets.txt]
-  set spef $eco_build/${output}_kept.spef
-}
-puts $report "detour repeaters: [llength $detour_split_nets] nets split"
 
 # PARASITICS
 # Placement estimates first, so that the nets that repair changes are estimated from placement once they lose their
 # extracted parasitics, instead of on wire load models (EST-0027).
 estimate_parasitics -placement
 foreach corner $env(ASAP7_CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $eco_build/$env(ECO_ROUTE_INPUT).spef
 }
 read_repair_constraints
 report_kit_slack routed
 report_kit_slack routed $report
 
 # REPAIR ON EXTRACTED PARASITICS
+set before [net_pins $block]
+set frozen {}
+foreach inst [$block getInsts] {
+  dict set frozen [$inst getName] [[$inst getMaster] getName]
+}
 repair_design
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_hold $hold_margin
