@@ -202,3 +202,15 @@ standard-cell area without the SRAMs or tiles.
      - 42,176
      - 5,451
      - ``aeq_top_r7.rst``
+   * - ``top-r8``
+     - ``2ff7cea``
+     - ``aeq``
+     - ``top-r6``'s first routes with repeaters on 136 detoured nets and repair, routed again with the clock nets kept (-204.9 ps, 5 markers, 93 pins over 320 ps slew), sizing and hold repair (-77.5 ps by its estimate); stopped before the last route
+     - -204.9
+     - -0.51
+     - -4.7
+     - 6,358
+     - 5
+     -
+     -
+     - ``aeq_top_r8.rst``
