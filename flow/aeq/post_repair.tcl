@@ -31,10 +31,14 @@ foreach inst [$block getInsts] {
 # others. In run top-r7 the repeaters went in after the second route instead, and the route of their nets among
 # the kept wires took the halves up to 1,004 um round (-1,911 ps at SS). A split net keeps its name on the driver's
 # side, so its extracted RC, which holds the whole old route, is left out of the SPEF read here.
+# TOP_DETOUR_REPEATERS=1 turns them on (run top-r8); by default they stay out, because top-r8 closed worse than
+# top-r6 without them.
 set spef $env(TOP_BUILD)/route.spef
-source $env(AEQ_ROOT)/flow/aeq/detour_buffers.tcl
 set detour_split_nets {}
-insert_detour_repeaters $block
+if {[info exists env(TOP_DETOUR_REPEATERS)] && $env(TOP_DETOUR_REPEATERS)} {
+  source $env(AEQ_ROOT)/flow/aeq/detour_buffers.tcl
+  insert_detour_repeaters $block
+}
 if {[llength $detour_split_nets]} {
   set split_file [open $env(TOP_BUILD)/post_repair_split_nets.txt w]
   puts $split_file [join $detour_split_nets \n]

@@ -105,11 +105,13 @@ $(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(TOP_DIR)/extract.tcl
 # detail. The second stops itself after TOP_POST_ROUTE_LIMIT seconds or above TOP_POST_ROUTE_MEMORY GB. Its session
 # held 32 GB at the detailed router's fourth iteration on top-r6 (34 GB with the repair in the same session), where
 # the router counted 24 GB at its peak.
+# TOP_DETOUR_REPEATERS=1 puts repeaters on the first routes' detoured nets before they are routed again (run top-r8).
+TOP_DETOUR_REPEATERS ?= 0
 TOP_POST_ROUTE_LIMIT ?= 5400
 TOP_POST_ROUTE_MEMORY ?= 40
 $(TOP_BUILD)/post_repair.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_DIR)/post_repair.tcl $(TOP_DIR)/session.tcl \
     $(TOP_DIR)/detour_buffers.tcl $(AEQ_ROOT)/flow/common/spef_drop_nets.py
-	$(call top_stage,post_repair,,$(TOP_DIR)/post_repair.tcl)
+	$(call top_stage,post_repair,TOP_DETOUR_REPEATERS=$(TOP_DETOUR_REPEATERS),$(TOP_DIR)/post_repair.tcl)
 
 $(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_repair.odb $(TOP_DIR)/post_route.tcl
 	$(call top_stage,post_route,TOP_POST_ROUTE_LIMIT=$(TOP_POST_ROUTE_LIMIT) TOP_POST_ROUTE_MEMORY=$(TOP_POST_ROUTE_MEMORY) TOP_DRT_ARGS="$(TOP_DRT_ARGS)",$(TOP_DIR)/post_route.tcl)
