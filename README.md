@@ -29,7 +29,9 @@ signoff/aeq.toml --record`, the top's row of `runs/signoff.csv`), with
 off; the top's ECO has not gone past its swap stage. Bench figures come
 from the bench at the commit of this README. `runs/runs.rst` lists every
 run. The design is not signed off: the top misses hold on one endpoint,
-slew on long nets, port skew and one routing spacing rule (see Open).
+slew on long nets, port skew and one routing spacing rule (see Open). Runs
+`top-r7` and `top-r8` (post-route repeaters on the same placement) closed
+worse and are recorded in `runs/`; `top-r6` stays the best routed top.
 
 | target | specification | frozen kit | updated kit (ECO) | from |
 |---|---|---|---|---|
@@ -112,25 +114,34 @@ Open:
   the slew limit (worst 1.20 ns), port skew is 56.7 ps (45.45 ps allowed)
   and one M7 spacing fault is left at the end of a VDD strap. Each stands in
   `signoff/pending` with its cause (`runs/aeq_top_r6.rst`).
-* The cause behind the timing, slew and hold misses is congestion at the
-  corner of TOP and the notch: global routing left 3,539 overflows in
-  `top-r5` and 4,430 when `top-r6` was routed again, and the Y tap bits for
-  H0 cross `u_tile_y0` on M7 near one x. Routing the repaired top again
-  moved the detours (-269.7 ps before the last repair); each post-route pass
-  costs over an hour and 32 GB. The plan's gate before detailed routing (no
-  overflow, setup within 45 ps) has not been met, and the next step is a new
-  placement run.
+* The cause behind the timing, slew and hold misses is congestion under
+  TOP: about 140 two-pin nets between H0 and H1 (the Y tap registers, the
+  pin groups of `u_tile_y0` and `u_tile_y1` and the far column's registers,
+  x = 215 to 250 um) cannot take the crossing over `u_tile_y0` and detour
+  along H0, V1 and H1 for 360 to 690 um, and H0 and H1 between the Y
+  columns are full on M4 and M6 (88% and 85% of the tracks,
+  `scripts/analysis/channel_use.py`, `doc/floorplan.rst`). Global routing
+  left 3,539 overflows in `top-r5` and 4,430 in `top-r6`. Three post-route
+  attempts did not remove it: routing the repaired top again (`top-r6`),
+  repeaters on the detoured routes after that route (`top-r7`: their nets,
+  routed among the kept wires, detoured further, -1,851 ps) and before it
+  (`top-r8`: 93 slew pins and -204.9 ps after the route, -77.5 ps after
+  repair). The plan's gate before detailed routing (no overflow, setup
+  within 45 ps) has not been met; the next step is a placement that takes
+  traffic off that crossing.
 * Port skew passed in `top-r5`. In `top-r6` the post-route stage routed the
   clock nets again and the trim made the clock root buffer SLVT; both now
-  leave the clock nets as built, which no run has yet shown.
+  leave the clock nets as built. Runs `top-r7` and `top-r8` kept the clock
+  nets but did not reach sign-off, so no run has yet shown the skew.
 * Flat timing fails (-470.9 ps setup into the tiles at SS, on the same long
   nets, and -57.6 ps hold).
 * The clock groups spread more than 45.5 ps in the TOP, transport and
   sample input registers (`signoff/pending`, `clock_groups`; 100.2 ps in
   the transport registers of `top-r6`).
-* Kit-update ECO of the top: only its swap stage has run, on `top-r5`. It
-  starts from the best routed top, and each of its route stages needs
-  a session of about 32 GB. The own checks on the ECO levels
+* Kit-update ECO of the top: it runs on `top-r6`, the best routed top
+  (swap, a route of the whole top with the clock nets kept, repair, a second
+  route); no stage of it has finished at this commit, and no figure of it
+  stands here. Each of its route stages needs a session of about 32 GB. The own checks on the ECO levels
   (`make own-checks-eco`) need it; on the tile alone the scan shift check
   passes. The ECO tile stands at 65.4% utilization against the
   specification's 54% (`signoff/pending`, `eco_utilization`).
@@ -154,7 +165,7 @@ Open:
 | `designs/` | design description of each level for `signoff` |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `scripts/` | CI, the floorplan and scan check, and the own checks (`scripts/checks/`) |
+| `scripts/` | CI, the floorplan and scan check, the own checks (`scripts/checks/`) and the channel use of a routed top (`scripts/analysis/`) |
 | `eco/` | the kit-update scripts: the updated kit, its check, the ECO stages of both levels |
 
 ## Tools
