@@ -104,7 +104,8 @@ Closed:
   parasitics, for the last setup misses and for pins near the slew limit,
   made on the routed database so that no wire changes.
 * CI (`make ci`): 8 steps passed, 0 failed, from a clean clone of
-  `3a9f7b5` with an empty HOME, in 11.0 minutes.
+  `c220f42` with an empty HOME, in 19.2 minutes on 6 cores (`CI_CORES=6`)
+  beside a tile run on 8 threads (11.0 minutes alone, at `3a9f7b5`).
 
 Open:
 
