@@ -54,6 +54,26 @@ set far_tiles [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b ge
 set far_lower_suffix [lindex [split [[lindex $far_tiles 0] getName] _] end]
 set tap_offset 5.0               ;# um east of the near tiles' tap pins
 set station_width 30.0           ;# um west of the notch's x, over which the far tile's registers spread
+# Trial settings: TOP_Y_TAP_SPLIT=0 keeps the whole Y tap register in H1, and TOP_STATION_WIDTH widens the far
+# tile's station.
+set y_tap_split [expr {[info exists env(TOP_Y_TAP_SPLIT)] ? $env(TOP_Y_TAP_SPLIT) : 1}]
+if {[info exists env(TOP_STATION_WIDTH)]} {
+  set station_width $env(TOP_STATION_WIDTH)
+}
+# TOP_NEAR_LOWER_IN_V0=1 puts the transport registers of the near lower Y tile (under u_tile_y0) in V0 beside the
+# near upper tile, so that their nets to TOP run down V0 instead of over the near upper tile on M7, and their nets
+# to the tile run east along H0 from V0.
+set near_lower_in_v0 [expr {[info exists env(TOP_NEAR_LOWER_IN_V0)] ? $env(TOP_NEAR_LOWER_IN_V0) : 0}]
+set near_lower_suffix ""
+foreach inst $tiles {
+  if {[ord::dbu_to_microns [[$inst getBBox] xMin]] == [lindex $column_lefts 1] && \
+    [ord::dbu_to_microns [[$inst getBBox] yMin]] == [lindex $row_bottoms 0]} {
+    set near_lower_suffix [lindex [split [$inst getName] _] end]
+  }
+}
+if {$near_lower_suffix eq ""} {
+  error "place: no tile in the second column's lower row"
+}
 
 # SCAN ENABLE BUFFER
 # scan_en reaches the SE pin of every flop. A buffer at the pin takes that load off the port, because otherwise
@@ -197,6 +217,18 @@ proc place_group {group_name cells use_cells {fixed_x ""} {fixed_y ""}} {
   if {[dict size $targets] < [llength $cells]} {
     error "$group_name: [expr {[llength $cells] - [dict size $targets]}] cells without a position"
   }
+  # A fixed y given as a range spreads the group up it, in the order of the cells' own x targets.
+  if {[llength $fixed_y] == 2} {
+    set natural [lmap target [dict values $targets] {lindex $target 0}]
+    set low [tcl::mathfunc::min {*}$natural]
+    set span [expr {max([tcl::mathfunc::max {*}$natural] - $low, 1)}]
+    lassign [lmap value $fixed_y {ord::microns_to_dbu $value}] window_low window_high
+    dict for {inst target} $targets {
+      set y [expr {$window_low + ([lindex $target 0] - $low) * ($window_high - $window_low) / $span}]
+      dict set targets $inst [list [lindex $target 0] $y]
+    }
+    set fixed_y ""
+  }
   # A fixed x given as a range spreads the group over it, in the order of the cells' own targets.
   if {[llength $fixed_x] == 2} {
     set natural [lmap target [dict values $targets] {lindex $target 0}]
@@ -292,7 +324,7 @@ foreach inst [$block getInsts] {
     dict lappend groups $group_name $inst
   }
 }
-foreach pass {port tile station tap sample} {
+foreach pass {port tile station west_station tap sample} {
   dict for {group_name cells} $groups {
     switch -glob -- $group_name {
       u_port_* { set kind port }
@@ -303,6 +335,8 @@ foreach pass {port tile station tap sample} {
         set kind tile
         if {[string match *_$far_lower_suffix $group_name]} {
           set kind station
+        } elseif {$near_lower_in_v0 && [string match *_$near_lower_suffix $group_name]} {
+          set kind west_station
         }
       }
     }
@@ -336,11 +370,20 @@ foreach pass {port tile station tap sample} {
           # The Y trunk reaches both Y columns, so its horizontal run is split: half the bits leave from H1 and
           # half from H0. Each half stands east of the near tiles' tap pins, so that its shortest tree runs east
           # along its own channel and meets the near tile of the other row on M7.
-          place_tap_halves $group_name $cells [expr {$tap_x + $tap_offset}] $h1_middle $h0_middle
+          if {$y_tap_split} {
+            place_tap_halves $group_name $cells [expr {$tap_x + $tap_offset}] $h1_middle $h0_middle
+          } else {
+            place_group $group_name $cells 0 [expr {$tap_x + $tap_offset}] $h1_middle
+          }
         }
       }
       station {
         place_group $group_name $cells 0 [list [expr {$notch_x - $station_width}] [expr {$notch_x - 2.0}]] $h0_middle
+      }
+      west_station {
+        # Spread up V0 from 3 um above H0 to the middle of the near upper tile, the easternmost bits lowest.
+        place_group $group_name $cells 0 $v0_middle \
+          [list [expr {[lindex $row_bottoms 1] + $tile_height / 2}] [expr {[lindex $row_bottoms 1] + 3.0}]]
       }
       default { place_group $group_name $cells 0 }
     }
