@@ -142,6 +142,18 @@ standard-cell area without the SRAMs or tiles.
      - 72,140
      - 7,174
      - ``aeq_tile_r3.rst``
+   * - ``tile-r4``
+     - ``c220f42``
+     - ``aeq_tile``
+     - ``tile-r3`` rebuilt from an empty build folder: routed, GDS, sign-off (SIGNOFF PASS, same figures)
+     - +5.0
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 72,140
+     - 7,174
+     - ``aeq_tile_r4.rst``
    * - ``top-r4``
      - ``97d16eb``
      - ``aeq``
