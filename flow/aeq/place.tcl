@@ -74,6 +74,10 @@ foreach inst $tiles {
 if {$near_lower_suffix eq ""} {
   error "place: no tile in the second column's lower row"
 }
+# TOP_Y_TAP_SPREAD=1 spreads each half of the Y tap register along its channel under TOP, from 3 um east of TOP's
+# west edge to 3 um west of the notch, in bit order, instead of stacking it 5 um east of the near tiles' tap pins.
+# The tap pins of a tile lie within 8 um, and at a point every bit crosses the near upper tile in that 8 um of M7.
+set y_tap_spread [expr {[info exists env(TOP_Y_TAP_SPREAD)] ? $env(TOP_Y_TAP_SPREAD) : 0}]
 
 # SCAN ENABLE BUFFER
 # scan_en reaches the SE pin of every flop. A buffer at the pin takes that load off the port, because otherwise
@@ -370,10 +374,14 @@ foreach pass {port tile station west_station tap sample} {
           # The Y trunk reaches both Y columns, so its horizontal run is split: half the bits leave from H1 and
           # half from H0. Each half stands east of the near tiles' tap pins, so that its shortest tree runs east
           # along its own channel and meets the near tile of the other row on M7.
+          set y_tap_x [expr {$tap_x + $tap_offset}]
+          if {$y_tap_spread} {
+            set y_tap_x [list [expr {$top_left + 3.0}] [expr {$notch_x - 3.0}]]
+          }
           if {$y_tap_split} {
-            place_tap_halves $group_name $cells [expr {$tap_x + $tap_offset}] $h1_middle $h0_middle
+            place_tap_halves $group_name $cells $y_tap_x $h1_middle $h0_middle
           } else {
-            place_group $group_name $cells 0 [expr {$tap_x + $tap_offset}] $h1_middle
+            place_group $group_name $cells 0 $y_tap_x $h1_middle
           }
         }
       }

@@ -211,3 +211,9 @@ top-report: $(TOP_BUILD)/place_repair.odb $(TOP_DIR)/report.tcl
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# ANALYSIS
+# Worst setup paths and detoured nets of a globally routed top (scripts/analysis/grt_paths.tcl).
+GRT_DB ?= $(TOP_BUILD)/grt.odb
+top-grt-paths:
+	$(call top_stage,grt_paths,GRT_DB=$(abspath $(GRT_DB)),$(AEQ_ROOT)/scripts/analysis/grt_paths.tcl)
