@@ -74,10 +74,11 @@ foreach inst $tiles {
 if {$near_lower_suffix eq ""} {
   error "place: no tile in the second column's lower row"
 }
-# TOP_Y_TAP_SPREAD=1 spreads each half of the Y tap register along its channel under TOP, from 3 um east of TOP's
-# west edge to 3 um west of the notch, in bit order, instead of stacking it 5 um east of the near tiles' tap pins.
-# The tap pins of a tile lie within 8 um, and at a point every bit crosses the near upper tile in that 8 um of M7.
-set y_tap_spread [expr {[info exists env(TOP_Y_TAP_SPREAD)] ? $env(TOP_Y_TAP_SPREAD) : 0}]
+# Each half of the Y tap register is spread along its channel under TOP, from 3 um east of TOP's west edge to 3 um
+# west of the notch, in bit order. The tap pins of a tile lie within 8 um, and with the register stacked 5 um east of
+# them (TOP_Y_TAP_SPREAD=0, runs top-r4 to top-r8) every bit crossed the near upper tile in that 8 um of M7: global
+# routing of trial placements left 4,089 overflows stacked and 2,547 spread (run top-r9).
+set y_tap_spread [expr {[info exists env(TOP_Y_TAP_SPREAD)] ? $env(TOP_Y_TAP_SPREAD) : 1}]
 
 # SCAN ENABLE BUFFER
 # scan_en reaches the SE pin of every flop. A buffer at the pin takes that load off the port, because otherwise
@@ -372,8 +373,9 @@ foreach pass {port tile station west_station tap sample} {
           place_group $group_name $cells 0 $tap_x $h1_middle
         } else {
           # The Y trunk reaches both Y columns, so its horizontal run is split: half the bits leave from H1 and
-          # half from H0. Each half stands east of the near tiles' tap pins, so that its shortest tree runs east
-          # along its own channel and meets the near tile of the other row on M7.
+          # half from H0. Each half runs along its own channel under TOP (or, stacked, stands east of the near
+          # tiles' tap pins), so that its tree runs east along that channel and meets the near tile of the other
+          # row on M7.
           set y_tap_x [expr {$tap_x + $tap_offset}]
           if {$y_tap_spread} {
             set y_tap_x [list [expr {$top_left + 3.0}] [expr {$notch_x - 3.0}]]
