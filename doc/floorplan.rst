@@ -190,9 +190,13 @@ The floorplan now splits the south leg's traffic between the two channels:
 * H1 east of TOP then carries the upper far tile's buses, the outputs of the
   Y lanes, and half of the Y taps.
 * The Y tap transport register is split by bit: the lower half of the bus
-  stands in H1 and the upper half in H0, each 5 um east of the first Y
-  column's tap pins. Each half's shortest tree then runs east along its own
-  channel and reaches the tile of the other row on M7.
+  stands in H1 and the upper half in H0, each spread in bit order along its
+  channel under TOP (x = 181.8 to 259.0 um). Each half's tree then runs east
+  along its own channel and reaches the tile of the other row on M7. Up to
+  run ``top-r8`` each half stood 5 um east of the first Y column's tap
+  pins, which lie within 8 um, so that every tap bit crossed ``u_tile_y0``
+  on the same 8 um of M7; global routing of the same placement with the
+  halves spread left 2,547 overflows instead of 4,089 (run ``top-r9``).
 * West of V0, H1 carries the X tap trunk's inputs and H2 the buffers that
   feed the trunk's upper half, so the 257 sample bits enter at the mouths of
   H0 (100), H2 (49, with the reset and the sample valid) and H3 (107), and
@@ -225,8 +229,10 @@ The top's cells fall into three groups, all found by instance name:
   registers stand in V0 at the height of their port registers. The X tap
   transport register stands in H1 at the x of the X tiles' tap pins (about
   x = 107 to 125 um). The Y tap transport register is split by bit: the
-  lower half stands in H1 and the upper half in H0, both 5 um east of the
-  first Y column's tap pins (about x = 234 um).
+  lower half stands in H1 and the upper half in H0, each spread in bit
+  order from 3 um east of TOP's west edge to 3 um west of the notch (x =
+  181.8 to 259.0 um; up to run ``top-r8`` both stood 5 um east of the first
+  Y column's tap pins, about x = 234 um).
 * Everything else is the top's own logic and is placed in TOP.
 
 ``place.tcl`` runs these steps:
