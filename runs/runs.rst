@@ -190,6 +190,18 @@ standard-cell area without the SRAMs or tiles.
      - 77,461
      - 8,955
      - ``aeq_tile_eco_r3.rst``
+   * - ``tile-eco-r4``
+     - ``a780b64``
+     - ``aeq_tile``
+     - kit-update ECO of ``tile-r4``: routed, trimmed, GDS, sign-off (SIGNOFF PASS, the figures of ``tile-eco-r3``)
+     - +6.9
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 77,461
+     - 8,955
+     - ``aeq_tile_eco_r4.rst``
    * - ``top-r6``
      - ``29ee03f``
      - ``aeq``
