@@ -24,14 +24,21 @@ and its sign-off run, which signed off, and from run `top-r6` (flow
 `29ee03f`, RTL `f0016b7`) and its sign-off run (`signoff run
 signoff/aeq.toml --record`, the top's row of `runs/signoff.csv`), with
 `top-r5` where named; own checks from `make own-checks` on `tile-r3` and
-`top-r6`. Updated-kit figures come from the kit-update ECO of the tile, run
+`top-r6`. The tile was rebuilt from an empty build folder at `c220f42` (run
+`tile-r4`) and equals `tile-r3` in every reported figure, and signed off
+again. Updated-kit figures come from the kit-update ECO of the tile, run
 `tile-eco-r3` (scripts of `d106623`), and its sign-off run, which signed
-off; the top's ECO has not gone past its swap stage. Bench figures come
+off; its rebuild on `tile-r4` (run `tile-eco-r4`) equals it and signed off
+again. The top's ECO has not gone past its swap stage. Bench figures come
 from the bench at the commit of this README. `runs/runs.rst` lists every
 run. The design is not signed off: the top misses hold on one endpoint,
 slew on long nets, port skew and one routing spacing rule (see Open). Runs
 `top-r7` and `top-r8` (post-route repeaters on the same placement) closed
-worse and are recorded in `runs/`; `top-r6` stays the best routed top.
+worse and are recorded in `runs/`; `top-r6` is the best routed top that
+reached sign-off. Its databases were in a build folder that no longer
+exists; its figures stand in `runs/aeq_top_r6.rst` and `runs/signoff.csv`.
+The top now being built is run `top-r9`, with a new placement of the Y tap
+register (see Open).
 
 | target | specification | frozen kit | updated kit (ECO) | from |
 |---|---|---|---|---|
@@ -103,6 +110,11 @@ Closed:
 * A post-route trim stage at both levels: Vt swaps alone on the extracted
   parasitics, for the last setup misses and for pins near the slew limit,
   made on the routed database so that no wire changes.
+* `make tile-final`, `make kit-update tile-eco tile-eco-views` and both
+  tile sign-offs rebuilt from an empty build folder give the figures of
+  `tile-r3` and `tile-eco-r3` again, with SIGNOFF PASS on both (runs
+  `tile-r4`, `tile-eco-r4`): the tile level is reproducible from committed
+  files.
 * CI (`make ci`): 8 steps passed, 0 failed, from a clean clone of
   `c220f42` with an empty HOME, in 19.2 minutes on 6 cores (`CI_CORES=6`)
   beside a tile run on 8 threads (11.0 minutes alone, at `3a9f7b5`).
@@ -128,8 +140,19 @@ Open:
   routed among the kept wires, detoured further, -1,851 ps) and before it
   (`top-r8`: 93 slew pins and -204.9 ps after the route, -77.5 ps after
   repair). The plan's gate before detailed routing (no overflow, setup
-  within 45 ps) has not been met; the next step is a placement that takes
-  traffic off that crossing.
+  within 45 ps) has not been met.
+* Run `top-r9` (`runs/aeq_top_r9.rst`) found the crossing's main cause:
+  the Y tap register stood at one point 5 um east of the Y tiles' tap pins,
+  which lie within 8 um, so every tap bit crossed `u_tile_y0` on the same
+  8 um of M7. Four placements were taken to global route on the tile of
+  `tile-r4`: with each half of the register spread along its channel under
+  TOP, overflow fell from 4,089 to 2,547 and SS TNS from -19.6 to -12.8 ns
+  (worst slack unchanged at -367 ps); moving the near lower tile's
+  registers into V0 made it worse (6,811). The spread placement is now the
+  default; its detailed route was running at this commit. Repair buffers at the near upper
+  tile's tap pins still feed the near lower tile through the same column
+  (254 detoured nets at global route); that is the next placement fix. The
+  post-route stages, sign-off and the top's ECO have not run on `top-r9`.
 * Port skew passed in `top-r5`. In `top-r6` the post-route stage routed the
   clock nets again and the trim made the clock root buffer SLVT; both now
   leave the clock nets as built. Runs `top-r7` and `top-r8` kept the clock
@@ -139,10 +162,11 @@ Open:
 * The clock groups spread more than 45.5 ps in the TOP, transport and
   sample input registers (`signoff/pending`, `clock_groups`; 100.2 ps in
   the transport registers of `top-r6`).
-* Kit-update ECO of the top: it runs on `top-r6`, the best routed top
-  (swap, a route of the whole top with the clock nets kept, repair, a second
-  route); no stage of it has finished at this commit, and no figure of it
-  stands here. Each of its route stages needs a session of about 32 GB. The own checks on the ECO levels
+* Kit-update ECO of the top: it was started on `top-r6` (swap, a route of
+  the whole top with the clock nets kept, repair, a second route), and no
+  stage of it finished before that database was lost with its build folder;
+  it runs next on the final database of `top-r9`. No figure of it stands
+  here. Each of its route stages needs a session of about 32 GB. The own checks on the ECO levels
   (`make own-checks-eco`) need it; on the tile alone the scan shift check
   passes. The ECO tile stands at 65.4% utilization against the
   specification's 54% (`signoff/pending`, `eco_utilization`).
