@@ -102,3 +102,35 @@ Three placements with views of the tile's globally placed database (the
 views that CI builds) were stopped at the tree stage: those views have an
 ideal clock, and the tree stage's hold repair then met 12,090 endpoints
 at up to -1.4 ns. Only their placement-level counts above are used.
+
+Detailed route of the spread placement
+--------------------------------------
+
+``make build/aeq/route.odb`` on the spread placement (its database in
+``build/aeq_sp``), 8 threads, beside the tile's ECO on 6: 30 iterations
+(iteration 0 left 7,862 violations, iteration 2 443, iteration 4 10),
+9,459 s and 25 GB at its peak, ending with 7 markers (6 shorts, 1 spacing,
+``route_drc.rpt``). Timing on the extracted routes (``make
+top-routed-timing``, ``scripts/analysis/routed_timing.tcl``, the flow's
+constraints and its 150 ps slew limit)::
+
+    routed, extracted SS: setup WNS -389.5 TNS -2063.3, hold WNS -5.1 TNS -5.1
+    routed, extracted FF: setup WNS -129.4 TNS -129.4, hold WNS -50.2 TNS -7963.8
+
+    u_port_out_x/q[2]$_SDFF_PP0_/D    1343.80 1733.29 -389.49 (VIOLATED)
+    u_xport_win_y3/q[55]$_DFF_P_/D    1230.32 1391.69 -161.37 (VIOLATED)
+    u_port_in/q[100]$_DFF_P_/D (FF)    418.54  368.37  -50.17 (VIOLATED)
+
+The worst setup paths now run into the X output registers at the notch's
+west edge (from V0, up to H1, the nets that the global route's detour list
+named) and into the far lower tile's window registers; the worst hold is at
+the sample input registers (-50 ps at FF over many bits), which the tree
+stage had left at +10 ps, and 621 pins are over the flow's 150 ps slew limit
+(the AHB read data ports at 2.1 ns). Against ``top-r5``'s first route
+(-89.6 ps, TNS -0.71 ns, hold -26.7 ps, 0 markers, on the sparser grid) the
+worst slack is worse and the total is three times as large; against
+``top-r6``'s route of the whole die on the same grid (-269.7 ps, TNS
+-0.73 ns, 7 markers, after a post-route repair) it is worse as well. The
+post-route stages (repair on these parasitics, the route again, sizing,
+the route among kept wires, trim and final), sign-off and the own checks
+have not run on ``top-r9``.

@@ -238,3 +238,15 @@ standard-cell area without the SRAMs or tiles.
      -
      -
      - ``aeq_top_r8.rst``
+   * - ``top-r9``
+     - ``a780b64``
+     - ``aeq``
+     - four placements to global route on ``tile-r4``'s views; the spread Y tap register (2,547 overflows, -367.0 ps) detail-routed (7 markers), extracted; post-route stages not run
+     - -389.5
+     - -2.06
+     - -50.2
+     - 2,547
+     - 7
+     -
+     -
+     - ``aeq_top_r9.rst``

@@ -217,3 +217,8 @@ top-clean:
 GRT_DB ?= $(TOP_BUILD)/grt.odb
 top-grt-paths:
 	$(call top_stage,grt_paths,GRT_DB=$(abspath $(GRT_DB)),$(AEQ_ROOT)/scripts/analysis/grt_paths.tcl)
+# Setup and hold of a routed top on its extracted parasitics (scripts/analysis/routed_timing.tcl).
+ROUTED_DB ?= $(TOP_BUILD)/route.odb
+ROUTED_SPEF ?= $(TOP_BUILD)/route.spef
+top-routed-timing:
+	$(call top_stage,routed_timing,ROUTED_DB=$(abspath $(ROUTED_DB)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF)),$(AEQ_ROOT)/scripts/analysis/routed_timing.tcl)

@@ -149,7 +149,11 @@ Open:
   TOP, overflow fell from 4,089 to 2,547 and SS TNS from -19.6 to -12.8 ns
   (worst slack unchanged at -367 ps); moving the near lower tile's
   registers into V0 made it worse (6,811). The spread placement is now the
-  default; its detailed route was running at this commit. Repair buffers at the near upper
+  default and was detail-routed: 7 markers after 30 iterations, and on the
+  extracted routes -389.5 ps of setup at SS (TNS -2.06 ns, into the X output
+  registers and the far lower tile's window registers) and -50.2 ps of hold
+  at FF (the sample input registers), worse than `top-r5`'s first route on
+  the sparser grid (-89.6 ps, -26.7 ps). Repair buffers at the near upper
   tile's tap pins still feed the near lower tile through the same column
   (254 detoured nets at global route); that is the next placement fix. The
   post-route stages, sign-off and the top's ECO have not run on `top-r9`.
@@ -220,7 +224,8 @@ all four configurations, the project's own checks on both kits
 `make handoff`. It takes many hours.
 
 Other targets: `make bench` (the twelve bench runs), `make vectors` (the
-reference vectors), `make tile-final tile-final-report`, `make top-place
+reference vectors), `make top-grt-paths` and `make top-routed-timing` (worst
+paths and detoured nets of a globally routed top, timing of a routed one), `make tile-final tile-final-report`, `make top-place
 top-report`, `make top-budget` (the track budget of the placed top), `make top-post-route top-trim`, `make top-regrid` (a routed top carried to a changed grid), `make own-checks` and
 `make own-checks-selftest`, `make kit-update kit-update-check`, `make
 tile-eco top-eco` (the kit-update ECO of each level), `make handoff` (the
