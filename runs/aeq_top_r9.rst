@@ -134,3 +134,14 @@ worst slack is worse and the total is three times as large; against
 post-route stages (repair on these parasitics, the route again, sizing,
 the route among kept wires, trim and final), sign-off and the own checks
 have not run on ``top-r9``.
+
+The post-route repair on these parasitics (``post_repair.tcl``, 8 threads)
+was started after the figures above; its own estimate::
+
+    routed SS: setup WNS -389.5 TNS -2063.3, hold WNS 7.0 TNS 0.0
+    routed FF: setup WNS -129.4 TNS -129.4, hold WNS -37.9 TNS -5171.6
+    repaired SS: setup WNS -42.0 TNS -2044.3, hold WNS 13.7 TNS 0.0
+    repaired FF: setup WNS 244.2 TNS 0.0, hold WNS -29.9 TNS -681.2
+
+(``top-r6``'s repair estimated +3.5 ps and +10.0 ps). The route of the
+whole die that follows it had not ended at this commit.
