@@ -143,5 +143,120 @@ was started after the figures above; its own estimate::
     repaired SS: setup WNS -42.0 TNS -2044.3, hold WNS 13.7 TNS 0.0
     repaired FF: setup WNS 244.2 TNS 0.0, hold WNS -29.9 TNS -681.2
 
-(``top-r6``'s repair estimated +3.5 ps and +10.0 ps). The route of the
-whole die that follows it had not ended at this commit.
+(``top-r6``'s repair estimated +3.5 ps and +10.0 ps).
+
+Post-route stages
+-----------------
+
+``make TOP_THREADS=8 build/aeq/post_route.odb`` routed the repaired die
+again, globally (CUGR, 2,416 overflows) and in detail: 8,046 s and 26.0 GB
+at its peak, beside global-route trials on 4 threads. The stage's own time
+bound was then 5,400 s; the watchdog of this run was ended by hand 47 minutes
+in, so that the route could finish, and the bound in ``flow/aeq/top.mk`` is
+now 10,800 s. Three markers were left, all shorts between M7 signal wires
+and VDD at y = 206.94 um, the north end of the channel straps at H1 (as in
+``top-r6``). On the extracted routes (``post_eco.tcl``'s own report)::
+
+    routed SS: setup WNS -64.6 TNS -3035.9, hold WNS 17.8 TNS 0.0
+    routed FF: setup WNS 148.5 TNS 0.0, hold WNS -11.6 TNS -21.7
+    repaired SS: setup WNS 2.6 TNS 0.0, hold WNS 22.2 TNS 0.0
+    repaired FF: setup WNS 180.5 TNS 0.0, hold WNS 5.2 TNS 0.0
+
+Routing the whole die again took the worst setup from -389.5 to -64.6 ps
+(``top-r6``: -269.7 ps). The sizing and hold repair changed or added 117
+cells, and 300 nets go to the route among kept wires (``route_fix.tcl``).
+
+Relay trials at global route
+----------------------------
+
+The spread placement still crossed ``u_tile_y0`` in the same column: each
+Y tap bit's Steiner tree runs along its channel to the near upper tile's tap
+pin and then straight down over the tile to the near lower tile's pin below
+it, and repair put its buffers at those pins. Two new switches of
+``flow/aeq/place.tcl`` give each tap bit relay buffers instead:
+``TOP_Y_TAP_RELAY=1`` a ``BUFx6f`` in the other row's channel at the
+register's x, which drives the near tile of that row (121 relays), and
+``TOP_X_TAP_RELAY=1`` the X tap register spread along H1 over the X column
+with a relay in each other channel that holds an X tile's tap pin (363
+relays). ``TOP_GRT_CRITICAL`` passes ``-critical_nets_percentage`` to the
+global router (``flow/aeq/grt.tcl``). Every trial starts from this run's
+``pdn.odb`` and runs ``make build/aeq_*/grt.odb`` on 4 threads; the figures
+are those that ``grt.tcl`` prints in its own session, as in the table above.
+The defaults stay those of this run's route (no relays, no critical nets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - after the trees (SS setup WNS, TNS)
+     - global route: overflow
+     - global route: SS setup WNS, TNS
+     - global route: hold SS, FF
+   * - spread, split (this run's route)
+     - -29.1 ps, -0.7 ns
+     - 2,547
+     - -367.0 ps, -12.8 ns
+     - +14.0, -19.0 ps
+   * - the same, critical nets 10%
+     - the same tree
+     - 3,056
+     - -103.0 ps, -12.7 ns
+     - +14.5, -29.9 ps
+   * - Y relays
+     - -29.1 ps, -0.7 ns
+     - 610
+     - -426.4 ps, -16.8 ns
+     - -310.5, -339.7 ps
+   * - Y relays, critical nets 10%
+     - the same tree
+     - 786
+     - -164.4 ps, -13.3 ns
+     - +14.5, -31.3 ps
+   * - Y and X relays, critical nets 10%
+     - -37.7 ps, -4.3 ns
+     - 508
+     - -286.7 ps, -27.7 ns
+     - -223.2, -245.8 ps
+   * - Y relays clear of the clock spine, X relays, critical nets 10%
+     - -37.4 ps, -3.5 ns
+     - 1,008
+     - -108.3 ps, -22.7 ns
+     - +15.8, -16.0 ps
+   * - Y relays clear of the clock spine, critical nets 10%
+     - -39.8 ps, -4.0 ns
+     - 681
+     - -117.6 ps, -24.9 ns
+     - +9.2, -21.4 ps
+
+What the trials showed:
+
+* The relays cut the overflow by 60 to 80%. Made before global placement,
+  fixed among the registers, they changed the placer's course: it stopped
+  on an oscillation with 27% more wire (HPWL 661,727 against 520,549 um)
+  and TOP's own paths missed by 250 ps at placement. They are now made
+  after it, and the first trial then matched this run up to the trees.
+* Two trials lost a clock net to a detour at global route. With the Y
+  relays, ``clk_root`` took 759 um of guides against 443 um here, and the
+  sample input registers' clock came 945 ps late (hold -310.5 ps). With the
+  X relays as well, the spine net from ``clk_spine_repeater_36`` (x =
+  200.2 um), which crosses ``u_tile_y0`` from H1 to H0, found no free M7
+  track over the tile, where the west end of the spread relays crossed, and
+  went round through V1 at x = 350 um (532 um of guides, 865 ps of
+  latency). The router's critical-net option did not prevent that, and
+  neither did keeping the trees' non-default rules (547 overflows, the same
+  detour). The relay spread now leaves out 16 um around the spine.
+* A spread of the Y register over the near upper tile's whole width, on
+  under the notch, failed the track budget at the notch's west edge in H1
+  (371 of 422 tracks), since each bit there crosses that cut twice.
+* Without the relays, the critical-net option alone took the worst slack
+  from -367.0 to -103.0 ps at 20% more overflow.
+* With the spine kept clear, the worst paths at global route lie inside
+  TOP's tap update (``u_tap_update_y`` accumulators and partial sums,
+  -108 to -118 ps), not on the crossings; 208 nets still detour (the
+  detour list of ``make top-grt-paths`` on the trial with both relays),
+  most of them crossing ``u_tile_y0`` at x = 181 to 192 um and 219 to 235 um.
+
+None of the trials meets the plan's gate (no overflow, setup within
+45 ps). The last one, Y relays clear of the spine with critical nets, has
+the least overflow with the clock intact and is the next placement to
+route.

@@ -27,7 +27,10 @@ puts "non-default rules removed from $ndr_nets nets"
 # The global router is CUGR, a three-dimensional router. FastRoute routes in two dimensions and assigns layers
 # afterwards: on this die it put the vertical runs over the tiles on M3 and M5, which the tiles block, instead of
 # M7 (89,634 overflows after 5 iterations on a trial placement, where CUGR left 5,562, in 22 s).
-global_route -use_cugr -allow_congestion -verbose
+# TOP_GRT_CRITICAL gives the global router's -critical_nets_percentage (0 leaves it out).
+set critical [expr {[info exists env(TOP_GRT_CRITICAL)] ? $env(TOP_GRT_CRITICAL) : 0}]
+set critical_args [expr {$critical > 0 ? [list -critical_nets_percentage $critical] : {}}]
+global_route -use_cugr -allow_congestion -verbose {*}$critical_args
 estimate_parasitics -global_routing
 report_corners "global route"
 

@@ -79,6 +79,11 @@ if {$near_lower_suffix eq ""} {
 # them (TOP_Y_TAP_SPREAD=0, runs top-r4 to top-r8) every bit crossed the near upper tile in that 8 um of M7: global
 # routing of trial placements left 4,089 overflows stacked and 2,547 spread (run top-r9).
 set y_tap_spread [expr {[info exists env(TOP_Y_TAP_SPREAD)] ? $env(TOP_Y_TAP_SPREAD) : 1}]
+# TOP_X_TAP_RELAY=1 spreads the X tap register along H1 over the X column and gives each bit a relay buffer in every
+# other channel that holds an X tile's tap pin, at the register's x (see X TAP RELAYS below).
+set x_tap_relay [expr {[info exists env(TOP_X_TAP_RELAY)] ? $env(TOP_X_TAP_RELAY) : 0}]
+# TOP_Y_TAP_RELAY=1 gives each Y tap bit a relay buffer for the near tile of the other row (see Y TAP RELAYS below).
+set y_tap_relay [expr {[info exists env(TOP_Y_TAP_RELAY)] ? $env(TOP_Y_TAP_RELAY) : 0}]
 
 # SCAN ENABLE BUFFER
 # scan_en reaches the SE pin of every flop. A buffer at the pin takes that load off the port, because otherwise
@@ -234,14 +239,25 @@ proc place_group {group_name cells use_cells {fixed_x ""} {fixed_y ""}} {
     }
     set fixed_y ""
   }
-  # A fixed x given as a range spreads the group over it, in the order of the cells' own targets.
-  if {[llength $fixed_x] == 2} {
+  # A fixed x given as a range spreads the group over it, in the order of the cells' own targets. A range of four
+  # values {low gap_low gap_high high} leaves out the gap.
+  if {[llength $fixed_x] in {2 4}} {
     set natural [lmap target [dict values $targets] {lindex $target 0}]
     set low [tcl::mathfunc::min {*}$natural]
     set span [expr {max([tcl::mathfunc::max {*}$natural] - $low, 1)}]
-    lassign [lmap value $fixed_x {ord::microns_to_dbu $value}] window_low window_high
+    set gap_low 0
+    set gap 0
+    if {[llength $fixed_x] == 4} {
+      lassign [lmap value $fixed_x {ord::microns_to_dbu $value}] window_low gap_low gap_high window_high
+      set gap [expr {$gap_high - $gap_low}]
+    } else {
+      lassign [lmap value $fixed_x {ord::microns_to_dbu $value}] window_low window_high
+    }
     dict for {inst target} $targets {
-      set x [expr {$window_low + ([lindex $target 0] - $low) * ($window_high - $window_low) / $span}]
+      set x [expr {$window_low + ([lindex $target 0] - $low) * ($window_high - $window_low - $gap) / $span}]
+      if {$gap && $x >= $gap_low} {
+        set x [expr {$x + $gap}]
+      }
       dict set targets $inst [list $x [lindex $target 1]]
     }
     set fixed_x ""
@@ -370,7 +386,15 @@ foreach pass {port tile station west_station tap sample} {
         }
         set tap_x [ord::dbu_to_microns [lindex [mean_point $lane_zero_pins] 0]]
         if {$group_name eq "u_xport_tap_x"} {
-          place_group $group_name $cells 0 $tap_x $h1_middle
+          if {$x_tap_relay} {
+            # Spread along H1 over the X column, as the Y halves are under TOP; the relays below then cross the X
+            # tiles at the register's x.
+            set x_column_left [lindex $column_lefts 0]
+            place_group $group_name $cells 0 \
+              [list [expr {$x_column_left + 3.0}] [expr {$x_column_left + $tile_width - 3.0}]] $h1_middle
+          } else {
+            place_group $group_name $cells 0 $tap_x $h1_middle
+          }
         } else {
           # The Y trunk reaches both Y columns, so its horizontal run is split: half the bits leave from H1 and
           # half from H0. Each half runs along its own channel under TOP (or, stacked, stands east of the near
@@ -379,6 +403,15 @@ foreach pass {port tile station west_station tap sample} {
           set y_tap_x [expr {$tap_x + $tap_offset}]
           if {$y_tap_spread} {
             set y_tap_x [list [expr {$top_left + 3.0}] [expr {$notch_x - 3.0}]]
+          }
+          if {$y_tap_relay} {
+            # With relays, each bit crosses the near upper tile at its register's x. The spread leaves out 16 um
+            # around the clk spine, which cts.tcl puts at x = 200.2 um (22.2 um east of TOP's west edge) and which
+            # crosses that tile from H1 to H0 on M7: a trial spread over it left the spine no track at global
+            # route, and it detoured 316 um through V1 (865 ps of clock latency). A spread on to the tile's east
+            # end, under the notch, failed the track budget at the notch's west edge in H1 (371 of 422 tracks).
+            set y_tap_x [list [expr {$top_left + 3.0}] [expr {$top_left + 14.0}] [expr {$top_left + 30.0}] \
+              [expr {$notch_x - 3.0}]]
           }
           if {$y_tap_split} {
             place_tap_halves $group_name $cells $y_tap_x $h1_middle $h0_middle
@@ -446,6 +479,148 @@ dict for {group_name cells} $groups {
   }
 }
 $scan_buffer setPlacementStatus PLACED
+
+# Y TAP RELAYS
+# With TOP_Y_TAP_RELAY=1, each Y tap bit reaches the near tile of the other row through a relay buffer that stands
+# in that row's channel straight across the near upper tile from its register, at the register's x. Without it
+# the bit's Steiner tree runs along the channel to the near upper tile's tap pin and then straight over that tile
+# to the near lower tile's pin below it, so that every bit crossed the same 8 um of M7, and repair put its buffers
+# at those pins (254 detoured nets at global route in run top-r9). The relays are made after global placement,
+# which they would otherwise change: with them fixed during it, the placer stopped on an oscillation with 27% more
+# wire (HPWL 661,727 um against 520,549 um) and TOP's own paths missed by 250 ps. A dont_touch relay stops repair
+# from buffering its input net (RSZ-3006), so the relays stay free to be sized or removed.
+set relays {}
+if {$y_tap_relay} {
+  set near_upper_name ""
+  foreach inst $tiles {
+    if {[ord::dbu_to_microns [[$inst getBBox] xMin]] == [lindex $column_lefts 1] && \
+      [ord::dbu_to_microns [[$inst getBBox] yMin]] == [lindex $row_bottoms 1]} {
+      set near_upper_name [$inst getName]
+    }
+  }
+  set near_lower_name u_tile_$near_lower_suffix
+  set relay_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$primary_vt]
+  set h1_dbu [ord::microns_to_dbu $h1_middle]
+  set h0_dbu [ord::microns_to_dbu $h0_middle]
+  foreach inst [dict get $groups u_xport_tap_y] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set upper_pins {}
+      set lower_pins {}
+      foreach other [$net getITerms] {
+        set owner_name [[$other getInst] getName]
+        if {![string match tap_* [[$other getMTerm] getName]]} {
+          continue
+        }
+        if {$owner_name eq $near_upper_name} {
+          lappend upper_pins $other
+        } elseif {$owner_name eq $near_lower_name} {
+          lappend lower_pins $other
+        }
+      }
+      if {![llength $upper_pins] || ![llength $lower_pins]} {
+        continue
+      }
+      lassign [box_centre [$inst getBBox]] driver_x driver_y
+      # A register in H1 relays to the lower tile from H0, one in H0 to the upper tile from H1.
+      if {abs($driver_y - $h1_dbu) < abs($driver_y - $h0_dbu)} {
+        set moved $lower_pins
+        set relay_y $h0_dbu
+      } else {
+        set moved $upper_pins
+        set relay_y $h1_dbu
+      }
+      set index [llength $relays]
+      set relay [odb::dbInst_create $block $relay_master y_tap_relay_$index]
+      set relay_net [odb::dbNet_create $block y_tap_relay_net_$index]
+      foreach pin $moved {
+        $pin disconnect
+        $pin connect $relay_net
+      }
+      [$relay findITerm A] connect $net
+      [$relay findITerm Y] connect $relay_net
+      $relay setLocation [expr {$driver_x - [$relay_master getWidth] / 2}] \
+        [expr {$relay_y - [$relay_master getHeight] / 2}]
+      $relay setPlacementStatus PLACED
+      lappend relays $relay
+    }
+  }
+  puts "y tap relays: [llength $relays] ($near_upper_name and $near_lower_name)"
+  if {![llength $relays]} {
+    error "place: TOP_Y_TAP_RELAY=1 found no Y tap net that reaches both near Y tiles"
+  }
+}
+
+# X TAP RELAYS
+# The four X tiles stand in one column and their tap pins lie within 8 um, each at its tile's north edge, in H0, H1,
+# the channel above the third row and the one above the fourth. From a register in H1 each bit's Steiner tree is a
+# vertical line at the pins' x over three tiles, so every bit crossed each X tile in the same 8 um of M7 (the X tap
+# nets among the detours of run top-r9). With TOP_X_TAP_RELAY=1 each bit drives the tile pin in H1 itself and a
+# relay in each other channel at the register's x, which drives that channel's pin; the crossings then spread over
+# the column's width as the register does.
+if {$x_tap_relay} {
+  set x_column_left [lindex $column_lefts 0]
+  set x_rows {}
+  foreach inst $tiles {
+    if {[ord::dbu_to_microns [[$inst getBBox] xMin]] == $x_column_left} {
+      lappend x_rows [ord::dbu_to_microns [[$inst getBBox] yMin]]
+    }
+  }
+  set x_rows [lsort -real -unique $x_rows]
+  set x_relay_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$primary_vt]
+  set x_relays 0
+  foreach inst [dict get $groups u_xport_tap_x] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      # Tap pins by the channel that they face: the bottom of the row above, or the core's top.
+      set by_channel [dict create]
+      foreach other [$net getITerms] {
+        set owner [$other getInst]
+        if {![[$owner getMaster] isBlock] || ![string match tap_* [[$other getMTerm] getName]]} {
+          continue
+        }
+        set row_bottom [ord::dbu_to_microns [[$owner getBBox] yMin]]
+        set above [lsearch -real -sorted -bisect $x_rows $row_bottom]
+        set next_bottom [expr {$above + 1 < [llength $x_rows] ? [lindex $x_rows [expr {$above + 1}]] : $core_top}]
+        dict lappend by_channel [expr {($row_bottom + $tile_height + $next_bottom) / 2}] $other
+      }
+      if {[dict size $by_channel] < 2} {
+        continue
+      }
+      lassign [box_centre [$inst getBBox]] driver_x driver_y
+      dict for {channel_y pins} $by_channel {
+        if {abs([ord::microns_to_dbu $channel_y] - $driver_y) < [ord::microns_to_dbu 6.0]} {
+          continue
+        }
+        set relay [odb::dbInst_create $block $x_relay_master x_tap_relay_$x_relays]
+        set relay_net [odb::dbNet_create $block x_tap_relay_net_$x_relays]
+        foreach pin $pins {
+          $pin disconnect
+          $pin connect $relay_net
+        }
+        [$relay findITerm A] connect $net
+        [$relay findITerm Y] connect $relay_net
+        $relay setLocation [expr {$driver_x - [$x_relay_master getWidth] / 2}] \
+          [expr {[ord::microns_to_dbu $channel_y] - [$x_relay_master getHeight] / 2}]
+        $relay setPlacementStatus PLACED
+        incr x_relays
+      }
+    }
+  }
+  puts "x tap relays: $x_relays"
+  if {!$x_relays} {
+    error "place: TOP_X_TAP_RELAY=1 found no X tap net with pins in two channels"
+  }
+}
+
 detailed_placement
 
 # SCAN ENABLE TREE

@@ -107,7 +107,7 @@ $(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(TOP_DIR)/extract.tcl
 # the router counted 24 GB at its peak.
 # TOP_DETOUR_REPEATERS=1 puts repeaters on the first routes' detoured nets before they are routed again (run top-r8).
 TOP_DETOUR_REPEATERS ?= 0
-TOP_POST_ROUTE_LIMIT ?= 5400
+TOP_POST_ROUTE_LIMIT ?= 10800
 TOP_POST_ROUTE_MEMORY ?= 40
 $(TOP_BUILD)/post_repair.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_DIR)/post_repair.tcl $(TOP_DIR)/session.tcl \
     $(TOP_DIR)/detour_buffers.tcl $(AEQ_ROOT)/flow/common/spef_drop_nets.py
