@@ -164,7 +164,30 @@ and VDD at y = 206.94 um, the north end of the channel straps at H1 (as in
 
 Routing the whole die again took the worst setup from -389.5 to -64.6 ps
 (``top-r6``: -269.7 ps). The sizing and hold repair changed or added 117
-cells, and 300 nets go to the route among kept wires (``route_fix.tcl``).
+cells, and 300 nets went to the route among kept wires (``route_fix.tcl``).
+That route was stopped: its first pass took 42 minutes and left 684
+markers, and its first marker pass had reached 40% after another 51 minutes
+(``top-r6``'s whole stage took 75). The final database was then made from
+the die as routed again, without that repair: ``make TOP_TRIM_INPUT=post_route
+build/aeq/6_final.odb build/aeq/6_final.gds`` (``TOP_TRIM_INPUT`` is new in
+``flow/aeq/top.mk`` and ``trim.tcl``). The trim made 239 Vt swaps, 151 of
+them for slew, with its estimate::
+
+    trimmed SS: setup WNS 5.2 TNS 0.0, hold WNS 17.8 TNS 0.0
+    trimmed FF: setup WNS 177.1 TNS 0.0, hold WNS -16.6 TNS -36.3
+
+That estimate is taken before the trim drops the moves that change a
+cell's pins (the resizer's Vt move also sizes cells up), so it overstates
+what was applied. The final database (``make build/aeq/final_report_func.txt
+build/aeq/final_report_shift.txt``) reads::
+
+    func   SS  setup WNS    -62.3 ps  TNS    -1403.1 ps  hold WNS     17.8 ps  TNS        0.0 ps
+    func   FF  setup WNS    168.6 ps  TNS        0.0 ps  hold WNS    -16.6 ps  TNS      -30.1 ps
+    cells 42659 (5499.5 um2), SLVT 12.2%, physical cells 1203838
+
+so the Vt swaps alone did not mend the setup misses of the second route;
+the sizing that would have (the last repair's estimate was +2.6 ps) needs
+the route among kept wires, which did not finish.
 
 Relay trials at global route
 ----------------------------
@@ -260,3 +283,39 @@ None of the trials meets the plan's gate (no overflow, setup within
 45 ps). The last one, Y relays clear of the spine with critical nets, has
 the least overflow with the clock intact and is the next placement to
 route.
+
+Sign-off
+--------
+
+``signoff run signoff/aeq.toml --record -j 6`` on the final database, beside
+the route of the next placement (8 threads) and the own checks. Results as
+they came in (the full summary is below once the run ends)::
+
+    FAIL  parasitics   0 of 3 items passed
+            fail SS: 5 of 43066 loaded nets have no or partial parasitics (unrouted or open?):
+            clknet_4_13_0_u_tap_update_y.bcast_clk, clknet_4_10_0_clk_leaf_19, clknet_4_12_0_clk_leaf_35,
+            clknet_3_7__leaf_clk_leaf_40, clknet_2_0__leaf_clk_leaf_42
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 61 pins over; worst wire4890/A 1.457 ns (at most 0.32)
+    OPEN  slack        33 of 36 items passed
+            fail setup/func/SS: -0.06229 ns, u_tap_update_x.acc_i[114]$_SDFF_PP0_/QN to
+            u_tap_update_x.tap_data[84]$_SDFF_PP0_/D; 66 of 13783 endpoints miss, by 1.403 ns in all
+            fail hold/func/FF: -0.016629 ns, u_tap_update_x.acc_q[109]$_SDFF_PP0_/QN to
+            u_tap_update_x.tap_data[90]$_SDFF_PP0_/D; 4 of 13429 endpoints miss, by 0.0301 ns in all
+    PASS  power        4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+
+The five open clock nets are a flow fault found here. The post-route stage
+keeps the clock nets' wires (so that port skew stays as built), but the
+repair before it resized flops (``SDFHx1`` to ``SDFHx2``), whose clock pins
+then moved or changed shape; a probe of ``route.odb`` against
+``post_repair.odb`` shows the five nets' changed pins. ``post_repair.tcl``
+now removes the wires of every clock net whose pins changed, so that the
+route of the whole die routes them again. The failing setup and hold paths
+lie inside TOP's X tap update, not on the tile crossings; 61 pins are over
+the slew limit (96 in ``top-r6``).
+
+Own checks on this database (``make own-checks``): scan shift through every
+chain of both levels passes (tile 4 x 1,510 flops, top 13,359 to 13,360 and
+771), the four-state reset simulation passes on the RTL and on the top's
+netlist.

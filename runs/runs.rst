@@ -241,12 +241,12 @@ standard-cell area without the SRAMs or tiles.
    * - ``top-r9``
      - ``a780b64``
      - ``aeq``
-     - four placements to global route on ``tile-r4``'s views; the spread Y tap register (2,547 overflows, -367.0 ps) detail-routed (7 markers), extracted; post-route stages not run
-     - -389.5
-     - -2.06
-     - -50.2
+     - four placements to global route on ``tile-r4``'s views; the spread Y tap register (2,547 overflows, -367.0 ps) detail-routed (7 markers, -389.5 ps extracted), repaired, routed again (3 markers, -64.6 ps), trimmed (route among kept wires stopped) and signed off: not signed off, 5 open clock nets; seven relay trials to global route (508 to 1,008 overflows)
+     - -62.3
+     - -1.40
+     - -16.6
      - 2,547
-     - 7
-     -
-     -
+     - 3
+     - 42,659
+     - 5,500
      - ``aeq_top_r9.rst``

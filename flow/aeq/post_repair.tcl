@@ -95,4 +95,18 @@ dict for {name pins} $after {
 }
 puts "post_repair: $changed nets changed their pins"
 
+# The next stage keeps the clock nets' wires. A clock net whose pins changed or moved here (a resized flop that
+# legalization moved) loses its wire, so that the next stage routes it again: in run top-r9 five clock leaf nets
+# kept wires that no longer reached their pins, and sign-off found them open in the extracted parasitics.
+set reopened 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getSigType] eq "CLOCK" && [set wire [$net getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr reopened
+  }
+}
+puts "post_repair: wires of $reopened clock nets removed"
+
 write_db $env(TOP_BUILD)/post_repair.odb

@@ -130,11 +130,14 @@ $(TOP_BUILD)/post_fix.odb: $(TOP_BUILD)/post_eco.odb $(TOP_DIR)/route_fix.tcl
 $(TOP_BUILD)/post_fix.spef: $(TOP_BUILD)/post_fix.odb $(TOP_DIR)/extract.tcl
 	$(call top_stage,post_fix_extract,TOP_DB=$(abspath $(TOP_BUILD))/post_fix.odb TOP_SPEF=$(abspath $@),$(TOP_DIR)/extract.tcl)
 
-# Vt swaps alone on the extracted parasitics, which need no new wire.
-$(TOP_BUILD)/trim.odb: $(TOP_BUILD)/post_fix.odb $(TOP_BUILD)/post_fix.spef $(TOP_DIR)/trim.tcl $(TOP_DIR)/session.tcl \
-    $(AEQ_ROOT)/flow/common/trim_apply.tcl
-	$(call top_stage,trim,,$(TOP_DIR)/trim.tcl)
-	$(call top_stage,trim_apply,TRIM_INPUT=$(abspath $(TOP_BUILD))/post_fix.odb TRIM_SWAPS=$(abspath $(TOP_BUILD))/trim_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
+# Vt swaps alone on the extracted parasitics, which need no new wire. TOP_TRIM_INPUT=post_route trims the die as
+# routed again, without the last sizing and the route among kept wires (run top-r9, where that route's first
+# marker pass had not ended after 110 minutes).
+TOP_TRIM_INPUT ?= post_fix
+$(TOP_BUILD)/trim.odb: $(TOP_BUILD)/$(TOP_TRIM_INPUT).odb $(TOP_BUILD)/$(TOP_TRIM_INPUT).spef $(TOP_DIR)/trim.tcl \
+    $(TOP_DIR)/session.tcl $(AEQ_ROOT)/flow/common/trim_apply.tcl
+	$(call top_stage,trim,TOP_TRIM_INPUT=$(TOP_TRIM_INPUT),$(TOP_DIR)/trim.tcl)
+	$(call top_stage,trim_apply,TRIM_INPUT=$(abspath $(TOP_BUILD))/$(TOP_TRIM_INPUT).odb TRIM_SWAPS=$(abspath $(TOP_BUILD))/trim_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
 
 # The final stage starts from the trimmed database (TOP_FINAL_INPUT=route takes the first routes).
 TOP_FINAL_INPUT ?= trim

@@ -1,11 +1,13 @@
 # Last setup repair on the extracted parasitics of the repaired and routed top, by Vt swaps alone. The kit's Vt
 # flavours of a cell share its layout and pins, so no wire changes and nothing is routed again.
-set stage_input $env(TOP_BUILD)/post_fix.odb
+# TOP_TRIM_INPUT names the routed stage (post_fix, or post_route when the route among kept wires is left out).
+set trim_input [expr {[info exists env(TOP_TRIM_INPUT)] ? $env(TOP_TRIM_INPUT) : "post_fix"}]
+set stage_input $env(TOP_BUILD)/$trim_input.odb
 source $env(AEQ_ROOT)/flow/aeq/session.tcl
 set ::clock_tree_built 1
 
 foreach corner $env(ASAP7_CORNERS) {
-  read_spef -corner $corner $env(TOP_BUILD)/post_fix.spef
+  read_spef -corner $corner $env(TOP_BUILD)/$trim_input.spef
 }
 read_constraints
 report_corners "routed"

@@ -14,45 +14,43 @@ polarization, is hardened once and placed eight times, with two
 ![routed top](doc/images/aeq_routed.png)
 
 The top with its eight tiles and the carrier-recovery notch in the
-north-east, detail-routed with one router marker left (run `top-r6`). The
-routed tile (run `tile-r3`) is in `doc/images/aeq_tile_routed.png`.
+north-east, detail-routed with three router markers left (run `top-r9`).
+The routed tile (run `tile-r3`) is in `doc/images/aeq_tile_routed.png`.
 
 ## Targets and results
 
 Frozen-kit figures come from run `tile-r3` (flow `b0ee23a`, RTL `f0016b7`)
-and its sign-off run, which signed off, and from run `top-r6` (flow
-`29ee03f`, RTL `f0016b7`) and its sign-off run (`signoff run
-signoff/aeq.toml --record`, the top's row of `runs/signoff.csv`), with
-`top-r5` where named; own checks from `make own-checks` on `tile-r3` and
-`top-r6`. The tile was rebuilt from an empty build folder at `c220f42` (run
-`tile-r4`) and equals `tile-r3` in every reported figure, and signed off
-again. Updated-kit figures come from the kit-update ECO of the tile, run
-`tile-eco-r3` (scripts of `d106623`), and its sign-off run, which signed
-off; its rebuild on `tile-r4` (run `tile-eco-r4`) equals it and signed off
-again. The top's ECO has not gone past its swap stage. Bench figures come
-from the bench at the commit of this README. `runs/runs.rst` lists every
-run. The design is not signed off: the top misses hold on one endpoint,
-slew on long nets, port skew and one routing spacing rule (see Open). Runs
-`top-r7` and `top-r8` (post-route repeaters on the same placement) closed
-worse and are recorded in `runs/`; `top-r6` is the best routed top that
-reached sign-off. Its databases were in a build folder that no longer
-exists; its figures stand in `runs/aeq_top_r6.rst` and `runs/signoff.csv`.
-The top now being built is run `top-r9`, with a new placement of the Y tap
-register (see Open).
+and its sign-off run, which signed off, and from run `top-r9` (RTL
+`f0016b7`; placement and first route with the flow of `a780b64`, the
+post-route stages with that of `8ca9d86`, the final database with this
+commit's `make TOP_TRIM_INPUT=post_route build/aeq/6_final.odb`) and its
+sign-off run (`signoff run signoff/aeq.toml --record`, the top's row of
+`runs/signoff.csv`), with `top-r6` where named (`runs/aeq_top_r6.rst`; its
+databases are gone). Own checks come from `make own-checks` on `tile-r3`
+with `top-r6` or `top-r9` as named. The tile was rebuilt from an empty
+build folder at `c220f42` (run `tile-r4`) and equals `tile-r3` in every
+reported figure, and signed off again. Updated-kit figures come from the
+kit-update ECO of the tile, run `tile-eco-r3` (scripts of `d106623`), and
+its sign-off run, which signed off; its rebuild on `tile-r4` (run
+`tile-eco-r4`) equals it and signed off again. The top's ECO has not gone
+past its swap stage. Bench figures come from the bench at the commit of this
+README. `runs/runs.rst` lists every run. The design is not signed off: the
+top misses setup and hold inside its tap update, slew on long nets, port
+skew, and five clock nets are open (see Open).
 
 | target | specification | frozen kit | updated kit (ECO) | from |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile +4.8 ps setup at SS, signed off; top +7.3 ps at SS, every corner met (`top-r5`: -89.6 ps); flat timing -470.9 ps into the tiles, on tap and window nets with 1.2 ns of slew | tile +6.9 ps, signed off; top not run | `tile-r3`, `top-r6`, `tile-eco-r3` |
-| fabric clock | 400 MHz | top: hclk setup and hold met at every corner (the worst setup over both clocks is +7.3 ps) | top not run | `top-r6` sign-off `slack` |
-| hold | 8 ps uncertainty | tile +11.8 ps at FF, signed off; top -15.1 ps at FF on one endpoint (the detoured tap net into `u_xport_tap_y/q[88]`), +4.2 ps in shift mode | tile +10.9 ps at FF, signed off | `tile-r3`, `top-r6`, `tile-eco-r3` |
+| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile +4.8 ps setup at SS, signed off; top -62.3 ps at SS on 66 endpoints inside TOP's X tap update (TNS -1.40 ns; `top-r6`: +7.3 ps, every corner met); flat timing of `top-r6` -470.9 ps into the tiles, on tap and window nets with 1.2 ns of slew | tile +6.9 ps, signed off; top not run | `tile-r3`, `top-r9`, `top-r6`, `tile-eco-r3` |
+| fabric clock | 400 MHz | top: hclk setup and hold met at every corner (the misses of `top-r9` are all on clk) | top not run | `top-r9` sign-off `slack` |
+| hold | 8 ps uncertainty | tile +11.8 ps at FF, signed off; top -16.6 ps at FF on 4 endpoints inside TOP's X tap update, in both modes (`top-r6`: -15.1 ps on one detoured tap net) | tile +10.9 ps at FF, signed off | `tile-r3`, `top-r9`, `tile-eco-r3` |
 | throughput | 4 symbols per cycle | 4.0 symbols per cycle and polarization (`bench_symbols_per_cycle`) | 4 (the ECO tile's sign-off bench) | bench run `test=workload` |
 | tap update loop | at most 10 core cycles | 9, by an RTL assertion in every bench run and counted in the netlists | not measured | bench, `make check-metrics` |
-| SLVT share | at most 28% of cells | tile 0.5%, top 12.8%, whole block 1.3% | tile 0.6% | `make check-metrics`, `eco/report.tcl` |
+| SLVT share | at most 28% of cells | tile 0.5%, top 12.2% (`top-r9` final report; 12.8% in `top-r6`), whole block 1.3% (`top-r6`) | tile 0.6% | `make check-metrics`, `flow/aeq/final_report.tcl`, `eco/report.tcl` |
 | partition utilization | 54% (routed) | 54.2% routed | 65.4%: the ECO keeps the outline and the full-drive cells add 25% of cell area (`signoff/pending`) | `tile-r3`, `tile-eco-r3` |
 | top channels | at most 12 um wide | 11.880 um (H), 11.340 um (H1 east of V0), 11.928 and 12.000 um (V0, V1) | unchanged | `make check-metrics` on `top-r6` |
 | outline | bounding box at most 232,400 um2 (locked goal) | 524.016 x 437.400 um = 229,205 um2 | unchanged | sign-off `goals` |
-| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 42,043 routed | tile 77,461 (8,603 added, 3,282 removed, 49,305 resized; no banned cell) | `tile-r3`, `top-r6`, `tile-eco-r3` |
-| static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.95% on VDD and 2.16% on VSS, at tiles (`top-r5`, with a sparser mesh: 4.21%) | tile within its limit, signed off | sign-off `ir`, `top-r6` |
+| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 42,659 routed | tile 77,461 (8,603 added, 3,282 removed, 49,305 resized; no banned cell) | `tile-r3`, `top-r9`, `tile-eco-r3` |
+| static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.95% on VDD and 2.16% on VSS, at tiles, passed (`top-r9` and `top-r6`; `top-r5`, with a sparser mesh: 4.21%) | tile within its limit, signed off | sign-off `ir`, `top-r9` |
 | power | | tile 34.97 mW, whole block 304.3 mW (each tile at the figure of its own run), on the bench workload at 1.1 GHz | tile 41.3 mW | sign-off `power`, `tile-r3`, `top-r6`, `tile-eco-r3` |
 | bench coverage | 90% lines and branches | 100% and 100% | 100% and 100% | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | the same run | `signoff --only mutants` |
@@ -121,46 +119,54 @@ Closed:
 
 Open:
 
-* Not signed off. `signoff run signoff/aeq.toml --record` on `top-r6`:
-  setup is met at every corner and the static drop passes (1.95% VDD,
-  2.16% VSS); hold misses by 15.1 ps at FF on one endpoint, 96 pins are over
-  the slew limit (worst 1.20 ns), port skew is 56.7 ps (45.45 ps allowed)
-  and one M7 spacing fault is left at the end of a VDD strap. Each stands in
-  `signoff/pending` with its cause (`runs/aeq_top_r6.rst`).
-* The cause behind the timing, slew and hold misses is congestion under
-  TOP: about 140 two-pin nets between H0 and H1 (the Y tap registers, the
-  pin groups of `u_tile_y0` and `u_tile_y1` and the far column's registers,
-  x = 215 to 250 um) cannot take the crossing over `u_tile_y0` and detour
-  along H0, V1 and H1 for 360 to 690 um, and H0 and H1 between the Y
-  columns are full on M4 and M6 (88% and 85% of the tracks,
-  `scripts/analysis/channel_use.py`, `doc/floorplan.rst`). Global routing
-  left 3,539 overflows in `top-r5` and 4,430 in `top-r6`. Three post-route
-  attempts did not remove it: routing the repaired top again (`top-r6`),
-  repeaters on the detoured routes after that route (`top-r7`: their nets,
-  routed among the kept wires, detoured further, -1,851 ps) and before it
-  (`top-r8`: 93 slew pins and -204.9 ps after the route, -77.5 ps after
-  repair). The plan's gate before detailed routing (no overflow, setup
-  within 45 ps) has not been met.
-* Run `top-r9` (`runs/aeq_top_r9.rst`) found the crossing's main cause:
-  the Y tap register stood at one point 5 um east of the Y tiles' tap pins,
-  which lie within 8 um, so every tap bit crossed `u_tile_y0` on the same
-  8 um of M7. Four placements were taken to global route on the tile of
-  `tile-r4`: with each half of the register spread along its channel under
-  TOP, overflow fell from 4,089 to 2,547 and SS TNS from -19.6 to -12.8 ns
-  (worst slack unchanged at -367 ps); moving the near lower tile's
-  registers into V0 made it worse (6,811). The spread placement is now the
-  default and was detail-routed: 7 markers after 30 iterations, and on the
-  extracted routes -389.5 ps of setup at SS (TNS -2.06 ns, into the X output
-  registers and the far lower tile's window registers) and -50.2 ps of hold
-  at FF (the sample input registers), worse than `top-r5`'s first route on
-  the sparser grid (-89.6 ps, -26.7 ps). Repair buffers at the near upper
-  tile's tap pins still feed the near lower tile through the same column
-  (254 detoured nets at global route); that is the next placement fix. The
-  post-route stages, sign-off and the top's ECO have not run on `top-r9`.
-* Port skew passed in `top-r5`. In `top-r6` the post-route stage routed the
-  clock nets again and the trim made the clock root buffer SLVT; both now
-  leave the clock nets as built. Runs `top-r7` and `top-r8` kept the clock
-  nets but did not reach sign-off, so no run has yet shown the skew.
+* Not signed off. `signoff run signoff/aeq.toml --record` on `top-r9`:
+  setup misses by 62.3 ps at SS on 66 endpoints and hold by 16.6 ps at FF on
+  4 endpoints, all inside TOP's X tap update; 61 pins are over the slew
+  limit (worst 1.46 ns); port skew is 48.9 ps at SS (45.45 ps allowed); and
+  five clock leaf nets are open (`parasitics`), a flow fault that this
+  commit fixes for the next run (below). The static drop (1.95% VDD, 2.16%
+  VSS), power, grid, placement, macros, SDC, equivalence, RTL match, gate
+  simulation, crossings, bench, coverage and mutants pass; DRC, LVS and
+  the routing check had not ended at this commit. Each miss stands
+  in `signoff/pending` with its cause (`runs/aeq_top_r9.rst`). `top-r6`
+  met setup (+7.3 ps) and missed hold by 15.1 ps on one endpoint, with 96
+  slew pins and one M7 spacing fault.
+* How `top-r9` was finished: the route of the whole die again after the
+  repair on the first routes' parasitics took 134 minutes (3 markers, all
+  M7 shorts to VDD at the north end of the channel straps at H1) and read
+  -64.6 ps at SS. The last sizing and hold repair (estimate +2.6 ps and
+  +5.2 ps) needs a route among the kept wires, whose first marker pass had
+  not ended after 93 minutes; it was stopped, and the final database was
+  made from the die as routed again, trimmed by Vt swaps alone
+  (`TOP_TRIM_INPUT=post_route`, new). `make signoff` with the defaults
+  takes the route among kept wires, so it does not rebuild this database
+  as it stands.
+* The open clock nets: the post-route stage keeps the clock nets' wires,
+  but the repair before it resized flops whose clock pins then moved, so
+  five leaf nets kept wires that no longer reached their pins.
+  `flow/aeq/post_repair.tcl` now removes the wires of every clock net whose
+  pins changed; no run has used it yet.
+* The cause behind the timing, slew and hold misses of `top-r5` to
+  `top-r9` is congestion over the near upper Y tile (`u_tile_y0`), which
+  every net between H0 and H1 under TOP must cross on M7 (`top-r9`: 2,547
+  overflows at global route after spreading the Y tap register; 4,430 in
+  `top-r6`). Seven global-route trials
+  (`runs/aeq_top_r9.rst`) give each tap bit relay buffers in the other
+  row's channel at its register's x (`TOP_Y_TAP_RELAY=1`, and for the X
+  column `TOP_X_TAP_RELAY=1`) and pass the router's critical-net option
+  (`TOP_GRT_CRITICAL=10`): overflow fell to 508 to 1,008 and the worst
+  slack at global route from -367.0 to -108 to -118 ps, the rest of the
+  misses lying inside TOP's tap update. Two trials lost a clock net to a
+  detour at global route where the relays' crossings took the M7 tracks
+  beside the clock spine; the relay spread now leaves 16 um around it. The
+  Y relays with the critical-net option (681 overflows, -117.6 ps) were
+  being detail-routed at this commit (build folder only, no figure yet).
+  The defaults stay those of `top-r9` until a routed run shows the change.
+  No placement has met the plan's gate (no overflow, setup within 45 ps).
+* Port skew passed in `top-r5` (38.5 ps). `top-r9` kept the clock nets as
+  built and still reads 48.9 ps at SS at `u_port_in/q[44]` (54.5 ps TT,
+  57.3 ps FF); the sample input registers' own clock group spreads, which
+  the tree design has to balance.
 * Flat timing fails (-470.9 ps setup into the tiles at SS, on the same long
   nets, and -57.6 ps hold).
 * The clock groups spread more than 45.5 ps in the TOP, transport and
@@ -168,9 +174,10 @@ Open:
   the transport registers of `top-r6`).
 * Kit-update ECO of the top: it was started on `top-r6` (swap, a route of
   the whole top with the clock nets kept, repair, a second route), and no
-  stage of it finished before that database was lost with its build folder;
-  it runs next on the final database of `top-r9`. No figure of it stands
-  here. Each of its route stages needs a session of about 32 GB. The own checks on the ECO levels
+  stage of it finished before that database was lost with its build folder.
+  It has not run on `top-r9`: its two routes of the whole top take over two
+  hours each on this die, and they have not yet run beside the frozen
+  top's route and sign-off. No figure of it stands here. Each of its route stages needs a session of about 32 GB. The own checks on the ECO levels
   (`make own-checks-eco`) need it; on the tile alone the scan shift check
   passes. The ECO tile stands at 65.4% utilization against the
   specification's 54% (`signoff/pending`, `eco_utilization`).
