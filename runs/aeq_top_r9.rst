@@ -282,7 +282,11 @@ What the trials showed:
 None of the trials meets the plan's gate (no overflow, setup within
 45 ps). The last one, Y relays clear of the spine with critical nets, has
 the least overflow with the clock intact and is the next placement to
-route.
+route. Its detailed route (``make TOP_BUILD=build/aeq_relay5
+build/aeq_relay5/route.odb``, 8 threads) was started beside this run's
+sign-off and the flat timing check; the kernel's out-of-memory killer ended
+it after 32 minutes, at 22 GB with iteration 0 at 80% and 3,464
+violations.
 
 Sign-off
 --------
@@ -315,7 +319,27 @@ route of the whole die routes them again. The failing setup and hold paths
 lie inside TOP's X tap update, not on the tile crossings; 61 pins are over
 the slew limit (96 in ``top-r6``).
 
+Later results of the same run::
+
+    PASS  ir           2 of 2 items passed (1.95% VDD, 2.16% VSS in its logs)
+    OPEN  clocks       13 of 16 items passed
+            fail port_skew/func/SS/clk: 0.048919 ns (at most 0.04545), u_port_in/q[44]$_DFF_P_/CLK at 0.5329,
+            mean 0.484; 100 of 421 port registers over (0.05448 ns at TT, 0.057281 ns at FF)
+    OPEN  routing      3 of 6 items passed
+            fail opens: 5 of 43089 signal nets open (the five clock nets above)
+            fail shorts: 3 shorts: VDD to net5930 on M7 at 241.040 206.942 um, VDD to net2959 on M7 at
+            251.472 206.942 um, VDD to u_port_out_y/net2591 on M7 at 273.232 206.942 um
+
+Keeping the clock nets' wires did not bring port skew back to
+``top-r5``'s 38.5 ps: the sample input registers' own clock group spreads.
+
 Own checks on this database (``make own-checks``): scan shift through every
 chain of both levels passes (tile 4 x 1,510 flops, top 13,359 to 13,360 and
 771), the four-state reset simulation passes on the RTL and on the top's
-netlist.
+netlist, and flat timing with the tile of ``tile-r3`` fails::
+
+    mode   corner  setup WNS  setup TNS   hold WNS   hold TNS  (ps)  into tiles setup/hold  out of tiles setup/hold
+    func   SS         -452.0    -6326.1      -41.4    -1721.4      -452.0        3.4      -133.8      144.4
+    func   FF          -50.2      -50.2      -42.1    -3642.5       -50.2      -21.0       204.4       50.2
+    shift  SS          625.2        0.0      -43.2    -1920.5      7564.9        3.4      8957.2      144.4
+    shift  FF          764.1        0.0      -43.9    -3899.8      7758.3      -21.0      9295.4       50.2

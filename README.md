@@ -90,6 +90,10 @@ Closed:
   passed 24 checks, among them DRC, LVS, clocks (port skew and clock
   slew), grid, power, goals (the outline), placement, equivalence, RTL
   match, crossings, bench, coverage and mutants.
+* Own checks on `tile-r3` and `top-r9`: scan shift through every chain of
+  both levels (tile 4 x 1,510 flops, top 13,359 to 13,360 and 771) and the
+  four-state reset simulation on the RTL and the top's netlist pass; flat
+  timing fails (see Open).
 * Own checks on `tile-r3` and `top-r6`: scan shift through every chain of
   both levels, the four-state reset simulation and the metrics (tile
   utilization, SLVT shares, channel widths, the tap update loop) pass
@@ -159,16 +163,19 @@ Open:
   misses lying inside TOP's tap update. Two trials lost a clock net to a
   detour at global route where the relays' crossings took the M7 tracks
   beside the clock spine; the relay spread now leaves 16 um around it. The
-  Y relays with the critical-net option (681 overflows, -117.6 ps) were
-  being detail-routed at this commit (build folder only, no figure yet).
+  Y relays with the critical-net option (681 overflows, -117.6 ps) went to
+  detailed routing beside the sign-off run and the flat timing check, and
+  the kernel ended that route for want of memory after 32 minutes (22 GB,
+  iteration 0 at 80%); it runs next, on its own.
   The defaults stay those of `top-r9` until a routed run shows the change.
   No placement has met the plan's gate (no overflow, setup within 45 ps).
 * Port skew passed in `top-r5` (38.5 ps). `top-r9` kept the clock nets as
   built and still reads 48.9 ps at SS at `u_port_in/q[44]` (54.5 ps TT,
   57.3 ps FF); the sample input registers' own clock group spreads, which
   the tree design has to balance.
-* Flat timing fails (-470.9 ps setup into the tiles at SS, on the same long
-  nets, and -57.6 ps hold).
+* Flat timing fails: `top-r9` with the tile of `tile-r3` reads -452.0 ps
+  of setup into the tiles at SS, on the same long nets, and -41.4 ps of hold
+  at SS, -42.1 ps at FF (`top-r6`: -470.9 ps, -57.6 ps).
 * The clock groups spread more than 45.5 ps in the TOP, transport and
   sample input registers (`signoff/pending`, `clock_groups`; 100.2 ps in
   the transport registers of `top-r6`).
