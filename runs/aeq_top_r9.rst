@@ -343,3 +343,11 @@ netlist, and flat timing with the tile of ``tile-r3`` fails::
     func   FF          -50.2      -50.2      -42.1    -3642.5       -50.2      -21.0       204.4       50.2
     shift  SS          625.2        0.0      -43.2    -1920.5      7564.9        3.4      8957.2      144.4
     shift  FF          764.1        0.0      -43.9    -3899.8      7758.3      -21.0      9295.4       50.2
+
+The metrics check passes (tile utilization 54.2%; SLVT 0.5% of the tile,
+12.2% of the top's 42,659 cells, 1.3% of the whole block's 619,779; every
+channel within 12 um; the tap update loop at 9 cycles), and the clock group
+check fails::
+
+    FAIL clock-groups 6 group skews over 45.5 ps: port u_port_in 75.8 ps at SS, port u_port_in 72.9 ps at FF,
+    top 68.5 ps at SS, top 80.9 ps at FF, transport 84.8 ps at SS, transport 81.3 ps at FF

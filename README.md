@@ -45,9 +45,9 @@ skew, and five clock nets are open (see Open).
 | hold | 8 ps uncertainty | tile +11.8 ps at FF, signed off; top -16.6 ps at FF on 4 endpoints inside TOP's X tap update, in both modes (`top-r6`: -15.1 ps on one detoured tap net) | tile +10.9 ps at FF, signed off | `tile-r3`, `top-r9`, `tile-eco-r3` |
 | throughput | 4 symbols per cycle | 4.0 symbols per cycle and polarization (`bench_symbols_per_cycle`) | 4 (the ECO tile's sign-off bench) | bench run `test=workload` |
 | tap update loop | at most 10 core cycles | 9, by an RTL assertion in every bench run and counted in the netlists | not measured | bench, `make check-metrics` |
-| SLVT share | at most 28% of cells | tile 0.5%, top 12.2% (`top-r9` final report; 12.8% in `top-r6`), whole block 1.3% (`top-r6`) | tile 0.6% | `make check-metrics`, `flow/aeq/final_report.tcl`, `eco/report.tcl` |
+| SLVT share | at most 28% of cells | tile 0.5%, top 12.2%, whole block 1.3% (`top-r9`; 12.8% top in `top-r6`) | tile 0.6% | `make check-metrics`, `eco/report.tcl` |
 | partition utilization | 54% (routed) | 54.2% routed | 65.4%: the ECO keeps the outline and the full-drive cells add 25% of cell area (`signoff/pending`) | `tile-r3`, `tile-eco-r3` |
-| top channels | at most 12 um wide | 11.880 um (H), 11.340 um (H1 east of V0), 11.928 and 12.000 um (V0, V1) | unchanged | `make check-metrics` on `top-r6` |
+| top channels | at most 12 um wide | 11.880 um (H), 11.340 um (H1 east of V0), 11.928 and 12.000 um (V0, V1) | unchanged | `make check-metrics` on `top-r9` |
 | outline | bounding box at most 232,400 um2 (locked goal) | 524.016 x 437.400 um = 229,205 um2 | unchanged | sign-off `goals` |
 | size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 42,659 routed | tile 77,461 (8,603 added, 3,282 removed, 49,305 resized; no banned cell) | `tile-r3`, `top-r9`, `tile-eco-r3` |
 | static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.95% on VDD and 2.16% on VSS, at tiles, passed (`top-r9` and `top-r6`; `top-r5`, with a sparser mesh: 4.21%) | tile within its limit, signed off | sign-off `ir`, `top-r9` |
@@ -92,8 +92,10 @@ Closed:
   match, crossings, bench, coverage and mutants.
 * Own checks on `tile-r3` and `top-r9`: scan shift through every chain of
   both levels (tile 4 x 1,510 flops, top 13,359 to 13,360 and 771) and the
-  four-state reset simulation on the RTL and the top's netlist pass; flat
-  timing fails (see Open).
+  four-state reset simulation on the RTL and the top's netlist, and the
+  metrics (tile utilization 54.2%, SLVT 0.5% tile, 12.2% top, 1.3% whole
+  block, channel widths, the tap update loop at 9 cycles) pass; flat timing
+  and the clock groups fail (see Open).
 * Own checks on `tile-r3` and `top-r6`: scan shift through every chain of
   both levels, the four-state reset simulation and the metrics (tile
   utilization, SLVT shares, channel widths, the tap update loop) pass
@@ -177,8 +179,10 @@ Open:
   of setup into the tiles at SS, on the same long nets, and -41.4 ps of hold
   at SS, -42.1 ps at FF (`top-r6`: -470.9 ps, -57.6 ps).
 * The clock groups spread more than 45.5 ps in the TOP, transport and
-  sample input registers (`signoff/pending`, `clock_groups`; 100.2 ps in
-  the transport registers of `top-r6`).
+  sample input registers (`signoff/pending`, `clock_groups`): in `top-r9`
+  75.8 ps (SS) and 72.9 ps (FF) in `u_port_in`, 68.5 and 80.9 ps in TOP,
+  84.8 and 81.3 ps in the transport registers (100.2 ps in the transport
+  registers of `top-r6`).
 * Kit-update ECO of the top: it was started on `top-r6` (swap, a route of
   the whole top with the clock nets kept, repair, a second route), and no
   stage of it finished before that database was lost with its build folder.
