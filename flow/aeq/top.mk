@@ -27,7 +27,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   TOP_RTL="$(TOP_RTL)" \
   TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
   DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)"
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 
 # A stage runs in its own OpenROAD session, logs to build/aeq/logs and records its wall time.
 define top_stage
@@ -69,9 +69,15 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_DIR)/floorplan.tcl $(TO
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(TOP_DIR)/pdn.tcl $(TOP_DIR)/pdn_grid.tcl
 	$(call top_stage,pdn,,$(TOP_DIR)/pdn.tcl)
 
+# Each Y tap bit reaches the near tile of the other row through a relay buffer (place.tcl), and the global router
+# takes the worst 10% of nets by slack first (grt.tcl): at global route that placement left 681 overflows and
+# -117.6 ps against 2,547 and -367.0 ps without (trials of run top-r9, runs/aeq_top_r9.rst).
+TOP_Y_TAP_RELAY ?= 1
+TOP_X_TAP_RELAY ?= 0
+TOP_GRT_CRITICAL ?= 10
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb $(TOP_DIR)/place.tcl $(AEQ_ROOT)/constraints/aeq_func.sdc \
     $(AEQ_ROOT)/constraints/aeq_flow.sdc
-	$(call top_stage,place,,$(TOP_DIR)/place.tcl)
+	$(call top_stage,place,TOP_Y_TAP_RELAY=$(TOP_Y_TAP_RELAY) TOP_X_TAP_RELAY=$(TOP_X_TAP_RELAY),$(TOP_DIR)/place.tcl)
 
 $(TOP_BUILD)/place_repair.odb: $(TOP_BUILD)/place.odb $(TOP_DIR)/place_repair.tcl
 	$(call top_stage,place_repair,,$(TOP_DIR)/place_repair.tcl)
@@ -89,7 +95,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/scan.odb $(TOP_BUILD)/track_budget.txt $(TOP_
 	$(call top_stage,cts,,$(TOP_DIR)/cts.tcl)
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_DIR)/grt.tcl $(TOP_DIR)/tile_edges.tcl
-	$(call top_stage,grt,,$(TOP_DIR)/grt.tcl)
+	$(call top_stage,grt,TOP_GRT_CRITICAL=$(TOP_GRT_CRITICAL),$(TOP_DIR)/grt.tcl)
 
 # The detailed router stops after 30 iterations, so that a run with markers left still ends, and the markers then
 # stand in route_drc.rpt and in sign-off's drc check.

@@ -32,6 +32,7 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set original $masters
 set before [pin_boxes $block]
 # The global router's callbacks on a cell swap crash unless it is set up for incremental work. It is never ended,
 # since no net changes.
@@ -67,5 +68,15 @@ dict for {name master} $swap_list {
   puts $swaps [list $name $master]
 }
 close $swaps
+# The session's cells are set to what trim_apply.tcl will make of them (the size-ups undone, the slew swaps made),
+# so that the estimate is that of the swaps applied. Run top-r9 printed +5.2 ps here with the size-ups still in,
+# and its final database read -62.3 ps.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set target [expr {[dict exists $swap_list $name] ? [dict get $swap_list $name] : [dict get $original $name]}]
+  if {[[$inst getMaster] getName] ne $target} {
+    $inst swapMaster [[ord::get_db] findMaster $target]
+  }
+}
 report_corners "trimmed"
 puts "trim: $swapped Vt swaps"
