@@ -154,6 +154,18 @@ standard-cell area without the SRAMs or tiles.
      - 72,140
      - 7,174
      - ``aeq_tile_r4.rst``
+   * - ``tile-r5``
+     - ``02a2766``
+     - ``aeq_tile``
+     - ``tile-r4`` rebuilt on a replaced machine from an empty build folder: routed, GDS, sign-off (SIGNOFF PASS, same figures)
+     - +5.0
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 72,140
+     - 7,174
+     - ``aeq_tile_r5.rst``
    * - ``top-r4``
      - ``97d16eb``
      - ``aeq``
@@ -250,3 +262,15 @@ standard-cell area without the SRAMs or tiles.
      - 42,659
      - 5,500
      - ``aeq_top_r9.rst``
+   * - ``top-r10``
+     - ``37dd2f6``
+     - ``aeq``
+     - Y tap relays and critical nets (defaults now) on ``tile-r5``'s views: global route repeats trial ``relay5`` (681 overflows); detailed route running
+     - -117.6
+     - -24.92
+     - -21.4
+     - 681
+     -
+     -
+     -
+     - ``aeq_top_r10.rst``

@@ -28,8 +28,11 @@ sign-off run (`signoff run signoff/aeq.toml --record`, the top's row of
 `runs/signoff.csv`), with `top-r6` where named (`runs/aeq_top_r6.rst`; its
 databases are gone). Own checks come from `make own-checks` on `tile-r3`
 with `top-r6` or `top-r9` as named. The tile was rebuilt from an empty
-build folder at `c220f42` (run `tile-r4`) and equals `tile-r3` in every
-reported figure, and signed off again. Updated-kit figures come from the
+build folder at `c220f42` (run `tile-r4`) and again on a replaced machine
+at `02a2766` (run `tile-r5`, `runs/aeq_tile_r5.rst`); both equal `tile-r3`
+in every reported figure and signed off again. The databases of `top-r9`
+were lost with that machine's build folder; its figures stand from its
+records. Updated-kit figures come from the
 kit-update ECO of the tile, run `tile-eco-r3` (scripts of `d106623`), and
 its sign-off run, which signed off; its rebuild on `tile-r4` (run
 `tile-eco-r4`) equals it and signed off again. The top's ECO has not gone
@@ -169,7 +172,11 @@ Open:
   detailed routing beside the sign-off run and the flat timing check, and
   the kernel ended that route for want of memory after 32 minutes (22 GB,
   iteration 0 at 80%); it runs next, on its own.
-  The defaults stay those of `top-r9` until a routed run shows the change.
+  These two switches are the flow's defaults since `37dd2f6`: run
+  `top-r10` (`runs/aeq_top_r10.rst`) repeats that trial's global route
+  exactly (681 overflows, -117.6 ps at SS, hold -21.4 ps at FF), and its
+  detailed route had not ended at this README's commit, so no routed
+  figure of the relay placement stands yet.
   No placement has met the plan's gate (no overflow, setup within 45 ps).
 * Port skew passed in `top-r5` (38.5 ps). `top-r9` kept the clock nets as
   built and still reads 48.9 ps at SS at `u_port_in/q[44]` (54.5 ps TT,
