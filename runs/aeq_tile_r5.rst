@@ -44,3 +44,15 @@ Continuous integration
 ``.ci/run`` on a fresh clone of ``02a2766`` with an empty HOME and
 ``CI_CORES=6``, beside the tile's flow: ``ci: 8 passed, 0 failed``, the bench
 with its mutants in 740 s.
+
+Kit-update ECO on this tile
+---------------------------
+
+Run ``tile-eco-r5``: ``make ECO_THREADS=4 kit-update tile-eco tile-eco-views``
+on ``tile-r5``'s databases (4 threads, against 8 in ``tile-eco-r4``), beside
+the top's runs, then ``signoff run signoff/aeq_tile_eco.toml --record -j 4``.
+Its trim report reads SS setup +6.9 ps and FF hold +11.0 ps; sign-off
+printed the figures of ``tile-eco-r3`` (setup_slack_ns=0.006952,
+hold_slack_ns=0.010909, cell_area_um2=8955.1, power_mw=41.275) and
+``SIGNOFF PASS aeq_tile_eco: 29 passed``. Wall times: swap 77 s, routes
+1,282 s, 1,399 s and 1,514 s, trim 52 s, final 23 s; sign-off 21 minutes.

@@ -166,6 +166,18 @@ standard-cell area without the SRAMs or tiles.
      - 72,140
      - 7,174
      - ``aeq_tile_r5.rst``
+   * - ``tile-eco-r5``
+     - ``02a2766``
+     - ``aeq_tile``
+     - kit-update ECO of ``tile-r5`` on 4 threads: routed, trimmed, GDS, sign-off (SIGNOFF PASS, the figures of ``tile-eco-r3``)
+     - +6.9
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 77,461
+     - 8,955
+     - ``aeq_tile_r5.rst``
    * - ``top-r4``
      - ``97d16eb``
      - ``aeq``
