@@ -277,7 +277,7 @@ standard-cell area without the SRAMs or tiles.
    * - ``top-r10``
      - ``37dd2f6``
      - ``aeq``
-     - Y tap relays and critical nets (defaults now) on ``tile-r5``'s views: global route repeats trial ``relay5`` (681 overflows); detailed route running
+     - Y tap relays and critical nets (defaults now) on ``tile-r5``'s views: global route repeats trial ``relay5`` (681 overflows); its detailed route was lost with that machine, unfinished
      - -117.6
      - -24.92
      - -21.4
@@ -286,3 +286,27 @@ standard-cell area without the SRAMs or tiles.
      -
      -
      - ``aeq_top_r10.rst``
+   * - ``tile-r6``
+     - ``24aba70``
+     - ``aeq_tile``
+     - rebuilt again on a replaced machine (75 minutes to GDS): the figures of ``tile-r3``; no sign-off run
+     - +5.0
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 72,140
+     - 7,174
+     - ``aeq_top_r11.rst``
+   * - ``top-r11``
+     - ``24aba70``
+     - ``aeq``
+     - ``top-r10`` rebuilt on ``tile-r6``'s views; first detailed route (14 threads, 7 M7 markers), trim and final from it (``TOP_TRIM_INPUT=route``), sign-off without DRC ended
+     - -163.7
+     - -0.20
+     - -28.5
+     - 681
+     - 7
+     - 41,932
+     - 5,430
+     - ``aeq_top_r11.rst``

@@ -24,6 +24,9 @@ foreach inst [$block getInsts] {
 # The global router's callbacks on a cell change crash unless it is set up for incremental work. Its routes are
 # not used: the changed nets get guides from CUGR in route_fix.tcl.
 global_route -start_incremental
+# Slew and load first: a net that the router took round a detour (run top-r11: 119 fF and 2.1 ns of slew into a
+# tile's tap pin, -163.7 ps) needs a buffer, which sizing alone does not give.
+repair_design
 repair_timing -setup -setup_margin 5 -sequence vt_swap,sizeup -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 1
 report_corners "repaired"

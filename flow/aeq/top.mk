@@ -127,11 +127,15 @@ $(TOP_BUILD)/post_route.spef: $(TOP_BUILD)/post_route.odb $(TOP_DIR)/extract.tcl
 
 # Sizing and hold repair on the extracted parasitics of the new routes, then a route of the changed nets among the
 # kept wires, which also clears the router's last markers.
-$(TOP_BUILD)/post_eco.odb: $(TOP_BUILD)/post_route.odb $(TOP_BUILD)/post_route.spef $(TOP_DIR)/post_eco.tcl
-	$(call top_stage,post_eco,POST_ECO_INPUT=post_route,$(TOP_DIR)/post_eco.tcl)
+# TOP_POST_ECO_INPUT=route takes this repair and the route among kept wires straight from the first routes, without
+# the second route of the whole die (run top-r11, whose first route left 3 setup endpoints and the sample input
+# registers' hold to mend).
+TOP_POST_ECO_INPUT ?= post_route
+$(TOP_BUILD)/post_eco.odb: $(TOP_BUILD)/$(TOP_POST_ECO_INPUT).odb $(TOP_BUILD)/$(TOP_POST_ECO_INPUT).spef $(TOP_DIR)/post_eco.tcl
+	$(call top_stage,post_eco,POST_ECO_INPUT=$(TOP_POST_ECO_INPUT),$(TOP_DIR)/post_eco.tcl)
 
 $(TOP_BUILD)/post_fix.odb: $(TOP_BUILD)/post_eco.odb $(TOP_DIR)/route_fix.tcl
-	$(call top_stage,route_fix,ROUTE_FIX_INPUT=post_eco ROUTE_FIX_OUTPUT=post_fix ROUTE_FIX_MARKERS=$(abspath $(TOP_BUILD))/post_route_drc.rpt,$(TOP_DIR)/route_fix.tcl)
+	$(call top_stage,route_fix,ROUTE_FIX_INPUT=post_eco ROUTE_FIX_OUTPUT=post_fix ROUTE_FIX_MARKERS=$(abspath $(TOP_BUILD))/$(TOP_POST_ECO_INPUT)_drc.rpt,$(TOP_DIR)/route_fix.tcl)
 
 $(TOP_BUILD)/post_fix.spef: $(TOP_BUILD)/post_fix.odb $(TOP_DIR)/extract.tcl
 	$(call top_stage,post_fix_extract,TOP_DB=$(abspath $(TOP_BUILD))/post_fix.odb TOP_SPEF=$(abspath $@),$(TOP_DIR)/extract.tcl)

@@ -14,7 +14,7 @@ polarization, is hardened once and placed eight times, with two
 ![routed top](doc/images/aeq_routed.png)
 
 The top with its eight tiles and the carrier-recovery notch in the
-north-east, detail-routed with three router markers left (run `top-r9`).
+north-east, detail-routed with seven router markers left (run `top-r11`).
 The routed tile (run `tile-r3`) is in `doc/images/aeq_tile_routed.png`.
 
 ## Targets and results
@@ -32,7 +32,12 @@ build folder at `c220f42` (run `tile-r4`) and again on a replaced machine
 at `02a2766` (run `tile-r5`, `runs/aeq_tile_r5.rst`); both equal `tile-r3`
 in every reported figure and signed off again. The databases of `top-r9`
 were lost with that machine's build folder; its figures stand from its
-records. Updated-kit figures come from the
+records. Run `top-r11` (`runs/aeq_top_r11.rst`) rebuilt the whole design
+on another replaced machine at `24aba70` (the tile as run `tile-r6`, equal
+to `tile-r3`), took the top's final database from its first detailed route
+(`make TOP_TRIM_INPUT=route top-final`), and ran `signoff run
+signoff/aeq.toml --record -j 6` and `make own-checks` on it; the top's
+figures below are that run's where it is named. Updated-kit figures come from the
 kit-update ECO of the tile, run `tile-eco-r3` (scripts of `d106623`), and
 its sign-off run, which signed off; its rebuild on `tile-r4` (run
 `tile-eco-r4`) equals it and signed off again. The top's ECO has not gone
@@ -43,17 +48,17 @@ skew, and five clock nets are open (see Open).
 
 | target | specification | frozen kit | updated kit (ECO) | from |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile +4.8 ps setup at SS, signed off; top -62.3 ps at SS on 66 endpoints inside TOP's X tap update (TNS -1.40 ns; `top-r6`: +7.3 ps, every corner met); flat timing of `top-r6` -470.9 ps into the tiles, on tap and window nets with 1.2 ns of slew | tile +6.9 ps, signed off; top not run | `tile-r3`, `top-r9`, `top-r6`, `tile-eco-r3` |
-| fabric clock | 400 MHz | top: hclk setup and hold met at every corner (the misses of `top-r9` are all on clk) | top not run | `top-r9` sign-off `slack` |
-| hold | 8 ps uncertainty | tile +11.8 ps at FF, signed off; top -16.6 ps at FF on 4 endpoints inside TOP's X tap update, in both modes (`top-r6`: -15.1 ps on one detoured tap net) | tile +10.9 ps at FF, signed off | `tile-r3`, `top-r9`, `tile-eco-r3` |
+| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile +4.8 ps setup at SS, signed off; top -163.7 ps at SS on 3 endpoints, the worst over one detoured tap net with 2.1 ns of slew (TNS -0.20 ns; `top-r9`: -62.3 ps on 66 endpoints; `top-r6`: +7.3 ps); flat timing of `top-r11` -748.7 ps into the tiles on that net | tile +6.9 ps, signed off; top not run | `tile-r3`, `top-r11`, `top-r9`, `top-r6`, `tile-eco-r3` |
+| fabric clock | 400 MHz | top: hclk setup and hold met at every corner (the misses of `top-r11` and `top-r9` are all on clk) | top not run | `top-r11` sign-off `slack` |
+| hold | 8 ps uncertainty | tile +11.8 ps at FF, signed off; top -28.5 ps at FF on 216 endpoints at the sample input registers, and -8.1 ps at SS on one, in both modes (`top-r9`: -16.6 ps on 4; `top-r6`: -15.1 ps on one) | tile +10.9 ps at FF, signed off | `tile-r3`, `top-r11`, `tile-eco-r3` |
 | throughput | 4 symbols per cycle | 4.0 symbols per cycle and polarization (`bench_symbols_per_cycle`) | 4 (the ECO tile's sign-off bench) | bench run `test=workload` |
 | tap update loop | at most 10 core cycles | 9, by an RTL assertion in every bench run and counted in the netlists | not measured | bench, `make check-metrics` |
-| SLVT share | at most 28% of cells | tile 0.5%, top 12.2%, whole block 1.3% (`top-r9`; 12.8% top in `top-r6`) | tile 0.6% | `make check-metrics`, `eco/report.tcl` |
+| SLVT share | at most 28% of cells | tile 0.5%, top 21.1%, whole block 1.9% (`top-r11`, 1,087 Vt swaps from its first route; 12.2% and 1.3% in `top-r9`) | tile 0.6% | `make check-metrics`, `eco/report.tcl` |
 | partition utilization | 54% (routed) | 54.2% routed | 65.4%: the ECO keeps the outline and the full-drive cells add 25% of cell area (`signoff/pending`) | `tile-r3`, `tile-eco-r3` |
 | top channels | at most 12 um wide | 11.880 um (H), 11.340 um (H1 east of V0), 11.928 and 12.000 um (V0, V1) | unchanged | `make check-metrics` on `top-r9` |
 | outline | bounding box at most 232,400 um2 (locked goal) | 524.016 x 437.400 um = 229,205 um2 | unchanged | sign-off `goals` |
-| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 42,659 routed | tile 77,461 (8,603 added, 3,282 removed, 49,305 resized; no banned cell) | `tile-r3`, `top-r9`, `tile-eco-r3` |
-| static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.95% on VDD and 2.16% on VSS, at tiles, passed (`top-r9` and `top-r6`; `top-r5`, with a sparser mesh: 4.21%) | tile within its limit, signed off | sign-off `ir`, `top-r9` |
+| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 41,932 routed (`top-r11`; 42,659 in `top-r9`) | tile 77,461 (8,603 added, 3,282 removed, 49,305 resized; no banned cell) | `tile-r3`, `top-r9`, `tile-eco-r3` |
+| static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.75% on VDD and 1.92% on VSS, passed (`top-r11`; 1.95% and 2.16% in `top-r9` and `top-r6`; `top-r5`, with a sparser mesh: 4.21%) | tile within its limit, signed off | sign-off `ir`, `top-r9` |
 | power | | tile 34.97 mW, whole block 304.3 mW (each tile at the figure of its own run), on the bench workload at 1.1 GHz | tile 41.3 mW | sign-off `power`, `tile-r3`, `top-r6`, `tile-eco-r3` |
 | bench coverage | 90% lines and branches | 100% and 100% | 100% and 100% | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | the same run | `signoff --only mutants` |
@@ -128,18 +133,34 @@ Closed:
 
 Open:
 
-* Not signed off. `signoff run signoff/aeq.toml --record` on `top-r9`:
-  setup misses by 62.3 ps at SS on 66 endpoints and hold by 16.6 ps at FF on
-  4 endpoints, all inside TOP's X tap update; 61 pins are over the slew
-  limit (worst 1.46 ns); port skew is 48.9 ps at SS (45.45 ps allowed); and
-  five clock leaf nets are open (`parasitics`), a flow fault that this
-  commit fixes for the next run (below). The static drop (1.95% VDD, 2.16%
-  VSS), power, grid, placement, macros, SDC, equivalence, RTL match, gate
-  simulation, crossings, bench, coverage and mutants pass; DRC, LVS and
-  the routing check had not ended at this commit. Each miss stands
-  in `signoff/pending` with its cause (`runs/aeq_top_r9.rst`). `top-r6`
-  met setup (+7.3 ps) and missed hold by 15.1 ps on one endpoint, with 96
-  slew pins and one M7 spacing fault.
+* Not signed off. `signoff run signoff/aeq.toml --record -j 6` on
+  `top-r11` (final database from the first detailed route, trimmed by Vt
+  swaps): setup misses by 163.7 ps at SS on 3 endpoints (one detoured tap
+  net into `u_tile_x0`, 119 fF and 2.1 ns of slew) and hold by 28.5 ps at FF
+  on 216 endpoints (the sample input registers, from `in_data`); 44 pins are
+  over the slew limit (worst 1.18 ns, at a Y tap relay's input); port skew
+  is 48.75 ps at FF (met at SS and TT); and the route left 7 M7 markers to
+  VDD at y = 206.94 um, which LVS reads as one short (VDD to three nets).
+  Lock, size, design, structure, bench, equivalence, coverage, crossings,
+  gate simulation, RTL match, mutants, placement, grid, power, static drop
+  (1.75% VDD, 1.92% VSS), corners, macros, exceptions and SDC pass. The
+  parasitics check's own items pass (the five open clock nets of `top-r9`
+  are gone); it reads FAIL only because its pending row had nothing left to
+  fail, and that row is now removed. The top's DRC runs
+  in 467 windows and takes about four hours on this machine; it had not
+  ended at this README's commit, so no DRC figure of the top stands. Each
+  miss stands in `signoff/pending` with its cause
+  (`runs/aeq_top_r11.rst`).
+* Why `top-r11` stops at its first route: on a machine of this speed, the
+  post-route stages of `top-r9` (repair, a second route of the whole die,
+  sizing and the route among kept wires) take over four hours and do not
+  fit in one session with the sign-off. The flow now takes the last repair
+  straight from the first route (`make TOP_POST_ECO_INPUT=route
+  build/aeq/post_fix.odb`, then `make TOP_POST_ECO_INPUT=route top-final`),
+  and that repair now buffers for slew first; on `top-r11` it estimates
+  +2.9 ps at SS and -7.4 ps of hold at FF, with 3,766 nets to route among
+  the kept wires. That route was running at this README's commit; no
+  figure of its result stands.
 * How `top-r9` was finished: the route of the whole die again after the
   repair on the first routes' parasitics took 134 minutes (3 markers, all
   M7 shorts to VDD at the north end of the channel straps at H1) and read
@@ -150,11 +171,11 @@ Open:
   (`TOP_TRIM_INPUT=post_route`, new). `make signoff` with the defaults
   takes the route among kept wires, so it does not rebuild this database
   as it stands.
-* The open clock nets: the post-route stage keeps the clock nets' wires,
-  but the repair before it resized flops whose clock pins then moved, so
-  five leaf nets kept wires that no longer reached their pins.
-  `flow/aeq/post_repair.tcl` now removes the wires of every clock net whose
-  pins changed; no run has used it yet.
+* The open clock nets of `top-r9`: its post-route stage kept the clock
+  nets' wires, but the repair before it resized flops whose clock pins then
+  moved. `flow/aeq/post_repair.tcl` now removes the wires of every clock
+  net whose pins changed; `top-r11` has no repair between routes and no
+  open net, so that fix has still not run.
 * The cause behind the timing, slew and hold misses of `top-r5` to
   `top-r9` is congestion over the near upper Y tile (`u_tile_y0`), which
   every net between H0 and H1 under TOP must cross on M7 (`top-r9`: 2,547
@@ -178,18 +199,19 @@ Open:
   detailed route had not ended at this README's commit, so no routed
   figure of the relay placement stands yet.
   No placement has met the plan's gate (no overflow, setup within 45 ps).
-* Port skew passed in `top-r5` (38.5 ps). `top-r9` kept the clock nets as
-  built and still reads 48.9 ps at SS at `u_port_in/q[44]` (54.5 ps TT,
-  57.3 ps FF); the sample input registers' own clock group spreads, which
-  the tree design has to balance.
-* Flat timing fails: `top-r9` with the tile of `tile-r3` reads -452.0 ps
-  of setup into the tiles at SS, on the same long nets, and -41.4 ps of hold
-  at SS, -42.1 ps at FF (`top-r6`: -470.9 ps, -57.6 ps).
+* Port skew passed in `top-r5` (38.5 ps). `top-r11` reads 48.75 ps at FF
+  (`u_port_in/q[44]`, 100 of 421 port registers over) and meets it at SS
+  and TT (`top-r9`: 48.9 ps at SS, 57.3 ps at FF); the sample input
+  registers' own clock group spreads, which the tree design has to balance.
+* Flat timing fails: `top-r11` with the tile of `tile-r6` reads -748.7 ps
+  of setup into the tiles at SS, on the detoured tap net, and -51.8 ps of
+  hold at SS, -48.5 ps at FF (-53.3 ps in shift) (`top-r9`: -452.0 ps,
+  -42.1 ps; `top-r6`: -470.9 ps, -57.6 ps).
 * The clock groups spread more than 45.5 ps in the TOP, transport and
-  sample input registers (`signoff/pending`, `clock_groups`): in `top-r9`
-  75.8 ps (SS) and 72.9 ps (FF) in `u_port_in`, 68.5 and 80.9 ps in TOP,
-  84.8 and 81.3 ps in the transport registers (100.2 ps in the transport
-  registers of `top-r6`).
+  sample input registers (`signoff/pending`, `clock_groups`): in `top-r11`
+  46.9 ps (SS) and 57.0 ps (FF) in `u_port_in`, 86.3 and 94.6 ps in TOP,
+  94.9 and 90.3 ps in the transport registers (`top-r9`: 75.8/72.9,
+  68.5/80.9, 84.8/81.3 ps).
 * Kit-update ECO of the top: it was started on `top-r6` (swap, a route of
   the whole top with the clock nets kept, repair, a second route), and no
   stage of it finished before that database was lost with its build folder.
