@@ -100,16 +100,29 @@ Sign-off
     OPEN  clocks       port skew 48.75 ps at FF (100 of 421 port registers); met at SS and TT
     OPEN  routing      6 M7 shorts and 1 M7 spacing fault to VDD at y = 206.94 um
 
-The static drop is 1.75% on VDD and 1.92% on VSS (2.25% allowed), with the
-top's own 24.8 mW. The five open clock nets of ``top-r9`` are gone: this run
+The static drop reads 1.75% on VDD and 1.92% on VSS (2.25% allowed), with
+the top's own 24.8 mW (see below: the tiles' power is not in it). The five open clock nets of ``top-r9`` are gone: this run
 has no repair between its routes, so no clock pin moved, and ``parasitics``
 passes; its pending row is removed. The worst slew pins are now the inputs
 of the Y tap relays (1.18 ns and 1.04 ns), on the long runs from the Y tap
 register to the relays.
 
-DRC: the deck runs in 467 windows, 6 at a time; 153 had ended after about
-75 minutes, so the whole check takes about four hours on this machine and
-had not ended at this record's commit. No DRC figure of the top stands.
+DRC ran on 467 of the die's 2,332 windows, 6 at a time, in 8,997 s, and
+fails on one rule: 10 markers of M7.AUX.3 ('M7 may not bend') at
+y = 206.94 um, the places of the router's markers (the other items pass).
+The run ends::
+
+    SIGNOFF FAIL aeq (not signed off): 21 passed; failed: drc, lvs, parasitics,
+    levels; open: routing, slack, clocks, electrical
+
+``levels`` fails because no sign-off run of the tile had judged its GDS in
+this build folder (the tile's sign-off was left out this session, since
+``tile-r5``'s stands for the same database). For the same reason the power
+and the drop above count the top's own cells only: with the tile's run in
+place, the top counts each tile at its own run's power (304.3 mW for the
+whole block in ``top-r9``), so the 1.75% and 1.92% understate the drop and
+are not a figure of the whole block. ``runs/signoff.csv`` was renewed by
+``--record`` from this run, and its ``power_mw`` (24.8) is the top's own.
 
 Own checks
 ----------

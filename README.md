@@ -58,7 +58,7 @@ skew, and five clock nets are open (see Open).
 | top channels | at most 12 um wide | 11.880 um (H), 11.340 um (H1 east of V0), 11.928 and 12.000 um (V0, V1) | unchanged | `make check-metrics` on `top-r9` |
 | outline | bounding box at most 232,400 um2 (locked goal) | 524.016 x 437.400 um = 229,205 um2 | unchanged | sign-off `goals` |
 | size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 41,932 routed (`top-r11`; 42,659 in `top-r9`) | tile 77,461 (8,603 added, 3,282 removed, 49,305 resized; no banned cell) | `tile-r3`, `top-r9`, `tile-eco-r3` |
-| static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.75% on VDD and 1.92% on VSS, passed (`top-r11`; 1.95% and 2.16% in `top-r9` and `top-r6`; `top-r5`, with a sparser mesh: 4.21%) | tile within its limit, signed off | sign-off `ir`, `top-r9` |
+| static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.95% on VDD and 2.16% on VSS, at tiles, passed (`top-r9` and `top-r6`; `top-r11` read 1.75% and 1.92% without the tiles' power, since no tile sign-off run was in its build folder; `top-r5`, with a sparser mesh: 4.21%) | tile within its limit, signed off | sign-off `ir`, `top-r9` |
 | power | | tile 34.97 mW, whole block 304.3 mW (each tile at the figure of its own run), on the bench workload at 1.1 GHz | tile 41.3 mW | sign-off `power`, `tile-r3`, `top-r6`, `tile-eco-r3` |
 | bench coverage | 90% lines and branches | 100% and 100% | 100% and 100% | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | the same run | `signoff --only mutants` |
@@ -143,12 +143,16 @@ Open:
   VDD at y = 206.94 um, which LVS reads as one short (VDD to three nets).
   Lock, size, design, structure, bench, equivalence, coverage, crossings,
   gate simulation, RTL match, mutants, placement, grid, power, static drop
-  (1.75% VDD, 1.92% VSS), corners, macros, exceptions and SDC pass. The
+  (1.75% VDD, 1.92% VSS), corners, macros, exceptions and SDC pass
+  (power and drop without the tiles' power, since no tile sign-off run was
+  in the build folder; `levels` fails for the same reason). DRC ran on 467
+  of 2,332 windows in 8,997 s and fails on 10 M7.AUX.3 markers ('M7 may
+  not bend') at the router's markers at y = 206.94 um. The
   parasitics check's own items pass (the five open clock nets of `top-r9`
   are gone); it reads FAIL only because its pending row had nothing left to
-  fail, and that row is now removed. The top's DRC runs
-  in 467 windows and takes about four hours on this machine; it had not
-  ended at this README's commit, so no DRC figure of the top stands. Each
+  fail, and that row is now removed. The run ends
+  `SIGNOFF FAIL aeq (not signed off): 21 passed; failed: drc, lvs,
+  parasitics, levels; open: routing, slack, clocks, electrical`. Each
   miss stands in `signoff/pending` with its cause
   (`runs/aeq_top_r11.rst`).
 * Why `top-r11` stops at its first route: on a machine of this speed, the
