@@ -43,6 +43,12 @@ foreach net [$block getNets] {
 }
 puts "post_route: wires of $cleared nets removed"
 
+# The obstructions at the strap ends (strap_ends.tcl) go in before pin_access, which loads the design into the
+# detailed router: the router does not read it again, and on run top-r12 obstructions made after pin_access were
+# not seen (the same M7 shorts to VDD at y = 206.94 um came back).
+source $env(AEQ_ROOT)/flow/aeq/strap_ends.tcl
+set strap_ends [strap_end_obstructions $block M7]
+
 # CUGR places pins at the access points that the detailed router keeps in the database, and cells added by
 # repair have none (GRT-0076), so access is computed first.
 pin_access
@@ -56,6 +62,7 @@ report_time "global route"
 
 set trial_args [expr {[info exists env(TOP_DRT_ARGS)] ? $env(TOP_DRT_ARGS) : ""}]
 detailed_route -output_drc $env(TOP_BUILD)/post_route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$trial_args
+remove_strap_end_obstructions $strap_ends
 report_time "detailed route"
 
 check_antennas

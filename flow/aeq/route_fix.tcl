@@ -70,6 +70,11 @@ foreach net [$block getNets] {
   }
 }
 puts "route_fix: $unrouted nets without wires"
+if {$unrouted == 0 && [llength $markers] == 0} {
+  puts "route_fix: no marker and no net without wires, the database is written unchanged"
+  write_db $env(TOP_BUILD)/$env(ROUTE_FIX_OUTPUT).odb
+  exit
+}
 pin_access
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.05

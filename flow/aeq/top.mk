@@ -140,10 +140,20 @@ $(TOP_BUILD)/post_fix.odb: $(TOP_BUILD)/post_eco.odb $(TOP_DIR)/route_fix.tcl
 $(TOP_BUILD)/post_fix.spef: $(TOP_BUILD)/post_fix.odb $(TOP_DIR)/extract.tcl
 	$(call top_stage,post_fix_extract,TOP_DB=$(abspath $(TOP_BUILD))/post_fix.odb TOP_SPEF=$(abspath $@),$(TOP_DIR)/extract.tcl)
 
-# Vt swaps alone on the extracted parasitics, which need no new wire. TOP_TRIM_INPUT=post_route trims the die as
-# routed again, without the last sizing and the route among kept wires (run top-r9, where that route's first
-# marker pass had not ended after 110 minutes).
-TOP_TRIM_INPUT ?= post_fix
+# The markers that the second route leaves are cleared by a route among the kept wires of the nets in them alone,
+# with an obstruction over the strap at each marker (route_fix.tcl). With no marker the stage copies the database.
+$(TOP_BUILD)/post_route_fix.odb: $(TOP_BUILD)/post_route.odb $(TOP_DIR)/route_fix.tcl
+	$(call top_stage,post_route_fix,ROUTE_FIX_INPUT=post_route ROUTE_FIX_OUTPUT=post_route_fix ROUTE_FIX_MARKERS=$(abspath $(TOP_BUILD))/post_route_drc.rpt,$(TOP_DIR)/route_fix.tcl)
+
+$(TOP_BUILD)/post_route_fix.spef: $(TOP_BUILD)/post_route_fix.odb $(TOP_DIR)/extract.tcl
+	$(call top_stage,post_route_fix_extract,TOP_DB=$(abspath $(TOP_BUILD))/post_route_fix.odb TOP_SPEF=$(abspath $@),$(TOP_DIR)/extract.tcl)
+
+# Vt swaps alone on the extracted parasitics, which need no new wire. By default the trim takes the die as routed
+# again with its last markers cleared (post_route_fix), without the last sizing and its route among kept wires
+# (post_fix): that route's first marker pass had not ended after 110 minutes on run top-r9, and on top-r11 its
+# second pass was at 60% after 66 minutes (5,699 markers). TOP_TRIM_INPUT=post_fix takes the route among kept
+# wires, TOP_TRIM_INPUT=post_route the second route as it ends, TOP_TRIM_INPUT=route the first route.
+TOP_TRIM_INPUT ?= post_route_fix
 $(TOP_BUILD)/trim.odb: $(TOP_BUILD)/$(TOP_TRIM_INPUT).odb $(TOP_BUILD)/$(TOP_TRIM_INPUT).spef $(TOP_DIR)/trim.tcl \
     $(TOP_DIR)/session.tcl $(AEQ_ROOT)/flow/common/trim_apply.tcl
 	$(call top_stage,trim,TOP_TRIM_INPUT=$(TOP_TRIM_INPUT),$(TOP_DIR)/trim.tcl)
