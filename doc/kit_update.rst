@@ -290,6 +290,14 @@ instances and rebuilt 1,692; on placement estimates that top then missed
 hold by 228.5 ps at FF, because its 2,207 ``HB4xp67`` hold cells became
 buffers.
 
+Run ``tile-eco-r6`` rebuilt the ECO on the tile of ``tile-r6`` (``make
+ECO_THREADS=4 kit-update tile-eco tile-eco-views``, scripts of ``e0740ad``)
+and equals ``tile-eco-r3``: the same stage reports (trim +6.9 ps at SS,
++11.0 ps of hold at FF, 19 Vt swaps), the same ECO check (8,603 instances
+added, 3,282 removed, 49,305 resized, no banned instance, both SRAMs in
+place), and ``signoff run signoff/aeq_tile_eco.toml --release -j 3`` gives
+SIGNOFF PASS with 30 checks, its figures equal to the record.
+
 Top
 ---
 

@@ -310,3 +310,27 @@ standard-cell area without the SRAMs or tiles.
      - 41,932
      - 5,430
      - ``aeq_top_r11.rst``
+   * - ``tile-eco-r6``
+     - ``e0740ad``
+     - ``aeq_tile``
+     - the kit-update ECO on ``tile-r6``, to GDS and views; equals ``tile-eco-r3``
+     - +6.9
+     - 0
+     - +11.0
+     -
+     - 0
+     -
+     -
+     - ``aeq_top_r12.rst``
+   * - ``top-r12``
+     - ``e0740ad`` / ``a78ae6a``
+     - ``aeq``
+     - repair on ``top-r11``'s first route, second route of the whole die (7 M7 markers), trim and final from it
+     - -90.0
+     - -0.27
+     - -6.9
+     - 1,097
+     - 7
+     - 42,736
+     - 5,520
+     - ``aeq_top_r12.rst``

@@ -57,7 +57,18 @@ report_time "pin access"
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.05
-global_route -use_cugr -allow_congestion -verbose
+# The worst nets by slack go first, as in the first global route (grt.tcl, TOP_GRT_CRITICAL), which needs the
+# constraints and placement parasitics: run top-r12 routed the die again without that option and left 1,097
+# overflows at this global route, against the first route's 681.
+set critical [expr {[info exists env(TOP_GRT_CRITICAL)] ? $env(TOP_GRT_CRITICAL) : 0}]
+set critical_args {}
+if {$critical > 0} {
+  set ::clock_tree_built 1
+  read_constraints
+  estimate_parasitics -placement
+  set critical_args [list -critical_nets_percentage $critical]
+}
+global_route -use_cugr -allow_congestion -verbose {*}$critical_args
 report_time "global route"
 
 set trial_args [expr {[info exists env(TOP_DRT_ARGS)] ? $env(TOP_DRT_ARGS) : ""}]

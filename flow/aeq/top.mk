@@ -120,7 +120,7 @@ $(TOP_BUILD)/post_repair.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(T
 	$(call top_stage,post_repair,TOP_DETOUR_REPEATERS=$(TOP_DETOUR_REPEATERS),$(TOP_DIR)/post_repair.tcl)
 
 $(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_repair.odb $(TOP_DIR)/post_route.tcl
-	$(call top_stage,post_route,TOP_POST_ROUTE_LIMIT=$(TOP_POST_ROUTE_LIMIT) TOP_POST_ROUTE_MEMORY=$(TOP_POST_ROUTE_MEMORY) TOP_DRT_ARGS="$(TOP_DRT_ARGS)",$(TOP_DIR)/post_route.tcl)
+	$(call top_stage,post_route,TOP_POST_ROUTE_LIMIT=$(TOP_POST_ROUTE_LIMIT) TOP_POST_ROUTE_MEMORY=$(TOP_POST_ROUTE_MEMORY) TOP_DRT_ARGS="$(TOP_DRT_ARGS)" TOP_GRT_CRITICAL=$(TOP_GRT_CRITICAL),$(TOP_DIR)/post_route.tcl)
 
 $(TOP_BUILD)/post_route.spef: $(TOP_BUILD)/post_route.odb $(TOP_DIR)/extract.tcl
 	$(call top_stage,post_route_extract,TOP_DB=$(abspath $(TOP_BUILD))/post_route.odb TOP_SPEF=$(abspath $@),$(TOP_DIR)/extract.tcl)
