@@ -101,9 +101,16 @@ two are Y tap bits into the near upper tiles through their relays::
 then ``u_tile_y0/tap_data[100]`` (-42.7 ps, the same kind) and six inside
 the tap update (-17.1 ps to -4.1 ps). The relay's output net is short (about
 45 um to the tile pin); the long run is from the tap register's buffer to
-the relay, one driver for 89 to 100 fF. Where the first route of
+the relay, one driver for 89 to 100 fF. The routed DEF shows why
+(``net2416``, ``wire2416`` at (177.4, 116.4) um to ``y_tap_relay_4`` at
+(184.7, 212.5) um, 96 um apart): the route goes west on M4 along
+y = 108.6 um to the die's west edge (x = 0.55 um), north on M3 along that
+edge to y = 211.3 um, and east again on M4, over 550 um, instead of north
+over the tiles on M7 or through the V0 channel. Where the first route of
 ``top-r11`` left one detoured X tap net, the second route leaves these Y
-relay inputs long.
+relay inputs detoured round the west edge. The second route's global route
+ran without the critical-net option that the first route uses; whether
+that option keeps these nets short is what run ``top-r13`` tests.
 
 Wall times: post_repair 190 s, post_route 5,232 s, extraction 42 s, trim
 271 s, final 73 s.
