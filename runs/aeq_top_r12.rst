@@ -196,3 +196,36 @@ with the strap-end obstructions made before ``pin_access`` and the worst
 10% of nets by slack first, 14 threads, then the trim and the final stage
 (``TOP_TRIM_INPUT=post_route``). It had not finished at this record's
 commit.
+
+Run top-r13
+-----------
+
+``make -o build/aeq_r13/post_repair.odb TOP_BUILD=build/aeq_r13
+TOP_THREADS=14 TOP_TRIM_INPUT=post_route top-final`` at ``41f1275``, from a
+copy of this run's ``post_repair.odb``: the second route with the
+strap-end obstructions made before ``pin_access`` (the log shows them
+before the router reads the design) and the worst 10% of nets first.
+Global route 1,231 overflows; the detailed route ended with **no marker**
+after 11 iterations (3,283 s at 14 threads, 28.0 GB; one M5 spacing fault
+at ``out_data[124]`` in the tenth, cleared in the eleventh;
+``post_route_drc.rpt`` empty). The obstructions remove the strap-end
+shorts at their cause.
+
+Timing is worse on one net. Trim (656 Vt swaps, 406 s) and final
+(``final_report_func.txt``, ``final_report_shift.txt``)::
+
+    func   SS  setup WNS -279.6 ps  TNS -415.7 ps  hold WNS  19.5 ps  TNS   0.0 ps
+    func   FF  setup WNS  -52.7 ps  TNS  -52.7 ps  hold WNS  -7.3 ps  TNS -25.6 ps
+    shift  SS  setup WNS  595.4 ps  TNS    0.0 ps  hold WNS  19.5 ps  TNS   0.0 ps
+    shift  FF  setup WNS  760.4 ps  TNS    0.0 ps  hold WNS   2.0 ps  TNS   0.0 ps
+
+The worst path is again a Y relay input, ``u_xport_tap_y/q[59]`` through
+``wire2184`` (BUFx10, 110.1 fF) and ``y_tap_relay_62`` (829.1 ps) into
+``u_tile_y1/tap_data[58]``, -279.6 ps at SS and -52.7 ps at FF; the next
+is -31.1 ps (against -87.3 ps in ``top-r12``), then the tap update
+(-20.5 to -5.8 ps). Hold at FF misses by 7.3 ps at the same tap update
+endpoints as ``top-r12``. The critical-net option does not keep the Y relay
+inputs off their detours; they need a cure in placement (the relay's
+place or a second repeater) or a route that reserves the crossing, which
+has not been written. No sign-off run of ``top-r13`` ended in this
+session, and its database is not the release's.

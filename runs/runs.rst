@@ -334,3 +334,15 @@ standard-cell area without the SRAMs or tiles.
      - 42,736
      - 5,520
      - ``aeq_top_r12.rst``
+   * - ``top-r13``
+     - ``41f1275``
+     - ``aeq``
+     - ``top-r12``'s repair, second route with the strap-end obstructions before pin access and the critical-net option (0 markers), trim and final
+     - -279.6
+     - -0.42
+     - -7.3
+     - 1,231
+     - 0
+     - 42,736
+     - 5,520
+     - ``aeq_top_r12.rst``

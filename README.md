@@ -48,8 +48,12 @@ build/aeq/route.spef TOP_TRIM_INPUT=post_route top-final` on the first
 route of `top-r11`. The flow's defaults have changed since, and have not
 run to the end: the second route makes its strap-end obstructions before
 `pin_access` and routes the worst nets first, and the trim takes its input
-from `post_route_fix`, which clears any marker left (run `top-r13`, in
-`build/aeq_r13`, was running at this commit).
+from `post_route_fix`, which clears any marker left. Run `top-r13`
+(`runs/aeq_top_r12.rst`) ran the changed second route on `top-r12`'s
+repair: it ended with no router marker, so the strap-end obstructions cure
+the shorts, but one more Y relay input took a detour (-279.6 ps at SS,
+-52.7 ps at FF; the next path -31.1 ps). It has no sign-off run, and the
+release keeps `top-r12`.
 
 `make signoff` from a clean checkout has not been run end to end: at this
 machine's speed the two levels, both ECOs and four sign-off runs take more
@@ -158,14 +162,15 @@ Open:
   puts routing obstructions beyond every M7 strap end for the detailed
   routes; in `top-r12` they were made after `pin_access`, and the router,
   which had loaded the design there, never read them. `post_route.tcl` now
-  makes them before it; that has not run. A route among kept wires of the
+  makes them before it, and run `top-r13` routed with no marker. A route
+  among kept wires of the
   seven nets alone (`route_fix.tcl`) left 224 markers after its first pass
   of 21.6 minutes over the die and was stopped.
 * The second route's global route now takes the worst 10% of nets by slack
   first, as the first does (`TOP_GRT_CRITICAL`); `top-r12` ran without it
   (1,097 overflows against the first route's 681). A trial of the changed
-  stage on the same database ran to its global route (1,231 overflows) and
-  was stopped there; its timing was not measured.
+  stage (`top-r13`) left 1,231 overflows and one Y relay input detoured
+  worse than before (-279.6 ps), so the option does not cure those nets.
 * Own checks on `tile-r6` and `top-r12`: scan shift through every chain,
   the four-state reset simulation on the RTL and the top's netlist, and the
   metrics pass (SLVT 0.5% tile, 23.4% top, 2.1% whole block); flat timing
