@@ -72,7 +72,7 @@ commit of this README. `runs/runs.rst` lists every run.
 |---|---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile +4.8 ps setup, signed off; top -90.0 ps on 9 endpoints (TNS -0.27 ns), the worst two on the long inputs of two Y tap relays; flat timing across the hierarchy -138.7 ps (own check) | tile +6.9 ps, signed off; top not run | `tile-r6`, `top-r12`, `tile-eco-r6` |
 | fabric clock | 400 MHz | top: hclk met at every corner (the misses are all on clk) | top not run | `top-r12` sign-off `slack` |
-| hold | 8 ps uncertainty | tile +11.8 ps at FF, signed off; top -6.9 ps at FF on 2 endpoints inside the Y tap update (func; shift +2.1 ps) | tile +10.9 ps at FF, signed off | `tile-r6`, `top-r12`, `tile-eco-r6` |
+| hold | 8 ps uncertainty | tile +11.8 ps at FF, signed off; top -6.9 ps at FF on 5 endpoints inside the Y tap update, in both modes (sign-off; the final report reads shift at +2.1 ps) | tile +10.9 ps at FF, signed off | `tile-r6`, `top-r12`, `tile-eco-r6` |
 | throughput | 4 symbols per cycle | 4.0 symbols per cycle and polarization (`bench_symbols_per_cycle`) | 4 (the ECO tile's sign-off bench) | sign-off `bench` |
 | tap update loop | at most 10 core cycles | 9, by an RTL assertion in every bench run and counted in the netlists | not measured | bench, `make check-metrics` |
 | SLVT share | at most 28% of cells | tile 0.5%, top 23.4%, whole block 2.1% | tile 0.6% | `make check-metrics`, `eco/report.tcl` |
