@@ -7,6 +7,10 @@ if {$level eq "tile"} {
   set_global_routing_layer_adjustment $signal_layers 0.25
   global_route -congestion_report_file $eco_build/grt_congestion.rpt -verbose
 } else {
+  # The M7 obstructions at the strap ends (flow/aeq/strap_ends.tcl) go in before pin_access, which loads the design
+  # into the detailed router, as in the frozen flow's post-route stage; they are removed after the detailed route.
+  source $env(AEQ_ROOT)/flow/aeq/strap_ends.tcl
+  set strap_ends [strap_end_obstructions $block M7]
   # CUGR needs the access points of the new cells (GRT-0076).
   pin_access
   set_global_routing_layer_adjustment M2-M3 0.25
@@ -29,5 +33,8 @@ if {$level eq "top"} {
   puts "wires of [destroy_all_wires $block] nets removed; the level is routed again from its guides"
 }
 detailed_route -output_drc $eco_build/route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$route_args
+if {$level eq "top"} {
+  remove_strap_end_obstructions $strap_ends
+}
 check_antennas
 write_db $eco_build/route.odb
