@@ -18,7 +18,7 @@ ECO_CELL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 ECO_CELL_GDS = $(foreach vt,$(ECO_VT_TAGS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: kit-update kit-update-check kit-update-check-selftest tile-eco tile-eco-report tile-eco-check \
-  tile-eco-check-selftest tile-eco-views top-eco top-eco-report top-eco-check top-eco-dry-run
+  tile-eco-check-selftest tile-eco-views top-eco top-eco-report top-eco-frozen-report top-eco-check top-eco-dry-run
 
 # One ECO stage in its own OpenROAD session: build folder, stage, environment, script.
 define eco_stage
@@ -150,7 +150,7 @@ $(TOP_ECO_BUILD)/post_route.odb: $(TOP_ECO_BUILD)/post_route_repair.odb $(ECO_DI
 $(TOP_ECO_BUILD)/post_route.spef: $(TOP_ECO_BUILD)/post_route.odb $(ECO_DIR)/extract.tcl
 	$(call eco_stage,$(TOP_ECO_BUILD),post_route_extract,$(TOP_ECO_ENV) ECO_DB=$(abspath $<) ECO_SPEF=$(abspath $@),$(ECO_DIR)/extract.tcl)
 $(TOP_ECO_BUILD)/trim.odb: $(TOP_ECO_BUILD)/post_route.odb $(TOP_ECO_BUILD)/post_route.spef $(ECO_DIR)/trim.tcl \
-    $(AEQ_ROOT)/flow/common/trim_apply.tcl
+    $(AEQ_ROOT)/flow/common/trim_apply.tcl $(AEQ_ROOT)/flow/common/hold_swaps.tcl
 	$(call eco_stage,$(TOP_ECO_BUILD),trim,$(TOP_ECO_ENV) ECO_TRIM_INPUT=post_route,$(ECO_DIR)/trim.tcl)
 	$(call eco_stage,$(TOP_ECO_BUILD),trim_apply,TRIM_INPUT=$(abspath $(TOP_ECO_BUILD))/post_route.odb TRIM_SWAPS=$(abspath $(TOP_ECO_BUILD))/trim_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
 
@@ -167,6 +167,13 @@ top-eco-report: $(TOP_ECO_BUILD)/6_final.odb
 	$(call eco_stage,$(TOP_ECO_BUILD),report_func,$(TOP_ECO_ENV) ECO_DB=$(abspath $(TOP_ECO_BUILD))/6_final.odb ECO_SPEF=$(abspath $(TOP_ECO_BUILD))/6_final.spef ECO_MODE=func REPORT_FILE=$(abspath $(TOP_ECO_BUILD))/report_func.txt,$(ECO_DIR)/report.tcl)
 	$(call eco_stage,$(TOP_ECO_BUILD),report_shift,$(TOP_ECO_ENV) ECO_DB=$(abspath $(TOP_ECO_BUILD))/6_final.odb ECO_SPEF=$(abspath $(TOP_ECO_BUILD))/6_final.spef ECO_MODE=shift REPORT_FILE=$(abspath $(TOP_ECO_BUILD))/report_shift.txt,$(ECO_DIR)/report.tcl)
 	cat $(TOP_ECO_BUILD)/report_func.txt $(TOP_ECO_BUILD)/report_shift.txt
+
+# Timing of the frozen top before the ECO: with the installed kit, then with the release's extraction rules, each with
+# the frozen tile's views (the tile's own cost of the release is in tile-eco-report).
+top-eco-frozen-report: $(TOP_ECO_START)
+	$(call eco_stage,$(TOP_ECO_BUILD),report_frozen,ECO_LEVEL=top ECO_TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) ECO_KIT=installed ECO_DB=$(abspath $(TOP_ECO_START)) ECO_MODE=func REPORT_FILE=$(abspath $(TOP_ECO_BUILD))/report_frozen.txt,$(ECO_DIR)/report.tcl)
+	$(call eco_stage,$(TOP_ECO_BUILD),report_frozen_rc,ECO_LEVEL=top ECO_TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) ECO_KIT=installed ECO_RULES=$(abspath $(KIT_UPDATE_DIR))/rcx_patterns.rules ECO_DB=$(abspath $(TOP_ECO_START)) ECO_MODE=func REPORT_FILE=$(abspath $(TOP_ECO_BUILD))/report_frozen_rc.txt,$(ECO_DIR)/report.tcl)
+	cat $(TOP_ECO_BUILD)/report_frozen.txt $(TOP_ECO_BUILD)/report_frozen_rc.txt
 
 top-eco-check: $(TOP_ECO_BUILD)/6_final.odb
 	python3 $(ECO_DIR)/check_eco.py --banned $(KIT_UPDATE_DIR)/banned_cells.txt \

@@ -54,6 +54,24 @@ source $env(AEQ_ROOT)/flow/common/slew_swaps.tcl
 set slew_swaps [slew_vt_swaps $block 300]
 puts "trim: [dict size $slew_swaps] Vt swaps for slew"
 set swap_list [dict merge $slew_swaps $swap_list]
+
+# HOLD
+# At the top, endpoints within 3 ps of hold get one data path cell a Vt slower where its setup slack leaves 30 ps,
+# as in the frozen top's trim (flow/aeq/trim.tcl, flow/common/hold_swaps.tcl). The session's cells are set to the
+# swaps first, so that the hold paths are those of the swapped database.
+if {$level eq "top"} {
+  dict for {name master} $swap_list {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  source $env(AEQ_ROOT)/flow/common/hold_swaps.tcl
+  set hold_swaps [hold_vt_swaps $block 3.0 30.0 $eco_build/trim_hold_paths.rpt]
+  puts "trim: [dict size $hold_swaps] Vt swaps for hold"
+  puts $report "Vt swaps for hold: [dict size $hold_swaps]"
+  set swap_list [dict merge $swap_list $hold_swaps]
+}
 set swapped [dict size $swap_list]
 set swaps [open $eco_build/trim_swaps.txt w]
 dict for {name master} $swap_list {

@@ -59,6 +59,13 @@ foreach corner $env(ASAP7_CORNERS) {
 read_constraints
 report_corners "routed"
 
+# PORT REGISTER CLOCKS
+# See port_clock_balance.tcl. TOP_PORT_BALANCE=0 leaves the delay chains as the tree stage built them.
+if {![info exists env(TOP_PORT_BALANCE)] || $env(TOP_PORT_BALANCE)} {
+  source $env(AEQ_ROOT)/flow/aeq/port_clock_balance.tcl
+  report_corners "port clocks balanced"
+}
+
 
 # REPAIR ON EXTRACTED PARASITICS
 # Slew and load first, then setup and hold. Every net is routed again in the next stage, so both repairs keep a

@@ -33,9 +33,50 @@ proc report_time {step} {
 # The clock nets keep their wires, so that the trees stay as balanced as they were built. In run top-r6, with the
 # clock nets routed again and the root buffer made SLVT by the trim, a port register's clock arrival stood 57 ps
 # from the mean (45.5 ps allowed, 38.5 ps in top-r5).
+# The input nets of the tap relays keep their first-route wires too, where repair left them routed and the route is
+# within TOP_KEEP_RELAY_RATIO times the pins' half perimeter. Each runs from a channel across a tile row to the
+# relay in the next channel, about 100 um on M7. The first route of top-r11 took all 107 that repair left routed
+# straight across (at most 1.29 times the half perimeter), and the second routes of top-r12 and top-r13, from the
+# same placement, took 9 of them round through V0 or the die's west edge (up to 550 um; -279.6 ps of setup at SS in
+# top-r13), 8 of those among the 107. TOP_KEEP_RELAY_RATIO=0 routes them again with the rest.
+source $env(AEQ_ROOT)/flow/aeq/detour_buffers.tcl
+set keep_ratio [expr {[info exists env(TOP_KEEP_RELAY_RATIO)] ? $env(TOP_KEEP_RELAY_RATIO) : 1.3}]
+set kept_relay_nets {}
+if {$keep_ratio > 0} {
+  foreach inst [$block getInsts] {
+    if {![string match {[xy]_tap_relay_*} [$inst getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} continue
+    set box [$net getTermBBox]
+    if {[detour_wire_length $wire] > $keep_ratio * ([$box dx] + [$box dy])} continue
+    # Repair (post_repair.tcl) keeps the old wires of the signal nets whose pins it changed, so a wire is kept only
+    # where a point of it lies on every pin of the net.
+    set nodes [dict keys [detour_wire_graph $wire]]
+    set reaches 1
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      set found 0
+      foreach node $nodes {
+        lassign $node x y
+        if {$x >= [$pin xMin] && $x <= [$pin xMax] && $y >= [$pin yMin] && $y <= [$pin yMax]} {
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        set reaches 0
+        break
+      }
+    }
+    if {$reaches} {
+      lappend kept_relay_nets $net
+    }
+  }
+}
+puts "post_route: [llength $kept_relay_nets] relay input nets keep their wires"
 set cleared 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || $net in $kept_relay_nets} continue
   if {[set wire [$net getWire]] ne "NULL"} {
     odb::dbWire_destroy $wire
     incr cleared

@@ -115,12 +115,18 @@ $(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(TOP_DIR)/extract.tcl
 TOP_DETOUR_REPEATERS ?= 0
 TOP_POST_ROUTE_LIMIT ?= 10800
 TOP_POST_ROUTE_MEMORY ?= 40
+# TOP_KEEP_RELAY_RATIO: the tap relays' input nets keep their first-route wires within this ratio (post_route.tcl).
+# TOP_PORT_BALANCE=1 sets the port registers' delay chains on the first route's parasitics (port_clock_balance.tcl),
+# within TOP_PORT_SKEW_BOUND ps of the mean clock arrival.
+TOP_KEEP_RELAY_RATIO ?= 1.3
+TOP_PORT_BALANCE ?= 1
+TOP_PORT_SKEW_BOUND ?= 30
 $(TOP_BUILD)/post_repair.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_DIR)/post_repair.tcl $(TOP_DIR)/session.tcl \
-    $(TOP_DIR)/detour_buffers.tcl $(AEQ_ROOT)/flow/common/spef_drop_nets.py
-	$(call top_stage,post_repair,TOP_DETOUR_REPEATERS=$(TOP_DETOUR_REPEATERS),$(TOP_DIR)/post_repair.tcl)
+    $(TOP_DIR)/detour_buffers.tcl $(AEQ_ROOT)/flow/common/spef_drop_nets.py $(TOP_DIR)/port_clock_balance.tcl
+	$(call top_stage,post_repair,TOP_DETOUR_REPEATERS=$(TOP_DETOUR_REPEATERS) TOP_PORT_BALANCE=$(TOP_PORT_BALANCE) TOP_PORT_SKEW_BOUND=$(TOP_PORT_SKEW_BOUND),$(TOP_DIR)/post_repair.tcl)
 
-$(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_repair.odb $(TOP_DIR)/post_route.tcl
-	$(call top_stage,post_route,TOP_POST_ROUTE_LIMIT=$(TOP_POST_ROUTE_LIMIT) TOP_POST_ROUTE_MEMORY=$(TOP_POST_ROUTE_MEMORY) TOP_DRT_ARGS="$(TOP_DRT_ARGS)" TOP_GRT_CRITICAL=$(TOP_GRT_CRITICAL),$(TOP_DIR)/post_route.tcl)
+$(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_repair.odb $(TOP_DIR)/post_route.tcl $(TOP_DIR)/detour_buffers.tcl
+	$(call top_stage,post_route,TOP_POST_ROUTE_LIMIT=$(TOP_POST_ROUTE_LIMIT) TOP_POST_ROUTE_MEMORY=$(TOP_POST_ROUTE_MEMORY) TOP_DRT_ARGS="$(TOP_DRT_ARGS)" TOP_GRT_CRITICAL=$(TOP_GRT_CRITICAL) TOP_KEEP_RELAY_RATIO=$(TOP_KEEP_RELAY_RATIO),$(TOP_DIR)/post_route.tcl)
 
 $(TOP_BUILD)/post_route.spef: $(TOP_BUILD)/post_route.odb $(TOP_DIR)/extract.tcl
 	$(call top_stage,post_route_extract,TOP_DB=$(abspath $(TOP_BUILD))/post_route.odb TOP_SPEF=$(abspath $@),$(TOP_DIR)/extract.tcl)
@@ -155,7 +161,7 @@ $(TOP_BUILD)/post_route_fix.spef: $(TOP_BUILD)/post_route_fix.odb $(TOP_DIR)/ext
 # wires, TOP_TRIM_INPUT=post_route the second route as it ends, TOP_TRIM_INPUT=route the first route.
 TOP_TRIM_INPUT ?= post_route_fix
 $(TOP_BUILD)/trim.odb: $(TOP_BUILD)/$(TOP_TRIM_INPUT).odb $(TOP_BUILD)/$(TOP_TRIM_INPUT).spef $(TOP_DIR)/trim.tcl \
-    $(TOP_DIR)/session.tcl $(AEQ_ROOT)/flow/common/trim_apply.tcl
+    $(TOP_DIR)/session.tcl $(AEQ_ROOT)/flow/common/trim_apply.tcl $(AEQ_ROOT)/flow/common/hold_swaps.tcl
 	$(call top_stage,trim,TOP_TRIM_INPUT=$(TOP_TRIM_INPUT),$(TOP_DIR)/trim.tcl)
 	$(call top_stage,trim_apply,TRIM_INPUT=$(abspath $(TOP_BUILD))/$(TOP_TRIM_INPUT).odb TRIM_SWAPS=$(abspath $(TOP_BUILD))/trim_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
 

@@ -62,12 +62,6 @@ source $env(AEQ_ROOT)/flow/common/slew_swaps.tcl
 set slew_swaps [slew_vt_swaps $block 300]
 puts "trim: [dict size $slew_swaps] Vt swaps for slew"
 set swap_list [dict merge $slew_swaps $swap_list]
-set swapped [dict size $swap_list]
-set swaps [open $env(TOP_BUILD)/trim_swaps.txt w]
-dict for {name master} $swap_list {
-  puts $swaps [list $name $master]
-}
-close $swaps
 # The session's cells are set to what trim_apply.tcl will make of them (the size-ups undone, the slew swaps made),
 # so that the estimate is that of the swaps applied. Run top-r9 printed +5.2 ps here with the size-ups still in,
 # and its final database read -62.3 ps.
@@ -79,4 +73,29 @@ foreach inst [$block getInsts] {
   }
 }
 report_corners "trimmed"
+
+# HOLD
+# Endpoints within TOP_TRIM_HOLD_MARGIN ps of hold get one cell of their data path a Vt slower where its setup
+# slack leaves TOP_TRIM_HOLD_SETUP_ROOM ps (flow/common/hold_swaps.tcl). In run top-r12 the hold repair on the first
+# route's parasitics (post_repair.tcl) stopped with RSZ-0064 on 5 endpoints of the Y tap update, at -7.4 ps at FF,
+# and the final database kept -6.9 ps there.
+set hold_margin [expr {[info exists env(TOP_TRIM_HOLD_MARGIN)] ? $env(TOP_TRIM_HOLD_MARGIN) : 3.0}]
+set hold_room [expr {[info exists env(TOP_TRIM_HOLD_SETUP_ROOM)] ? $env(TOP_TRIM_HOLD_SETUP_ROOM) : 30.0}]
+source $env(AEQ_ROOT)/flow/common/hold_swaps.tcl
+set hold_swaps [hold_vt_swaps $block $hold_margin $hold_room $env(TOP_BUILD)/trim_hold_paths.rpt]
+puts "trim: [dict size $hold_swaps] Vt swaps for hold"
+set swap_list [dict merge $swap_list $hold_swaps]
+# The worst slack of each group at each corner, from report_checks: after swapMaster on registers,
+# sta::worst_slack_scene read -855.0 ps at SS where every path group's worst was -90.0 ps (a trial on top-r12).
+foreach corner $env(ASAP7_CORNERS) {
+  report_checks -path_delay max -corner $corner -group_path_count 1 -endpoint_path_count 1 -format end
+  report_checks -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1 -format end
+}
+
+set swapped [dict size $swap_list]
+set swaps [open $env(TOP_BUILD)/trim_swaps.txt w]
+dict for {name master} $swap_list {
+  puts $swaps [list $name $master]
+}
+close $swaps
 puts "trim: $swapped Vt swaps"
