@@ -301,14 +301,52 @@ SIGNOFF PASS with 30 checks, its figures equal to the record.
 Top
 ---
 
-The top's ECO starts from the best routed top (run ``top-r5`` until a later
-run signs off). Its swap stage has run (17 minutes, four threads): it
-resized 17,397 banned instances and rebuilt 1,692 from 3,384 cells. The
-replacement alone left the top at -117.6 ps of setup at SS and -114.6 ps of
-hold at FF on placement estimates, because its ``HB`` hold cells became
-buffers, and the stage's repair brought both to 0.0 and +6.0 ps by those
-estimates. 33,205 of 47,684 nets lost their wires. The route stages have
-not run; each needs a session of about 32 GB.
+The top's ECO starts from the best routed top, not from a signed-off one.
+The frozen top of run ``top-r12`` timed on the updated kit, before any
+ECO stage (``make top-eco-frozen-report``, ``eco/report.tcl`` with the
+frozen tile's views, function mode, extracted parasitics):
+
+.. list-table:: Frozen top ``top-r12``, function mode
+   :header-rows: 1
+
+   * - figure
+     - installed kit
+     - installed Liberty, updated rules
+   * - setup WNS at SS
+     - -90.0 ps
+     - -133.4 ps
+   * - setup TNS at SS
+     - -274.1 ps
+     - -1,903.9 ps
+   * - setup WNS at FF
+     - +106.0 ps
+     - +66.6 ps
+   * - hold WNS at SS
+     - +20.9 ps
+     - +19.8 ps
+   * - hold WNS at FF
+     - -6.9 ps
+     - -7.1 ps
+   * - cells
+     - 42,736
+     - 42,736
+   * - banned cells
+     - 19,650
+     - 19,650
+
+The first column equals the frozen top's final report, so the report
+reads the same database as the flow. The raised capacitance costs 43.4 ps
+of setup at SS.
+
+The swap stage on ``top-r12`` (``make top-eco``, 14 threads, 914 s, 2.6 GB)
+resized 17,958 banned instances and rebuilt 1,692 from 3,384 cells. The
+replacement alone left -109.0 ps of setup at SS and -131.6 ps of hold at
+FF on placement estimates, because the ``HB`` hold cells became buffers;
+the stage's repair (150 slew buffers, 41 setup buffers, 394 resized, 27 hold
+buffers) brought them to +0.1 ps and -4.1 ps by those estimates, and 35,204
+of 50,083 nets lost their wires. Its route stage was stopped after 12
+minutes, when the frozen top's own post-route stages needed the machine's
+memory; it has not run to its end.
 
 Faults found in the trial
 -------------------------

@@ -136,8 +136,9 @@ $(TOP_ECO_BUILD)/swap.odb: $(TOP_ECO_START) $(ECO_KIT_FILES) $(ECO_DIR)/swap.tcl
     $(TILE_ECO_VIEWS)/aeq_tile_FF.lib
 	$(call eco_stage,$(TOP_ECO_BUILD),swap,$(TOP_ECO_ENV) ECO_START=$(abspath $(TOP_ECO_START)),$(ECO_DIR)/swap.tcl)
 
-$(TOP_ECO_BUILD)/route.odb: $(TOP_ECO_BUILD)/swap.odb $(ECO_DIR)/route.tcl
-	$(call eco_stage,$(TOP_ECO_BUILD),route,$(TOP_ECO_ENV),$(ECO_DIR)/route.tcl)
+# The frozen top's second route's markers name the relay nets whose wires the ECO route does not keep.
+$(TOP_ECO_BUILD)/route.odb: $(TOP_ECO_BUILD)/swap.odb $(ECO_DIR)/route.tcl $(AEQ_ROOT)/flow/aeq/relay_wires.tcl
+	$(call eco_stage,$(TOP_ECO_BUILD),route,$(TOP_ECO_ENV) ECO_START_MARKERS=$(dir $(abspath $(TOP_ECO_START)))post_route_drc.rpt,$(ECO_DIR)/route.tcl)
 
 $(TOP_ECO_BUILD)/route.spef: $(TOP_ECO_BUILD)/route.odb $(ECO_DIR)/extract.tcl
 	$(call eco_stage,$(TOP_ECO_BUILD),route_extract,$(TOP_ECO_ENV) ECO_DB=$(abspath $<) ECO_SPEF=$(abspath $@),$(ECO_DIR)/extract.tcl)
@@ -145,7 +146,8 @@ $(TOP_ECO_BUILD)/route.spef: $(TOP_ECO_BUILD)/route.odb $(ECO_DIR)/extract.tcl
 # One round of repair on extracted parasitics, in a session of its own, then the whole top routed again.
 $(TOP_ECO_BUILD)/post_route_repair.odb: $(TOP_ECO_BUILD)/route.odb $(TOP_ECO_BUILD)/route.spef $(ECO_DIR)/post_repair.tcl
 	$(call eco_stage,$(TOP_ECO_BUILD),post_repair,$(TOP_ECO_ENV) ECO_ROUTE_INPUT=route ECO_ROUTE_OUTPUT=post_route,$(ECO_DIR)/post_repair.tcl)
-$(TOP_ECO_BUILD)/post_route.odb: $(TOP_ECO_BUILD)/post_route_repair.odb $(ECO_DIR)/post_reroute.tcl
+$(TOP_ECO_BUILD)/post_route.odb: $(TOP_ECO_BUILD)/post_route_repair.odb $(ECO_DIR)/post_reroute.tcl \
+    $(AEQ_ROOT)/flow/aeq/relay_wires.tcl
 	$(call eco_stage,$(TOP_ECO_BUILD),post_route,$(TOP_ECO_ENV) ECO_ROUTE_OUTPUT=post_route,$(ECO_DIR)/post_reroute.tcl)
 $(TOP_ECO_BUILD)/post_route.spef: $(TOP_ECO_BUILD)/post_route.odb $(ECO_DIR)/extract.tcl
 	$(call eco_stage,$(TOP_ECO_BUILD),post_route_extract,$(TOP_ECO_ENV) ECO_DB=$(abspath $<) ECO_SPEF=$(abspath $@),$(ECO_DIR)/extract.tcl)

@@ -6,7 +6,11 @@ source $env(AEQ_ROOT)/eco/eco_level.tcl
 
 # The clock nets keep their wires (see route.tcl).
 source $env(AEQ_ROOT)/eco/top_wires.tcl
-puts "wires of [destroy_signal_wires $block] nets removed, clock nets kept; the level is routed again"
+# The straight tap relay inputs keep their wires, except nets in the ECO route's markers.
+source $env(AEQ_ROOT)/flow/aeq/relay_wires.tcl
+set kept [straight_relay_nets $block 1.3 [marked_nets $eco_build/route_drc.rpt]]
+puts "[llength $kept] relay input nets keep their wires"
+puts "wires of [destroy_signal_wires $block $kept] nets removed, clock and kept nets kept; the level is routed again"
 # The M7 obstructions at the strap ends go in before pin_access (see route.tcl).
 source $env(AEQ_ROOT)/flow/aeq/strap_ends.tcl
 set strap_ends [strap_end_obstructions $block M7]

@@ -28,7 +28,12 @@ if {$level eq "top"} {
 # balanced as they were built; a clock net whose pins the swap changed has lost its wires already.
 if {$level eq "top"} {
   source $env(AEQ_ROOT)/eco/top_wires.tcl
-  puts "wires of [destroy_signal_wires $block] nets removed, clock nets kept; the level is routed again from its guides"
+  # The straight tap relay inputs of the frozen top keep their wires, as in its own post-route stage, except nets
+  # in the frozen top's last markers (ECO_START_MARKERS).
+  source $env(AEQ_ROOT)/flow/aeq/relay_wires.tcl
+  set kept [straight_relay_nets $block 1.3 [marked_nets $env(ECO_START_MARKERS)]]
+  puts "[llength $kept] relay input nets keep their wires"
+  puts "wires of [destroy_signal_wires $block $kept] nets removed, clock and kept nets kept; the level is routed again from its guides"
 } else {
   puts "wires of [destroy_all_wires $block] nets removed; the level is routed again from its guides"
 }

@@ -39,39 +39,14 @@ proc report_time {step} {
 # straight across (at most 1.29 times the half perimeter), and the second routes of top-r12 and top-r13, from the
 # same placement, took 9 of them round through V0 or the die's west edge (up to 550 um; -279.6 ps of setup at SS in
 # top-r13), 8 of those among the 107. TOP_KEEP_RELAY_RATIO=0 routes them again with the rest.
-source $env(AEQ_ROOT)/flow/aeq/detour_buffers.tcl
+# A net that the first route left in one of its markers (route_drc.rpt) is routed again: in run top-r14 the kept
+# wire of net2064 still held the first route's short to VDD at a strap end, and the second route ended with that
+# net at a spacing fault to the same strap end.
+source $env(AEQ_ROOT)/flow/aeq/relay_wires.tcl
 set keep_ratio [expr {[info exists env(TOP_KEEP_RELAY_RATIO)] ? $env(TOP_KEEP_RELAY_RATIO) : 1.3}]
 set kept_relay_nets {}
 if {$keep_ratio > 0} {
-  foreach inst [$block getInsts] {
-    if {![string match {[xy]_tap_relay_*} [$inst getName]]} continue
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} continue
-    set box [$net getTermBBox]
-    if {[detour_wire_length $wire] > $keep_ratio * ([$box dx] + [$box dy])} continue
-    # Repair (post_repair.tcl) keeps the old wires of the signal nets whose pins it changed, so a wire is kept only
-    # where a point of it lies on every pin of the net.
-    set nodes [dict keys [detour_wire_graph $wire]]
-    set reaches 1
-    foreach iterm [$net getITerms] {
-      set pin [$iterm getBBox]
-      set found 0
-      foreach node $nodes {
-        lassign $node x y
-        if {$x >= [$pin xMin] && $x <= [$pin xMax] && $y >= [$pin yMin] && $y <= [$pin yMax]} {
-          set found 1
-          break
-        }
-      }
-      if {!$found} {
-        set reaches 0
-        break
-      }
-    }
-    if {$reaches} {
-      lappend kept_relay_nets $net
-    }
-  }
+  set kept_relay_nets [straight_relay_nets $block $keep_ratio [marked_nets $env(TOP_BUILD)/route_drc.rpt]]
 }
 puts "post_route: [llength $kept_relay_nets] relay input nets keep their wires"
 set cleared 0

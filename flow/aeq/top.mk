@@ -125,7 +125,8 @@ $(TOP_BUILD)/post_repair.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(T
     $(TOP_DIR)/detour_buffers.tcl $(AEQ_ROOT)/flow/common/spef_drop_nets.py $(TOP_DIR)/port_clock_balance.tcl
 	$(call top_stage,post_repair,TOP_DETOUR_REPEATERS=$(TOP_DETOUR_REPEATERS) TOP_PORT_BALANCE=$(TOP_PORT_BALANCE) TOP_PORT_SKEW_BOUND=$(TOP_PORT_SKEW_BOUND),$(TOP_DIR)/post_repair.tcl)
 
-$(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_repair.odb $(TOP_DIR)/post_route.tcl $(TOP_DIR)/detour_buffers.tcl
+$(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_repair.odb $(TOP_DIR)/post_route.tcl $(TOP_DIR)/detour_buffers.tcl \
+    $(TOP_DIR)/relay_wires.tcl
 	$(call top_stage,post_route,TOP_POST_ROUTE_LIMIT=$(TOP_POST_ROUTE_LIMIT) TOP_POST_ROUTE_MEMORY=$(TOP_POST_ROUTE_MEMORY) TOP_DRT_ARGS="$(TOP_DRT_ARGS)" TOP_GRT_CRITICAL=$(TOP_GRT_CRITICAL) TOP_KEEP_RELAY_RATIO=$(TOP_KEEP_RELAY_RATIO),$(TOP_DIR)/post_route.tcl)
 
 $(TOP_BUILD)/post_route.spef: $(TOP_BUILD)/post_route.odb $(TOP_DIR)/extract.tcl
