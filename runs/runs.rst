@@ -346,3 +346,15 @@ standard-cell area without the SRAMs or tiles.
      - 42,736
      - 5,520
      - ``aeq_top_r12.rst``
+   * - ``top-r14``
+     - ``b1ba461``
+     - ``aeq``
+     - ``top-r11``'s first route; port register delay chains set on its parasitics, repair, second route keeping the straight relay wires (3 markers, 1 after ``route_fix.tcl``), trim with hold swaps, final
+     - -38.2
+     - -0.13
+     - +0.4
+     - 1,354
+     - 1
+     - 42,712
+     - 5,518
+     - ``aeq_top_r14.rst``

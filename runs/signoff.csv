@@ -1,19 +1,19 @@
 name,figure,value
 aeq,bench_cycles,10795
 aeq,bench_symbols_per_cycle,4
-aeq,cell_area_um2,5520.25
+aeq,cell_area_um2,5517.8
 aeq,core_area_um2,228167
 aeq,die_area_um2,229205
 aeq,excepted_endpoints,1620
 aeq,exceptions,14
-aeq,hold_slack_ns,-0.006923
+aeq,hold_slack_ns,-0.000661
 aeq,max_delays_ns,0.909
 aeq,period_ns,0.909
-aeq,power_mw,304.675
-aeq,setup_slack_ns,-0.089986
+aeq,power_mw,304.727
+aeq,setup_slack_ns,-0.0382
 aeq,synth_cells,30698
 aeq,timed_endpoints,27974
-aeq,wire_length_um,710370
+aeq,wire_length_um,713852
 aeq_tile,bench_cycles,10795
 aeq_tile,bench_symbols_per_cycle,4
 aeq_tile,cell_area_um2,7173.87

@@ -85,6 +85,23 @@ source $env(AEQ_ROOT)/flow/common/hold_swaps.tcl
 set hold_swaps [hold_vt_swaps $block $hold_margin $hold_room $env(TOP_BUILD)/trim_hold_paths.rpt]
 puts "trim: [dict size $hold_swaps] Vt swaps for hold"
 set swap_list [dict merge $swap_list $hold_swaps]
+
+# USEFUL SKEW
+# The worst setup endpoint's capture clock is delayed, or its launch clock advanced, by a Vt swap on one stage of
+# the delay chain that clocks it (flow/common/skew_swaps.tcl), while hold stays at or above the smaller of its
+# value and 1 ps; then the hold swaps run once more. In run top-r14 the nine setup misses left after the trim lay
+# in the tap update (-38.2 ps at u_tap_update_x.acc_q[140], whose clock gate group is clocked 20.5 ps before the
+# mean at SS), on paths of fractional SLVT cells that no Vt swap speeds. TOP_TRIM_SKEW_MOVES=0 leaves it out.
+set skew_moves [expr {[info exists env(TOP_TRIM_SKEW_MOVES)] ? $env(TOP_TRIM_SKEW_MOVES) : 40}]
+if {$skew_moves > 0} {
+  source $env(AEQ_ROOT)/flow/common/skew_swaps.tcl
+  set skew_swaps [skew_vt_swaps $block 1.0 $env(TOP_BUILD)/trim_skew_path.rpt $skew_moves]
+  puts "trim: [dict size $skew_swaps] Vt swaps on delay chain stages"
+  set swap_list [dict merge $swap_list $skew_swaps]
+  set hold_swaps [hold_vt_swaps $block $hold_margin $hold_room $env(TOP_BUILD)/trim_hold_paths.rpt]
+  puts "trim: [dict size $hold_swaps] Vt swaps for hold after the skew swaps"
+  set swap_list [dict merge $swap_list $hold_swaps]
+}
 # The worst slack of each group at each corner, from report_checks: after swapMaster on registers,
 # sta::worst_slack_scene read -855.0 ps at SS where every path group's worst was -90.0 ps (a trial on top-r12).
 foreach corner $env(ASAP7_CORNERS) {
