@@ -108,3 +108,47 @@ stands 24.2 ps late at FF.
 
 Wall times: post_repair 497 s (4 threads), post_route 4,523 s, route_fix
 1,467 s, trim 355 s, final 88 s, final report 211 s a mode.
+
+Sign-off
+--------
+
+``signoff run signoff/aeq.toml --record -j 6 --out build/signoff/aeq_r14``
+on this database (08:37 to 11:35, beside other runs; DRC on 467 windows)::
+
+    SIGNOFF FAIL aeq (not signed off): 23 passed; failed: drc, lvs, clocks;
+      open: routing, slack, electrical
+
+``drc``, ``lvs`` and ``clocks`` failed only on their pending rows, which
+no longer had a miss under them: DRC, LVS and the port skew pass on this
+database, and those rows are gone from ``signoff/pending``. Open:
+
+* routing: one M7 spacing fault, ``net2064`` to VDD at (229.750, 206.947) um;
+* slack: setup -38.2 ps at SS on 9 endpoints (TNS -0.131 ns), hold -0.66 ps
+  at FF on ``scan_in[1]`` to ``u_tile_x0/scan_in[1]`` in both modes;
+* electrical: 62 slew pins at SS (worst ``wire6960/A`` 1.179 ns).
+
+Power 304.73 mW. ``runs/signoff.csv`` was renewed by ``--record``.
+
+Runs top-r15 and top-r16: useful skew in the trim
+-------------------------------------------------
+
+Both take this run's ``post_route_fix.odb`` and ``.spef`` and run the trim,
+final and reports again with ``flow/common/skew_swaps.tcl``: the delay
+chain stages that clock the worst setup endpoints go one Vt slower
+(capture) or faster (launch) while hold stays. ``top-r15`` (scripts of
+``3acdc87`` with the first version) made 3 swaps on the chains of the X
+accumulator and broadcast clock gates and stopped where two endpoints on
+those chains tied: -22.7 ps (TNS -98.8 ps). ``top-r16`` (``d2e0f56``,
+also taking moves that keep the worst slack and raise the total, 20 moves
+at most) made 6 chain swaps::
+
+    func   SS  setup WNS  -22.4 ps  TNS  -74.3 ps  hold WNS  16.6 ps
+    func   FF  setup WNS  280.5 ps                 hold WNS   0.8 ps
+
+Neither has a sign-off run.
+
+The top's kit-update ECO was started from this run's final database
+(``make top-eco TOP_ECO_START=build/aeq_r14/6_final.odb``). Its swap
+stage ran; its first route was killed by the kernel at 27.7 GB after 45
+minutes, while the sign-off run and the trims ran beside it, and it has
+not run again.

@@ -55,6 +55,22 @@ the shorts, but one more Y relay input took a detour (-279.6 ps at SS,
 -52.7 ps at FF; the next path -31.1 ps). It has no sign-off run, and the
 release keeps `top-r12`.
 
+Since release 1.0, run `top-r14` (`runs/aeq_top_r14.rst`, scripts of
+`b1ba461`) took the same first route through the changed post-route stages:
+the port registers' delay chains are set on the first route's parasitics,
+the straight tap relay wires are kept, and the trim mends hold by Vt swaps.
+`signoff run signoff/aeq.toml --record` on it ends `SIGNOFF FAIL aeq (not
+signed off)`: 23 checks pass, DRC, LVS and port skew now pass (they
+failed only on their stale pending rows, now removed), and routing (one M7
+spacing fault), slack (setup -38.2 ps at SS on 9 tap-update endpoints,
+hold -0.66 ps at FF on one scan input) and electrical (62 slew pins) stay
+open. `runs/signoff.csv` holds that run. Run `top-r16`, the same routes
+with useful skew by Vt swaps on the delay chains in the trim, reads
+-22.4 ps of setup and +0.8 ps of hold in its final report and has no
+sign-off run. The figures in the table below are still `top-r12`'s unless
+a row says otherwise. The top's ECO was started on `top-r14` and its first
+route was killed at 27.7 GB; it has not run.
+
 `make signoff` from a clean checkout has not been run end to end: at this
 machine's speed the two levels, both ECOs and four sign-off runs take more
 than one session. The figures above come from the stages run one by one,
