@@ -145,7 +145,12 @@ at most) made 6 chain swaps::
     func   SS  setup WNS  -22.4 ps  TNS  -74.3 ps  hold WNS  16.6 ps
     func   FF  setup WNS  280.5 ps                 hold WNS   0.8 ps
 
-Neither has a sign-off run.
+``signoff run signoff/aeq.toml --only lock,slack,clocks,electrical -j 3 --out
+build/signoff/aeq_r16`` on ``top-r16`` (no ``--record``): slack open with
+setup -22.4 ps at SS on 9 endpoints (TNS -0.074 ns, the worst again
+``partial_carry_q[26]`` to ``acc_q[140]``) and hold -0.435 ps at FF on
+``scan_in[1]`` to ``u_tile_x0/scan_in[1]``; electrical open with the same
+62 slew pins as ``top-r14``. ``top-r15`` has no sign-off run.
 
 The top's kit-update ECO was started from this run's final database
 (``make top-eco TOP_ECO_START=build/aeq_r14/6_final.odb``). Its swap

@@ -14,7 +14,8 @@ polarization, is hardened once and placed eight times, with two
 ![routed top](doc/images/aeq_routed.png)
 
 The top with its eight tiles and the carrier-recovery notch in the
-north-east, routed twice, with seven router markers left (run `top-r12`).
+north-east, routed twice, with one router marker left (run `top-r16`, on the
+routes of `top-r14`).
 The routed tile is in `doc/images/aeq_tile_routed.png`.
 
 ## Release 1.0
@@ -66,8 +67,10 @@ spacing fault), slack (setup -38.2 ps at SS on 9 tap-update endpoints,
 hold -0.66 ps at FF on one scan input) and electrical (62 slew pins) stay
 open. `runs/signoff.csv` holds that run. Run `top-r16`, the same routes
 with useful skew by Vt swaps on the delay chains in the trim, reads
--22.4 ps of setup and +0.8 ps of hold in its final report and has no
-sign-off run. The figures in the table below are still `top-r12`'s unless
+-22.4 ps of setup and +0.8 ps of hold in its final report; sign-off's
+timing checks alone on it (`--only lock,slack,clocks,electrical`, no
+record) read setup -22.4 ps on 9 endpoints, hold -0.435 ps at the same scan
+input, and the same 62 slew pins. The figures in the table below are still `top-r12`'s unless
 a row says otherwise. The top's ECO was started on `top-r14` and its first
 route was killed at 27.7 GB; it has not run.
 
