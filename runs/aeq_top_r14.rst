@@ -150,7 +150,7 @@ build/signoff/aeq_r16`` on ``top-r16`` (no ``--record``): slack open with
 setup -22.4 ps at SS on 9 endpoints (TNS -0.074 ns, the worst again
 ``partial_carry_q[26]`` to ``acc_q[140]``) and hold -0.435 ps at FF on
 ``scan_in[1]`` to ``u_tile_x0/scan_in[1]``; electrical open with the same
-62 slew pins as ``top-r14``. ``top-r15`` has no sign-off run.
+62 slew pins as ``top-r14``; clocks pass (16 items, port skew within 5% of the period at every corner). The run ends ``SIGNOFF PARTIAL aeq (not signed off)``. ``top-r15`` has no sign-off run.
 
 The top's kit-update ECO was started from this run's final database
 (``make top-eco TOP_ECO_START=build/aeq_r14/6_final.odb``). Its swap

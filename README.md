@@ -70,7 +70,7 @@ with useful skew by Vt swaps on the delay chains in the trim, reads
 -22.4 ps of setup and +0.8 ps of hold in its final report; sign-off's
 timing checks alone on it (`--only lock,slack,clocks,electrical`, no
 record) read setup -22.4 ps on 9 endpoints, hold -0.435 ps at the same scan
-input, and the same 62 slew pins. The figures in the table below are still `top-r12`'s unless
+input, and the same 62 slew pins; clocks pass (`SIGNOFF PARTIAL`). The figures in the table below are still `top-r12`'s unless
 a row says otherwise. The top's ECO was started on `top-r14` and its first
 route was killed at 27.7 GB; it has not run.
 
