@@ -348,6 +348,21 @@ of 50,083 nets lost their wires. Its route stage was stopped after 12
 minutes, when the frozen top's own post-route stages needed the machine's
 memory; it has not run to its end.
 
+Run ``top-eco-r14`` starts from the frozen top of ``top-r14`` instead
+(``make top-eco TOP_ECO_START=build/aeq_r14/6_final.odb``, 14 threads,
+scripts of ``c8d90b6``). Its swap stage resized 17,935 banned instances and
+rebuilt 1,692 from 3,384 cells (-108.9 ps of setup at SS on placement
+estimates before its repair). A first start of its route stage was killed
+by the kernel at 27.7 GB while other runs shared the machine; the second,
+alone, took 6,895 s at 33.3 GB peak, kept the wires of 116 straight relay
+inputs and ended with one marker (an M7 spacing fault of ``net5388``
+against a strap-end obstruction at (230.35, 206.64) um). On its extracted
+parasitics the top read -206.1 ps of setup at SS and -10.0 ps of hold at
+FF; the post-route repair (263 s: 277 slew buffers, 158 buffers removed, 6
+setup buffers, 170 resized, 55 hold buffers) brought them to +4.1 ps and
++6.1 ps by its estimate. The second route, the trim and the final stage
+had not ended when this was written.
+
 Faults found in the trial
 -------------------------
 

@@ -71,8 +71,9 @@ with useful skew by Vt swaps on the delay chains in the trim, reads
 timing checks alone on it (`--only lock,slack,clocks,electrical`, no
 record) read setup -22.4 ps on 9 endpoints, hold -0.435 ps at the same scan
 input, and the same 62 slew pins; clocks pass (`SIGNOFF PARTIAL`). The figures in the table below are still `top-r12`'s unless
-a row says otherwise. The top's ECO was started on `top-r14` and its first
-route was killed at 27.7 GB; it has not run.
+a row says otherwise. The top's ECO on `top-r14` (`top-eco-r14`, `doc/kit_update.rst`) has run
+its swap, its first route (one marker) and its repair; its second route,
+trim and final stage and its sign-off have not ended.
 
 `make signoff` from a clean checkout has not been run end to end: at this
 machine's speed the two levels, both ECOs and four sign-off runs take more
