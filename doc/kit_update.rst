@@ -360,8 +360,57 @@ against a strap-end obstruction at (230.35, 206.64) um). On its extracted
 parasitics the top read -206.1 ps of setup at SS and -10.0 ps of hold at
 FF; the post-route repair (263 s: 277 slew buffers, 158 buffers removed, 6
 setup buffers, 170 resized, 55 hold buffers) brought them to +4.1 ps and
-+6.1 ps by its estimate. The second route, the trim and the final stage
-had not ended when this was written.
++6.1 ps by its estimate. The second route (3,602 s, 47.8 GB peak, within
+a few GB of the machine's memory) ended with no marker. The trim stopped
+once on three cells that the Vt move had sized up (``eco/trim.tcl`` now
+undoes such changes, as the frozen top's trim does) and then made 93 Vt
+swaps (70 for slew, 1 for hold).
+
+.. list-table:: Top, function mode, extracted parasitics (``eco/report.tcl``)
+   :header-rows: 1
+
+   * - figure
+     - frozen ``top-r12``, installed kit
+     - frozen ``top-r12``, updated rules
+     - ECO final ``top-eco-r14``
+   * - setup WNS at SS
+     - -90.0 ps
+     - -133.4 ps
+     - -131.8 ps
+   * - setup TNS at SS
+     - -274.1 ps
+     - -1,903.9 ps
+     - -149.5 ps
+   * - setup WNS at FF
+     - +106.0 ps
+     - +66.6 ps
+     - +35.3 ps
+   * - hold WNS at SS
+     - +20.9 ps
+     - +19.8 ps
+     - +9.2 ps
+   * - hold WNS at FF
+     - -6.9 ps
+     - -7.1 ps
+     - +3.3 ps
+   * - cells
+     - 42,736
+     - 42,736
+     - 49,591 (6,480.1 um2)
+   * - banned cells
+     - 19,650
+     - 19,650
+     - 0
+
+The frozen columns are ``top-r12``'s, the only frozen top timed on the
+updated rules; ``top-r14``, the ECO's start, was not. Shift mode of the ECO
+top: +601.9 ps setup at SS, +3.3 ps hold at FF. Two endpoints miss setup:
+``u_tile_x0/tap_data[100]`` by 131.8 ps, whose X tap net from
+``wire9409`` spends 716.7 ps in its wire (a detour of the second route; the
+X taps have no relays, so no first-route wire was kept), and
+``u_xport_win_y3/q[93]`` by 17.7 ps. ``make top-eco-check`` passes: no
+banned instance, the eight tiles in place; against ``top-r14``'s netlist
+8,604 instances added, 8,814 removed and 18,348 resized.
 
 Faults found in the trial
 -------------------------

@@ -36,6 +36,19 @@ set before [pin_boxes $block]
 # since no net changes.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100
+# The Vt move also sizes some cells up (run top-eco-r14: the stage stopped here on such a change). Those changes
+# would need new wires, so they are undone, and only the cells whose pins kept their shapes are swapped, as in the
+# frozen top's trim (flow/aeq/trim.tcl).
+set after [pin_boxes $block]
+set undone 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict get $after $name] ne [dict get $before $name]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+    incr undone
+  }
+}
+puts "trim: $undone size changes undone"
 if {[pin_boxes $block] ne $before} {
   error "trim: a pin moved or changed, so the wires would no longer fit"
 }

@@ -71,9 +71,11 @@ with useful skew by Vt swaps on the delay chains in the trim, reads
 timing checks alone on it (`--only lock,slack,clocks,electrical`, no
 record) read setup -22.4 ps on 9 endpoints, hold -0.435 ps at the same scan
 input, and the same 62 slew pins; clocks pass (`SIGNOFF PARTIAL`). The figures in the table below are still `top-r12`'s unless
-a row says otherwise. The top's ECO on `top-r14` (`top-eco-r14`, `doc/kit_update.rst`) has run
-its swap, its first route (one marker) and its repair; its second route,
-trim and final stage and its sign-off have not ended.
+a row says otherwise. The top's ECO on `top-r14` (`top-eco-r14`, `doc/kit_update.rst`) ran to
+GDS: no banned instance, no router marker, setup -131.8 ps at SS on 2
+endpoints (one detoured X tap net into `u_tile_x0`), hold +3.3 ps at FF;
+`make top-eco-check` passes. Its sign-off run had not ended when this was
+written, and `make handoff-updated` has not run.
 
 `make signoff` from a clean checkout has not been run end to end: at this
 machine's speed the two levels, both ECOs and four sign-off runs take more
