@@ -75,7 +75,9 @@ a row says otherwise. The top's ECO on `top-r14` (`top-eco-r14`, `doc/kit_update
 GDS: no banned instance, no router marker, setup -131.8 ps at SS on 2
 endpoints (one detoured X tap net into `u_tile_x0`), hold +3.3 ps at FF;
 `make top-eco-check` passes. Its sign-off run had not ended when this was
-written, and `make handoff-updated` has not run.
+written. `make handoff-updated` then wrote both levels' updated-kit views
+(GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) from
+`tile-eco-r6` and `top-eco-r14` under `build/handoff/LEVEL/updated`.
 
 `make signoff` from a clean checkout has not been run end to end: at this
 machine's speed the two levels, both ECOs and four sign-off runs take more
