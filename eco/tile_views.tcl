@@ -18,6 +18,9 @@ extract_with_kit_rules
 # VIEWS
 file mkdir $env(VIEWS_DIR)
 write_timing_model -library_name aeq_tile_$corner $env(VIEWS_DIR)/aeq_tile_$corner.lib
+# The abstract is widened to the outline as the frozen tile's is, so that the top's database, which keeps the
+# frozen abstract, and the ECO's abstract agree.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $env(VIEWS_DIR)/aeq_tile.lef
+  source $env(AEQ_ROOT)/flow/common/tile_abstract.tcl
+  write_tile_abstract [ord::get_db_block] $env(VIEWS_DIR)/aeq_tile.lef
 }

@@ -46,16 +46,6 @@ puts "tile views from $env(TILE_DB): routed $routed, clock tree built $::clock_t
 file mkdir $env(VIEWS_DIR)
 write_timing_model -library_name aeq_tile_$corner $env(VIEWS_DIR)/aeq_tile_$corner.lib
 if {$corner eq "SS"} {
-  # The bloated obstruction is the bounding box of the tile's shapes, which ends with the M6 straps 0.108 um inside
-  # the east and west edges. A gcell line inside that strip gave the global router free M6 in a gcell column over
-  # the tile, and top wires changed layers there onto the straps (run top-r3). The obstruction is widened to the
-  # outline on every layer up to the supply pins, in this session only.
-  set supply_level [[[lindex [[lindex [[$block findBTerm VDD] getBPins] 0] getBoxes] 0] getTechLayer] getRoutingLevel]
-  set die [$block getDieArea]
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $supply_level} {
-      odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
-    }
-  }
-  write_abstract_lef -bloat_occupied_layers $env(VIEWS_DIR)/aeq_tile.lef
+  source $env(AEQ_ROOT)/flow/common/tile_abstract.tcl
+  write_tile_abstract $block $env(VIEWS_DIR)/aeq_tile.lef
 }
