@@ -156,7 +156,34 @@ $(TOP_ECO_BUILD)/trim.odb: $(TOP_ECO_BUILD)/post_route.odb $(TOP_ECO_BUILD)/post
 	$(call eco_stage,$(TOP_ECO_BUILD),trim,$(TOP_ECO_ENV) ECO_TRIM_INPUT=post_route,$(ECO_DIR)/trim.tcl)
 	$(call eco_stage,$(TOP_ECO_BUILD),trim_apply,TRIM_INPUT=$(abspath $(TOP_ECO_BUILD))/post_route.odb TRIM_SWAPS=$(abspath $(TOP_ECO_BUILD))/trim_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
 
+# CLOSURE OF THE ECO TOP
+# The frozen top's closure stages (flow/aeq/top.mk: close_nets.tcl, close.tcl, route_fix.tcl) on the ECO's trimmed
+# top with the updated kit (ECO_LEVEL=top in close_session.tcl): repeaters on the detoured nets over the slew bound,
+# sizing and hold repair, a route of the changed nets among the kept wires, extraction with the updated rules and
+# the Vt trim again. TOP_ECO_CLOSE=1 puts it in; it is off by default, as the frozen top's closure is (run top-r17).
+TOP_ECO_CLOSE ?= 0
+TOP_ECO_CLOSE_ENV = $(TOP_ECO_ENV) TOP_CLOSE_INPUT=trim TOP_CLOSE_SPEF=$(abspath $(TOP_ECO_BUILD))/post_route.spef \
+  TOP_CLOSE_SLEW=$(TOP_CLOSE_SLEW) TOP_CLOSE_SETUP_MARGIN=$(TOP_CLOSE_SETUP_MARGIN) TOP_CLOSE_HOLD_MARGIN=$(TOP_CLOSE_HOLD_MARGIN)
+$(TOP_ECO_BUILD)/close.odb: $(TOP_ECO_BUILD)/trim.odb $(TOP_ECO_BUILD)/post_route.spef $(TOP_DIR)/close_nets.tcl \
+    $(TOP_DIR)/close.tcl $(TOP_DIR)/close_session.tcl $(TOP_DIR)/detour_buffers.tcl
+	$(call eco_stage,$(TOP_ECO_BUILD),close_nets,$(TOP_ECO_CLOSE_ENV),$(TOP_DIR)/close_nets.tcl)
+	$(call eco_stage,$(TOP_ECO_BUILD),close,$(TOP_ECO_CLOSE_ENV),$(TOP_DIR)/close.tcl)
+
+$(TOP_ECO_BUILD)/close_fix.odb: $(TOP_ECO_BUILD)/close.odb $(TOP_DIR)/route_fix.tcl
+	$(call eco_stage,$(TOP_ECO_BUILD),close_fix,$(TOP_ECO_ENV) ROUTE_FIX_INPUT=close ROUTE_FIX_OUTPUT=close_fix ROUTE_FIX_MARKERS=$(abspath $(TOP_ECO_BUILD))/post_route_drc.rpt ROUTE_FIX_DRC=close_fix_drc.rpt,$(TOP_DIR)/route_fix.tcl)
+
+$(TOP_ECO_BUILD)/close_fix.spef: $(TOP_ECO_BUILD)/close_fix.odb $(ECO_DIR)/extract.tcl
+	$(call eco_stage,$(TOP_ECO_BUILD),close_fix_extract,$(TOP_ECO_ENV) ECO_DB=$(abspath $<) ECO_SPEF=$(abspath $@),$(ECO_DIR)/extract.tcl)
+
+$(TOP_ECO_BUILD)/close_trim.odb: $(TOP_ECO_BUILD)/close_fix.odb $(TOP_ECO_BUILD)/close_fix.spef $(ECO_DIR)/trim.tcl
+	$(call eco_stage,$(TOP_ECO_BUILD),close_trim,$(TOP_ECO_ENV) ECO_TRIM_INPUT=close_fix ECO_TRIM_TAG=close_trim,$(ECO_DIR)/trim.tcl)
+	$(call eco_stage,$(TOP_ECO_BUILD),close_trim_apply,TRIM_INPUT=$(abspath $(TOP_ECO_BUILD))/close_fix.odb TRIM_SWAPS=$(abspath $(TOP_ECO_BUILD))/close_trim_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
+
+ifeq ($(TOP_ECO_CLOSE),1)
+TOP_ECO_FINAL_INPUT ?= close_trim
+else
 TOP_ECO_FINAL_INPUT ?= trim
+endif
 $(TOP_ECO_BUILD)/6_final.odb: $(TOP_ECO_BUILD)/$(TOP_ECO_FINAL_INPUT).odb $(ECO_DIR)/final.tcl
 	$(call eco_stage,$(TOP_ECO_BUILD),final,$(TOP_ECO_ENV) ECO_FINAL_INPUT=$(TOP_ECO_FINAL_INPUT),$(ECO_DIR)/final.tcl)
 

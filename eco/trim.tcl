@@ -2,7 +2,9 @@
 # cell share its layout and pins, so no wire changes, the SPEF stays true and nothing is routed again.
 set eco_input $env(ECO_BUILD)/$env(ECO_TRIM_INPUT).odb
 source $env(AEQ_ROOT)/eco/eco_level.tcl
-set report [open $eco_build/trim_report.txt w]
+# ECO_TRIM_TAG names the stage's own files (trim_swaps.txt and its reports): trim, or close_trim after the closure.
+set trim_tag [expr {[info exists env(ECO_TRIM_TAG)] ? $env(ECO_TRIM_TAG) : "trim"}]
+set report [open $eco_build/${trim_tag}_report.txt w]
 
 foreach corner $env(ASAP7_CORNERS) {
   read_spef -corner $corner $eco_build/$env(ECO_TRIM_INPUT).spef
@@ -80,13 +82,13 @@ if {$level eq "top"} {
     }
   }
   source $env(AEQ_ROOT)/flow/common/hold_swaps.tcl
-  set hold_swaps [hold_vt_swaps $block 3.0 30.0 $eco_build/trim_hold_paths.rpt]
+  set hold_swaps [hold_vt_swaps $block 3.0 30.0 $eco_build/${trim_tag}_hold_paths.rpt]
   puts "trim: [dict size $hold_swaps] Vt swaps for hold"
   puts $report "Vt swaps for hold: [dict size $hold_swaps]"
   set swap_list [dict merge $swap_list $hold_swaps]
 }
 set swapped [dict size $swap_list]
-set swaps [open $eco_build/trim_swaps.txt w]
+set swaps [open $eco_build/${trim_tag}_swaps.txt w]
 dict for {name master} $swap_list {
   puts $swaps [list $name $master]
 }

@@ -16,6 +16,10 @@ set detour_ratio [expr {[info exists env(DETOUR_RATIO)] ? $env(DETOUR_RATIO) : 1
 set detour_spacing [expr {[info exists env(DETOUR_SPACING)] ? $env(DETOUR_SPACING) : 200.0}]
 set detour_max_repeaters [expr {[info exists env(DETOUR_MAX_REPEATERS)] ? $env(DETOUR_MAX_REPEATERS) : 3}]
 set detour_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+# A caller may name the only nets to look at, as a dict keyed by net name (close.tcl); empty means every net.
+if {![info exists detour_only_nets]} {
+  set detour_only_nets {}
+}
 
 # The routed wire of a net as a graph: nodes are the path points (x y, in DBU), edges join consecutive points of a
 # path, and a via is a zero-length step. Returns a dict: node -> list of {neighbour length}.
@@ -180,7 +184,7 @@ proc detour_free_point_near {nodes total target} {
 
 proc insert_detour_repeaters {block} {
   global detour_min_length detour_ratio detour_spacing detour_max_repeaters detour_master
-  global detour_blocks detour_core detour_notch detour_split_nets
+  global detour_blocks detour_core detour_notch detour_split_nets detour_only_nets
   set die [$block getDieArea]
   set core [$block getCoreArea]
   set detour_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
@@ -199,6 +203,7 @@ proc insert_detour_repeaters {block} {
   set skipped 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[dict size $detour_only_nets] && ![dict exists $detour_only_nets [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     if {[llength [$net getBTerms]]} continue

@@ -2,8 +2,9 @@
 # that the detailed router left in ROUTE_FIX_MARKERS: the nets in each marker lose their wires too. Where a marker
 # touches a supply strap, a routing obstruction covers the strap's width and 0.2 um on either side of the marker
 # for this route only.
-set stage_input $env(TOP_BUILD)/$env(ROUTE_FIX_INPUT).odb
-source $env(AEQ_ROOT)/flow/aeq/session.tcl
+# With ECO_LEVEL set it works on the kit-update ECO's top (close_session.tcl).
+set close_input $env(ROUTE_FIX_INPUT)
+source $env(AEQ_ROOT)/flow/aeq/close_session.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # MARKERS
@@ -72,7 +73,7 @@ foreach net [$block getNets] {
 puts "route_fix: $unrouted nets without wires"
 if {$unrouted == 0 && [llength $markers] == 0} {
   puts "route_fix: no marker and no net without wires, the database is written unchanged"
-  write_db $env(TOP_BUILD)/$env(ROUTE_FIX_OUTPUT).odb
+  write_db $close_build/$env(ROUTE_FIX_OUTPUT).odb
   exit
 }
 pin_access
@@ -84,7 +85,7 @@ global_route -use_cugr -allow_congestion
 # A first pass routes the nets without wires (ripup mode 3) and later passes work only where markers are left
 # (mode 0), so the kept wires stay unless a marker touches them. Step arguments: worker size, offset, maze
 # iterations, DRC, marker and fixed-shape costs, marker decay, ripup mode, guides.
-detailed_route -output_drc $env(TOP_BUILD)/route_fix_drc.rpt -verbose 1 -no_pin_access -single_step_dr
+detailed_route -output_drc $close_build/[expr {[info exists env(ROUTE_FIX_DRC)] ? $env(ROUTE_FIX_DRC) : "route_fix_drc.rpt"}] -verbose 1 -no_pin_access -single_step_dr
 drt::step_dr 7 0 3 8 0 8 0.95 3 1
 foreach offset {-2 -5 0 -3 -1 -4} marker_cost {32 32 64 64 64 64} {
   drt::step_dr 7 $offset 8 8 $marker_cost 16 0.9 0 0
@@ -93,4 +94,4 @@ drt::step_end
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
-write_db $env(TOP_BUILD)/$env(ROUTE_FIX_OUTPUT).odb
+write_db $close_build/$env(ROUTE_FIX_OUTPUT).odb

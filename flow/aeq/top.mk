@@ -38,7 +38,7 @@ define top_stage
 	  || (tail -n 40 $(TOP_BUILD)/logs/$(1).log; exit 1)
 endef
 
-.PHONY: top-trim top-regrid top-budget top-final-unrouted top-bumps top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-post-route top-gds top-final top-report top-clean
+.PHONY: top-close top-trim top-regrid top-budget top-final-unrouted top-bumps top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-post-route top-gds top-final top-report top-clean
 
 # TILE VIEWS
 # Abstract and timing views of the tile, one corner a session.
@@ -167,8 +167,42 @@ $(TOP_BUILD)/trim.odb: $(TOP_BUILD)/$(TOP_TRIM_INPUT).odb $(TOP_BUILD)/$(TOP_TRI
 	$(call top_stage,trim,TOP_TRIM_INPUT=$(TOP_TRIM_INPUT),$(TOP_DIR)/trim.tcl)
 	$(call top_stage,trim_apply,TRIM_INPUT=$(abspath $(TOP_BUILD))/$(TOP_TRIM_INPUT).odb TRIM_SWAPS=$(abspath $(TOP_BUILD))/trim_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
 
-# The final stage starts from the trimmed database (TOP_FINAL_INPUT=route takes the first routes).
+# CLOSURE ECO
+# The last slew, setup and hold misses of the trimmed top are mended on its routed database (close_nets.tcl lists
+# the nets over TOP_CLOSE_SLEW ps, close.tcl puts repeaters on their detoured routes and repairs sizing and hold),
+# the changed nets are routed among the kept wires together with the nets in the last route's markers
+# (route_fix.tcl, whose markers for the default trim input are in route_fix_drc.rpt), and the Vt trim runs again on
+# the new parasitics. TOP_CLOSE=1 puts the stage in. It is off by default: on top-r16's routes (run top-r17) the
+# route among kept wires had 8,495 markers after its first pass, mostly shorts on M4 and M6 in the channels, and its
+# second pass had done a tenth in five minutes, so the stage was stopped.
+TOP_CLOSE ?= 0
+TOP_CLOSE_SLEW ?= 270
+TOP_CLOSE_SETUP_MARGIN ?= 5
+TOP_CLOSE_HOLD_MARGIN ?= 4
+TOP_CLOSE_ENV = TOP_CLOSE_INPUT=trim TOP_CLOSE_SPEF=$(abspath $(TOP_BUILD))/$(TOP_TRIM_INPUT).spef \
+  TOP_CLOSE_SLEW=$(TOP_CLOSE_SLEW) TOP_CLOSE_SETUP_MARGIN=$(TOP_CLOSE_SETUP_MARGIN) TOP_CLOSE_HOLD_MARGIN=$(TOP_CLOSE_HOLD_MARGIN)
+$(TOP_BUILD)/close.odb: $(TOP_BUILD)/trim.odb $(TOP_BUILD)/$(TOP_TRIM_INPUT).spef $(TOP_DIR)/close_nets.tcl \
+    $(TOP_DIR)/close.tcl $(TOP_DIR)/detour_buffers.tcl $(AEQ_ROOT)/flow/common/spef_drop_nets.py
+	$(call top_stage,close_nets,$(TOP_CLOSE_ENV),$(TOP_DIR)/close_nets.tcl)
+	$(call top_stage,close,$(TOP_CLOSE_ENV),$(TOP_DIR)/close.tcl)
+
+$(TOP_BUILD)/close_fix.odb: $(TOP_BUILD)/close.odb $(TOP_DIR)/route_fix.tcl
+	$(call top_stage,close_fix,ROUTE_FIX_INPUT=close ROUTE_FIX_OUTPUT=close_fix ROUTE_FIX_MARKERS=$(abspath $(TOP_BUILD))/route_fix_drc.rpt ROUTE_FIX_DRC=close_fix_drc.rpt,$(TOP_DIR)/route_fix.tcl)
+
+$(TOP_BUILD)/close_fix.spef: $(TOP_BUILD)/close_fix.odb $(TOP_DIR)/extract.tcl
+	$(call top_stage,close_fix_extract,TOP_DB=$(abspath $(TOP_BUILD))/close_fix.odb TOP_SPEF=$(abspath $@),$(TOP_DIR)/extract.tcl)
+
+$(TOP_BUILD)/close_trim.odb: $(TOP_BUILD)/close_fix.odb $(TOP_BUILD)/close_fix.spef $(TOP_DIR)/trim.tcl
+	$(call top_stage,close_trim,TOP_TRIM_INPUT=close_fix TOP_TRIM_TAG=close_trim,$(TOP_DIR)/trim.tcl)
+	$(call top_stage,close_trim_apply,TRIM_INPUT=$(abspath $(TOP_BUILD))/close_fix.odb TRIM_SWAPS=$(abspath $(TOP_BUILD))/close_trim_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
+
+# The final stage starts from the closure ECO's trimmed database, or with TOP_CLOSE=0 from the trimmed one
+# (TOP_FINAL_INPUT=route takes the first routes).
+ifeq ($(TOP_CLOSE),1)
+TOP_FINAL_INPUT ?= close_trim
+else
 TOP_FINAL_INPUT ?= trim
+endif
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_INPUT).odb $(TOP_DIR)/final.tcl
 	$(call top_stage,final,TOP_FINAL_INPUT=$(TOP_FINAL_INPUT),$(TOP_DIR)/final.tcl)
 
@@ -228,6 +262,8 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-grt: $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/route.odb
 top-post-route: $(TOP_BUILD)/post_route.odb
+
+top-close: $(TOP_BUILD)/close_trim.odb
 
 top-trim: $(TOP_BUILD)/trim.odb
 top-budget: $(TOP_BUILD)/track_budget.txt

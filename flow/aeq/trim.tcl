@@ -3,6 +3,8 @@
 # TOP_TRIM_INPUT names the routed stage (post_fix, or post_route when the route among kept wires is left out).
 set trim_input [expr {[info exists env(TOP_TRIM_INPUT)] ? $env(TOP_TRIM_INPUT) : "post_fix"}]
 set stage_input $env(TOP_BUILD)/$trim_input.odb
+# TOP_TRIM_TAG names the stage's own files (trim_swaps.txt and its reports): trim, or close_trim after close.tcl.
+set trim_tag [expr {[info exists env(TOP_TRIM_TAG)] ? $env(TOP_TRIM_TAG) : "trim"}]
 source $env(AEQ_ROOT)/flow/aeq/session.tcl
 set ::clock_tree_built 1
 
@@ -82,7 +84,7 @@ report_corners "trimmed"
 set hold_margin [expr {[info exists env(TOP_TRIM_HOLD_MARGIN)] ? $env(TOP_TRIM_HOLD_MARGIN) : 3.0}]
 set hold_room [expr {[info exists env(TOP_TRIM_HOLD_SETUP_ROOM)] ? $env(TOP_TRIM_HOLD_SETUP_ROOM) : 30.0}]
 source $env(AEQ_ROOT)/flow/common/hold_swaps.tcl
-set hold_swaps [hold_vt_swaps $block $hold_margin $hold_room $env(TOP_BUILD)/trim_hold_paths.rpt]
+set hold_swaps [hold_vt_swaps $block $hold_margin $hold_room $env(TOP_BUILD)/${trim_tag}_hold_paths.rpt]
 puts "trim: [dict size $hold_swaps] Vt swaps for hold"
 set swap_list [dict merge $swap_list $hold_swaps]
 
@@ -95,10 +97,10 @@ set swap_list [dict merge $swap_list $hold_swaps]
 set skew_moves [expr {[info exists env(TOP_TRIM_SKEW_MOVES)] ? $env(TOP_TRIM_SKEW_MOVES) : 40}]
 if {$skew_moves > 0} {
   source $env(AEQ_ROOT)/flow/common/skew_swaps.tcl
-  set skew_swaps [skew_vt_swaps $block 1.0 $env(TOP_BUILD)/trim_skew_path.rpt $skew_moves]
+  set skew_swaps [skew_vt_swaps $block 1.0 $env(TOP_BUILD)/${trim_tag}_skew_path.rpt $skew_moves]
   puts "trim: [dict size $skew_swaps] Vt swaps on delay chain stages"
   set swap_list [dict merge $swap_list $skew_swaps]
-  set hold_swaps [hold_vt_swaps $block $hold_margin $hold_room $env(TOP_BUILD)/trim_hold_paths.rpt]
+  set hold_swaps [hold_vt_swaps $block $hold_margin $hold_room $env(TOP_BUILD)/${trim_tag}_hold_paths.rpt]
   puts "trim: [dict size $hold_swaps] Vt swaps for hold after the skew swaps"
   set swap_list [dict merge $swap_list $hold_swaps]
 }
@@ -110,7 +112,7 @@ foreach corner $env(ASAP7_CORNERS) {
 }
 
 set swapped [dict size $swap_list]
-set swaps [open $env(TOP_BUILD)/trim_swaps.txt w]
+set swaps [open $env(TOP_BUILD)/${trim_tag}_swaps.txt w]
 dict for {name master} $swap_list {
   puts $swaps [list $name $master]
 }
