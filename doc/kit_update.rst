@@ -412,6 +412,34 @@ X taps have no relays, so no first-route wire was kept), and
 banned instance, the eight tiles in place; against ``top-r14``'s netlist
 8,604 instances added, 8,814 removed and 18,348 resized.
 
+Sign-off of ``top-eco-r14`` (``signoff run signoff/aeq_eco.toml --record
+-j 12``, scripts of ``e61e9a5``) did not finish: the machine was restarted
+after 3,483 s, while ``drc``, ``levels`` and ``goals`` were still running,
+so the run has no verdict and ``runs/signoff.csv`` was not renewed by it.
+Its log up to then:
+
+* passed: lock, size, design, bench, structure, coverage, equiv, crossings,
+  gatesim, rtl, frozen, mutants, placement, lvs, parasitics, corners, grid,
+  power, constrained, clocks, exceptions, sdc, routing;
+* ``slack`` failed: setup at SS -131.8 ps on 2 of 13,783 endpoints (the X
+  tap net above), at TT -24.0 ps on the same endpoint;
+* ``electrical`` failed: 49 pins over the 320 ps slew limit at SS, worst
+  ``wire3369/A`` 1.246 ns, all at the ends of routes that go round a tile;
+* ``ir`` stopped: the configuration still held the bump array of an earlier
+  power grid, whose points lie on no M9 wire. ``signoff/aeq_eco.toml`` now
+  holds the same bump array as ``signoff/aeq.toml`` (commit ``0775bad``);
+* ``macros`` failed: the ECO tile's abstract differed from the frozen one
+  that the top's database keeps, in 12 obstructions (M1 to M6 and the Vt
+  layers), because ``eco/tile_views.tcl`` did not widen the obstruction to
+  the outline as ``flow/aeq/tile_views.tcl`` does. Both now write the
+  abstract with ``flow/common/tile_abstract.tcl`` (commit ``0775bad``); the
+  rewritten ECO abstract has the frozen abstract's obstructions, and its SS
+  Liberty view came out byte for byte the same.
+
+The goal ``cells_added`` of ``signoff/aeq_eco.toml`` (at most 8,000) was
+not judged, since ``goals`` did not run; ``make top-eco-check`` counts
+8,604 instances added against ``top-r14``, more than the goal allows.
+
 Faults found in the trial
 -------------------------
 

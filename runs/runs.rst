@@ -358,3 +358,27 @@ standard-cell area without the SRAMs or tiles.
      - 42,712
      - 5,518
      - ``aeq_top_r14.rst``
+   * - ``top-r16``
+     - ``d2e0f56``
+     - ``aeq``
+     - ``top-r14``'s routes, trim again with useful skew by Vt swaps on the delay chains, final
+     - -22.4
+     - -0.07
+     - +0.8
+     - 1,354
+     - 1
+     - 42,712
+     - 5,518
+     - ``aeq_top_r14.rst``
+   * - ``top-r17``
+     - ``dae48be``
+     - ``aeq``
+     - closure ECO on ``top-r16``: 183 repeaters on 106 detoured nets, ``clk_root`` split, 311 resized, 22 hold buffers; route among kept wires stopped at 8,495 markers
+     - (+1.7 estimate)
+     -
+     - (+4.0 estimate)
+     -
+     - 8,495
+     -
+     -
+     - ``aeq_top_r17.rst``
