@@ -424,3 +424,31 @@ Run top-r6
   82.5 ps (SS) and 79.3 ps (FF), ``u_port_out_x`` 49.1 ps (SS), TOP 82.3
   and 84.3 ps, transport 100.2 and 94.9 ps. The post-route stage had routed
   the clock nets again; it now keeps their wires.
+
+Runs of 2026-12-23 on ``top-r16``
+---------------------------------
+
+``make check-flat-timing CHECKS_BUILD=build/checks_r16 CHECK_THREADS=2`` and
+``make check-clock-groups`` with the same folder, on ``tile-r6`` and
+``top-r16`` (``build/aeq``, the routes of ``top-r14``), extracted
+parasitics at both levels:
+
+* ``flat-timing``: fail (ps)::
+
+      mode   corner  setup WNS  setup TNS   hold WNS   hold TNS  into tiles setup/hold  out of tiles setup/hold
+      func   SS         -137.7    -6671.6      -40.7    -1646.1        38.3       -5.6      -137.7      147.2
+      func   FF          201.6        0.0      -45.1    -3905.3       306.8      -28.9       201.6       58.0
+      shift  SS          596.2        0.0      -42.5    -1843.9      7549.4       -5.6      8953.3      147.2
+      shift  FF          760.6        0.0      -47.7    -4316.5      7749.6      -28.9      9292.6       58.0
+
+  The worst setup path runs from ``u_tile_y3/tap_data_q[77]`` into the scan
+  input of ``u_xport_tap_x/q[28]``; the next are the sample input registers
+  ``u_port_in/q[24]`` (-96.3 ps), which sign-off at the top alone meets. The
+  worst hold lies at the ``out_data`` ports against the SDC's output delays,
+  and -28.9 ps at FF into ``u_tile_y1/win_data_q[33]``. The run reports
+  4,393 drivers without parasitics, which the check does not fail on; they
+  have not been traced, and the flat figures may read too well or too badly
+  where they sit.
+* ``clock-groups``: fail. Four group spreads over 45.5 ps: TOP 85.4 ps (SS)
+  and 92.6 ps (FF), transport 99.4 and 94.4 ps. The port modules are within
+  the limit.

@@ -56,28 +56,46 @@ the shorts, but one more Y relay input took a detour (-279.6 ps at SS,
 -52.7 ps at FF; the next path -31.1 ps). It has no sign-off run, and the
 release keeps `top-r12`.
 
-Since release 1.0, run `top-r14` (`runs/aeq_top_r14.rst`, scripts of
-`b1ba461`) took the same first route through the changed post-route stages:
-the port registers' delay chains are set on the first route's parasitics,
-the straight tap relay wires are kept, and the trim mends hold by Vt swaps.
-`signoff run signoff/aeq.toml --record` on it ends `SIGNOFF FAIL aeq (not
-signed off)`: 23 checks pass, DRC, LVS and port skew now pass (they
-failed only on their stale pending rows, now removed), and routing (one M7
-spacing fault), slack (setup -38.2 ps at SS on 9 tap-update endpoints,
-hold -0.66 ps at FF on one scan input) and electrical (62 slew pins) stay
-open. `runs/signoff.csv` holds that run. Run `top-r16`, the same routes
-with useful skew by Vt swaps on the delay chains in the trim, reads
--22.4 ps of setup and +0.8 ps of hold in its final report; sign-off's
-timing checks alone on it (`--only lock,slack,clocks,electrical`, no
-record) read setup -22.4 ps on 9 endpoints, hold -0.435 ps at the same scan
-input, and the same 62 slew pins; clocks pass (`SIGNOFF PARTIAL`). The figures in the table below are still `top-r12`'s unless
-a row says otherwise. The top's ECO on `top-r14` (`top-eco-r14`, `doc/kit_update.rst`) ran to
-GDS: no banned instance, no router marker, setup -131.8 ps at SS on 2
-endpoints (one detoured X tap net into `u_tile_x0`), hold +3.3 ps at FF;
-`make top-eco-check` passes. Its sign-off run had not ended when this was
-written. `make handoff-updated` then wrote both levels' updated-kit views
-(GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) from
-`tile-eco-r6` and `top-eco-r14` under `build/handoff/LEVEL/updated`.
+## Since release 1.0
+
+The best tops since the release, each with its run record:
+
+* frozen kit, run `top-r14` (`runs/aeq_top_r14.rst`, scripts of `b1ba461`):
+  the first route of `top-r11`, the port registers' delay chains set on its
+  parasitics, the repair, a second route of the whole die that keeps the
+  straight tap relay wires, the trim with hold by Vt swaps. `signoff run
+  signoff/aeq.toml --record` on it ends `SIGNOFF FAIL aeq (not signed
+  off)`: 23 checks pass, DRC, LVS and port skew among them; routing (one
+  M7 spacing fault), slack (setup -38.2 ps at SS on 9 tap-update endpoints,
+  hold -0.66 ps at FF at one scan input) and electrical (62 slew pins) are
+  open. `runs/signoff.csv` holds that run for `aeq`.
+* frozen kit, run `top-r16` (the same routes, useful skew by Vt swaps on the
+  delay chains, scripts of `d2e0f56`): -22.4 ps of setup and +0.8 ps of hold
+  in its final report; sign-off's timing checks alone on it (`--only
+  lock,slack,clocks,electrical`, no record) read setup -22.4 ps on 9
+  endpoints, hold -0.435 ps at the same scan input and the same 62 slew
+  pins; clocks pass. `build/aeq` holds it, and the own checks below ran on it.
+* frozen kit, run `top-r17` (`runs/aeq_top_r17.rst`, scripts of `dae48be`):
+  a closure ECO on `top-r16`'s database, with repeaters on the routed paths
+  of the 106 detoured nets over the slew bound, sizing and hold buffers, and
+  a route of the 795 changed nets among the kept wires. That route had 8,495
+  markers after its first pass, shorts on M4 and M6 in the channels, and
+  was stopped; the stage stays in the flow off by default (`TOP_CLOSE=1`).
+* updated kit, run `top-eco-r14` (`doc/kit_update.rst`): the top's ECO on
+  `top-r14` to GDS, no banned instance, no router marker, setup -131.8 ps
+  at SS on 2 endpoints (one detoured X tap net into `u_tile_x0`), hold
+  +3.3 ps at FF; `make top-eco-check` passes. Its first sign-off run was cut
+  off by a machine restart; the second is recorded in `doc/kit_update.rst`.
+  `make handoff-updated` wrote both levels' updated-kit views from
+  `tile-eco-r6` and `top-eco-r14` under `build/handoff/LEVEL/updated`.
+
+All the top's slew misses and its worst setup paths share one cause: the
+channels' horizontal layers M4 and M6 are full (1,354 global-route
+overflows in `top-r14`'s second route), so nets from one channel to the next
+cannot climb to M7 over the tile and go round it through a vertical channel
+(300 to 470 um of route between pins 100 to 130 um apart). Post-route stages
+cannot add those tracks; the next step is the placement of the relay cells
+and the channel traffic, which needs a new top placement and both routes.
 
 `make signoff` from a clean checkout has not been run end to end: at this
 machine's speed the two levels, both ECOs and four sign-off runs take more
@@ -86,26 +104,29 @@ as each run record says.
 
 ## Targets and results
 
-Frozen kit: the tile from `tile-r6` (= `tile-r3`) and its sign-off run, the
-top from `top-r12` and its sign-off run (`runs/signoff.csv`, written by
-`--record`). Updated kit: the tile's ECO `tile-eco-r6` (= `tile-eco-r3`)
-and its sign-off run. Bench figures come from sign-off's bench at the
-commit of this README. `runs/runs.rst` lists every run.
+Frozen kit: the tile from `tile-r6` (= `tile-r3`) and its sign-off run,
+the top from `top-r14` and its sign-off run (`runs/signoff.csv`, written by
+`--record`, scripts of `b1ba461`), with `top-r16`'s figures where a cell
+names it. Updated kit: the tile's ECO `tile-eco-r6` (= `tile-eco-r3`) and
+its sign-off run, and the top's ECO `top-eco-r14` (its flow report and its
+sign-off run in `doc/kit_update.rst`). Bench figures come from sign-off's
+bench at the commit of this README. `runs/runs.rst` lists every run.
 
 | target | specification | frozen kit | updated kit (ECO) | from |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile +4.8 ps setup, signed off; top -90.0 ps on 9 endpoints (TNS -0.27 ns), the worst two on the long inputs of two Y tap relays; flat timing across the hierarchy -138.7 ps (own check) | tile +6.9 ps, signed off; top not run | `tile-r6`, `top-r12`, `tile-eco-r6` |
-| fabric clock | 400 MHz | top: hclk met at every corner (the misses are all on clk) | top not run | `top-r12` sign-off `slack` |
-| hold | 8 ps uncertainty | tile +11.8 ps at FF, signed off; top -6.9 ps at FF on 5 endpoints inside the Y tap update, in both modes (sign-off; the final report reads shift at +2.1 ps) | tile +10.9 ps at FF, signed off | `tile-r6`, `top-r12`, `tile-eco-r6` |
+| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile +4.8 ps setup, signed off; top -38.2 ps on 9 tap-update endpoints (TNS -0.13 ns), `top-r16` -22.4 ps on the same 9 (TNS -0.07 ns); flat timing across the hierarchy on `top-r16` -137.7 ps (own check) | tile +6.9 ps, signed off; top -131.8 ps on 2 endpoints (a detoured X tap net; TNS -0.15 ns) | `tile-r6`, `top-r14`, `top-r16`, `tile-eco-r6`, `top-eco-r14` |
+| fabric clock | 400 MHz | top: hclk met at every corner (the misses are all on clk) | top: hclk met (the misses are on clk) | `top-r14` and `top-eco-r14` sign-off `slack` |
+| hold | 8 ps uncertainty | tile +11.8 ps at FF, signed off; top -0.66 ps at FF at one scan input (`scan_in[1]` into `u_tile_x0`), in both modes; `top-r16` -0.435 ps at the same pin | tile +10.9 ps at FF, signed off; top +3.3 ps at FF by the flow's report | `tile-r6`, `top-r14`, `top-r16`, `tile-eco-r6`, `top-eco-r14` |
 | throughput | 4 symbols per cycle | 4.0 symbols per cycle and polarization (`bench_symbols_per_cycle`) | 4 (the ECO tile's sign-off bench) | sign-off `bench` |
 | tap update loop | at most 10 core cycles | 9, by an RTL assertion in every bench run and counted in the netlists | not measured | bench, `make check-metrics` |
-| SLVT share | at most 28% of cells | tile 0.5%, top 23.4%, whole block 2.1% | tile 0.6% | `make check-metrics`, `eco/report.tcl` |
+| SLVT share | at most 28% of cells | tile 0.5%, top 23.3% (`top-r16`) | tile 0.6%, top 21.6% | `make check-metrics` (`top-r12`), final reports, `eco/report.tcl` |
 | partition utilization | 54% (routed) | 54.2% routed | 65.4%: the ECO keeps the outline and the full-drive cells add 25% of cell area (`signoff/pending`) | `tile-r3`, `tile-eco-r3` |
 | top channels | at most 12 um wide | 11.880 um (H), 11.340 um (H1 east of V0), 11.928 and 12.000 um (V0, V1) | unchanged | `make check-metrics` |
 | outline | bounding box at most 232,400 um2 (locked goal) | 524.016 x 437.400 um = 229,205 um2 | unchanged | sign-off `goals` |
-| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 42,736 routed | tile 77,463 (8,603 added, 3,282 removed, 49,305 resized; no banned cell) | `tile-r6`, `top-r12`, `tile-eco-r6` |
-| static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.95% on VDD and 2.16% on VSS with the bumps as sources, passed | tile within its limit, signed off | sign-off `ir` |
-| power | | tile 34.97 mW; whole block 304.7 mW (each tile at the 34.97 mW of its own run), on the bench workload at 1.1 GHz | tile 41.3 mW | sign-off `power` |
+| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 42,712 routed | tile 77,463 (8,603 added, 3,282 removed, 49,305 resized); top 49,591 (8,604 added, 8,814 removed, 18,348 resized); no banned cell in either | `tile-r6`, `top-r14`, `tile-eco-r6`, `top-eco-r14` |
+| slew | Liberty limits (320 ps) | tile met, signed off; top 62 pins over at SS, worst 1.179 ns (routes round a tile) | tile met; top 49 pins over, worst 1.246 ns | `top-r14`, `top-eco-r14` sign-off `electrical` |
+| static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.954% on VDD and 2.164% on VSS with the 780 and 810 bumps as sources, passed | tile within its limit, signed off | sign-off `ir` (`top-r14`) |
+| power | | tile 34.97 mW; whole block 304.7 mW (each tile at the 34.97 mW of its own run), on the bench workload at 1.1 GHz | tile 41.3 mW | sign-off `power` (`tile-r6`, `top-r14`) |
 | bench coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | the same run | sign-off `mutants` |
 
@@ -151,11 +172,17 @@ Closed:
   enable tree, port buffers, and a clock tree built from groups with its
   root in TOP. Runs `top-r4` and `top-r5` routed with no router marker.
 * The top's static drop with M8 and M9 pairs every 5.4 um, M5 pairs every
-  6.4 um and bumps fed on every strap under their pad (1.95% VDD, 2.16%
-  VSS in `top-r6`; `top-r12` below).
+  6.4 um and bumps fed on every strap under their pad (1.954% VDD, 2.164%
+  VSS in `top-r14`'s sign-off run, against 2.25%).
+* DRC, LVS and port skew of the top pass in `top-r14`'s sign-off run: the
+  strap-end obstructions made before `pin_access` cured the M7 shorts, and
+  the port registers' delay chains set on the first route's parasitics
+  (`port_clock_balance.tcl`) brought the worst port deviation from 48.9 to
+  22.0 ps.
 * Hold at the sample input registers: the repair on the first route's
   parasitics (`post_repair.tcl`) mends the 216 endpoints of `top-r11`
-  (-28.5 ps at FF); `top-r12` misses hold on 2 endpoints only, by 6.9 ps.
+  (-28.5 ps at FF); `top-r14` misses hold at one scan input only, by
+  0.66 ps.
 * Hand-off views of the frozen kit: `make handoff-frozen` writes GDS, LEF,
   Liberty per corner, netlist, SPEF and SDC per mode of both levels under
   `build/handoff/LEVEL/frozen` (`doc/integration.rst`).
@@ -163,54 +190,41 @@ Closed:
 
 Open:
 
-* **Not signed off: the top.** `signoff run signoff/aeq.toml --record -j 8`
-  on `top-r12` ends `SIGNOFF OPEN aeq (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks, electrical`. Each miss stands in `signoff/pending`
-  with its cause (`runs/aeq_top_r12.rst`):
-  * setup -90.0 ps at SS on 9 endpoints (TNS -0.27 ns): the worst three
-    are Y tap bits whose run from the tap register's buffer to its relay is
-    one driver for 89 to 100 fF; the other six lie inside the tap update
-    (-17.1 to -4.1 ps);
-  * hold -6.9 ps at FF on 5 endpoints inside the Y tap update;
-  * slew: 63 pins over 320 ps at SS, the worst the inputs of those relays
-    (1.42 ns);
-  * port skew 48.07 ps at FF (45.45 ps allowed), met at SS and TT;
-  * seven M7 router markers against VDD at y = 206.94 um, the north end of
-    the channel straps at H1, which LVS reads as one short and DRC as
-    8 M7.AUX.3 markers.
-  Lock, size, design, structure, bench, equivalence, coverage, crossings,
-  gate simulation, RTL match, mutants, placement, grid, parasitics, power,
-  static drop (1.95% VDD, 2.16% VSS, with each tile at its own run's
-  power), corners, macros, exceptions, constraints and SDC pass.
-* The strap-end markers: each marked net drops from M7 to M6 by a via
-  whose M7 enclosure reaches 15 nm into the strap. `flow/aeq/strap_ends.tcl`
-  puts routing obstructions beyond every M7 strap end for the detailed
-  routes; in `top-r12` they were made after `pin_access`, and the router,
-  which had loaded the design there, never read them. `post_route.tcl` now
-  makes them before it, and run `top-r13` routed with no marker. A route
-  among kept wires of the
-  seven nets alone (`route_fix.tcl`) left 224 markers after its first pass
-  of 21.6 minutes over the die and was stopped.
-* The second route's global route now takes the worst 10% of nets by slack
-  first, as the first does (`TOP_GRT_CRITICAL`); `top-r12` ran without it
-  (1,097 overflows against the first route's 681). A trial of the changed
-  stage (`top-r13`) left 1,231 overflows and one Y relay input detoured
-  worse than before (-279.6 ps), so the option does not cure those nets.
-* Own checks on `tile-r6` and `top-r12`: scan shift through every chain,
-  the four-state reset simulation on the RTL and the top's netlist, and the
-  metrics pass (SLVT 0.5% tile, 23.4% top, 2.1% whole block); flat timing
-  fails (setup -138.7 ps at SS out of `u_tile_y3` into a scan input of the
-  X tap register and -128.4 ps into the tiles on the relay nets; hold
-  -48.8 ps at SS and -46.2 ps at FF at the `out_data` ports), and so does
-  the clock-group report (sample input registers 48.4/57.4 ps, TOP
-  82.2/91.4 ps, transport 94.8/89.2 ps at SS/FF, against 45.5 ps).
-* Kit-update ECO of the top: not run on `top-r12`. Its two routes of the
-  whole top take over an hour each at 32 GB, and they did not fit beside
-  the frozen top's routes and sign-off; `signoff/aeq_eco.toml`, `make
-  own-checks-eco`, `make top-eco-check` and `make handoff-updated` wait on
-  it. No figure of it stands.
+* **Not signed off: the top**, on either kit. On `top-r14`, `signoff run
+  signoff/aeq.toml --record -j 8` ends `SIGNOFF FAIL aeq (not signed off)`:
+  23 checks pass (DRC, LVS, port skew, static drop 1.954%/2.164%, power,
+  macros, grid, parasitics, constraints, exceptions, SDC among them), and
+  three stay open, each in `signoff/pending` with its cause:
+  * slack: setup -38.2 ps at SS on 9 endpoints inside the X tap update
+    (`partial_carry_q[26]` to `acc_q[140]` over 24 SLVT cells); hold
+    -0.66 ps at FF at `scan_in[1]` into `u_tile_x0`; `top-r16` -22.4 ps
+    and -0.435 ps;
+  * electrical: 62 pins over the 320 ps slew limit, 58 of them at the ends
+    of routes that go round a tile (see Since release 1.0), 3 clock rib
+    inputs on `clk_root` (390 ps);
+  * routing: one M7 spacing fault between `net2064`, a kept relay wire, and
+    VDD at (229.75, 206.95) um. `route_fix.tcl` routes the nets of the
+    last markers again; the closure stage that would have done so was
+    stopped (`top-r17`).
+* The top's kit-update ECO `top-eco-r14` misses setup by 131.8 ps at SS on
+  2 endpoints (a detoured X tap net) and the slew limit on 49 pins, and
+  adds 8,604 cells against the project's own goal of 8,000
+  (`signoff/pending`, `doc/kit_update.rst`).
+* Own checks on `tile-r6` and `top-r16`: flat timing fails (setup
+  -137.7 ps at SS from `u_tile_y3/tap_data_q[77]` into the scan input of
+  `u_xport_tap_x/q[28]`, and -96.3 ps at the sample input registers; hold
+  -40.7 ps at SS and -45.1 ps at FF at the `out_data` ports against the
+  SDC's output delays, -28.9 ps at FF into `u_tile_y1`'s window registers);
+  its run reads 4,393 drivers without parasitics, which the check does not
+  fail on and which have not been traced. The clock-group report fails:
+  TOP registers 85.4/92.6 ps and transport registers 99.4/94.4 ps at SS/FF
+  against 45.5 ps; the sample input registers are within it. Scan shift,
+  the four-state reset simulation and the metrics last ran on `top-r12`
+  and passed. `make own-checks-eco` has not run on `top-eco-r14`.
 * The ECO tile stands at 65.4% utilization against the specification's
   54% (`signoff/pending`, `eco_utilization`).
-* `make signoff` from a clean checkout has not been run end to end.
+* `make signoff` from a clean checkout has not been run end to end, and no
+  release run was made on the top.
 * Cell counts are about 2.6 times the plan's estimates (the ASAP7 cells that
   ABC's area script maps to are small); synthesis is within 1.5 times the
   locked limits.
