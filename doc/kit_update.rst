@@ -440,6 +440,27 @@ The goal ``cells_added`` of ``signoff/aeq_eco.toml`` (at most 8,000) was
 not judged, since ``goals`` did not run; ``make top-eco-check`` counts
 8,604 instances added against ``top-r14``, more than the goal allows.
 
+The second run on the same database, with those two fixes (``signoff run
+signoff/aeq_eco.toml --record -j 12`` at ``db97b55``, 5,358 s), ends
+``SIGNOFF FAIL aeq_eco (not signed off): 26 passed; failed: ir; open:
+slack, electrical, goals``. DRC, LVS, macros, routing, clocks, grid, power
+(357.16 mW for the whole block, each ECO tile at the 41.27 mW of its own
+run) and the rest pass. Open or failed:
+
+* ``slack``: setup -131.8 ps at SS on 2 endpoints (TT -24.0 ps), hold met;
+* ``electrical``: 49 pins over the slew limit at SS and TT, 48 at FF;
+* ``goals``: ``cells_added`` 8,604 against at most 8,000;
+* ``ir``: 2.306% on VDD at ``u_tile_x3`` and 2.553% on VSS at
+  ``u_tile_y1``, against 2.25%. The grid and bumps are the frozen top's,
+  whose drop is 1.954% and 2.164% (``top-r14``); the ECO tiles draw 18%
+  more than the frozen ones, and the drop rises with them. The row
+  ``aeq_eco:ir`` in ``signoff/pending`` went in after the run.
+
+``runs/signoff.csv`` holds the run for ``aeq_eco``. The own checks on both
+ECO levels (``make own-checks-eco``): scan shift through every chain and the
+four-state reset simulation pass; flat timing, metrics and the clock-group
+report are in ``runs/own_checks.rst``.
+
 Faults found in the trial
 -------------------------
 

@@ -452,3 +452,35 @@ parasitics at both levels:
 * ``clock-groups``: fail. Four group spreads over 45.5 ps: TOP 85.4 ps (SS)
   and 92.6 ps (FF), transport 99.4 and 94.4 ps. The port modules are within
   the limit.
+
+Runs of 2026-12-23 on the ECO levels
+------------------------------------
+
+``make own-checks-eco CHECK_THREADS=2`` on ``tile-eco-r6`` and
+``top-eco-r14`` (``build/aeq_tile_eco``, ``build/aeq_eco``), the updated
+kit's Liberty and the SPEF that the ECO extracted with the raised
+capacitance:
+
+* ``scan-shift``: pass. Tile chains of 1,510 flops (four), top chains of
+  13,359, 13,359, 13,359, 13,360 and 771 flops, each pattern out after
+  exactly its chain length.
+* ``reset-x``: pass, on the RTL and on the top netlist.
+* ``flat-timing``: fail (ps)::
+
+      mode   corner  setup WNS  setup TNS   hold WNS   hold TNS  into tiles setup/hold  out of tiles setup/hold
+      func   SS         -388.6   -18223.2      -46.5    -2528.8      -388.6      -10.6         3.2      122.6
+      func   FF         -140.0     -140.0      -48.7    -8648.0      -140.0      -37.4       342.8       53.1
+      shift  SS          601.9        0.0      -48.1    -2747.8      7504.2      -10.6     9094.2      122.6
+      shift  FF          762.2        0.0      -51.5    -9103.1      7739.3      -37.4      9433.8       53.1
+
+  The worst setup path ends at ``u_tile_x0/tap_data_q[100]``, behind the
+  detoured X tap net of row ``aeq_eco:slack`` (-131.8 ps at the tile pin in
+  sign-off; the flat path adds the tile's own input path); the next are
+  ``u_tile_x0/tap_data_q[97]`` (-131.1 ps) and the sample input registers
+  (-107.3 ps).
+* ``metrics``: fail on the tile utilization alone (65.4% against
+  54 +/- 1%, row ``eco_utilization``). SLVT 0.6% of the tile, 21.6% of the
+  top's cells, 2.2% of the block (669,279 cells); channels unchanged; the
+  tap update loop 9 cycles.
+* ``clock-groups``: fail. TOP 94.6 ps (SS) and 102.7 ps (FF), transport
+  106.8 and 102.2 ps, against 45.5 ps.

@@ -85,7 +85,12 @@ The best tops since the release, each with its run record:
   `top-r14` to GDS, no banned instance, no router marker, setup -131.8 ps
   at SS on 2 endpoints (one detoured X tap net into `u_tile_x0`), hold
   +3.3 ps at FF; `make top-eco-check` passes. Its first sign-off run was cut
-  off by a machine restart; the second is recorded in `doc/kit_update.rst`.
+  off by a machine restart; the second (`signoff run signoff/aeq_eco.toml
+  --record`, `doc/kit_update.rst`) ends `SIGNOFF FAIL aeq_eco (not signed
+  off)`: 26 checks pass, DRC, LVS, macros and routing among them; ir fails
+  (2.306% VDD, 2.553% VSS against 2.25%, since the ECO tiles draw 18% more
+  on the same grid), and slack, electrical and the cell-count goal are open.
+  `runs/signoff.csv` holds that run for `aeq_eco`.
   `make handoff-updated` wrote both levels' updated-kit views from
   `tile-eco-r6` and `top-eco-r14` under `build/handoff/LEVEL/updated`.
 
@@ -125,8 +130,8 @@ bench at the commit of this README. `runs/runs.rst` lists every run.
 | outline | bounding box at most 232,400 um2 (locked goal) | 524.016 x 437.400 um = 229,205 um2 | unchanged | sign-off `goals` |
 | size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 42,712 routed | tile 77,463 (8,603 added, 3,282 removed, 49,305 resized); top 49,591 (8,604 added, 8,814 removed, 18,348 resized); no banned cell in either | `tile-r6`, `top-r14`, `tile-eco-r6`, `top-eco-r14` |
 | slew | Liberty limits (320 ps) | tile met, signed off; top 62 pins over at SS, worst 1.179 ns (routes round a tile) | tile met; top 49 pins over, worst 1.246 ns | `top-r14`, `top-eco-r14` sign-off `electrical` |
-| static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.954% on VDD and 2.164% on VSS with the 780 and 810 bumps as sources, passed | tile within its limit, signed off | sign-off `ir` (`top-r14`) |
-| power | | tile 34.97 mW; whole block 304.7 mW (each tile at the 34.97 mW of its own run), on the bench workload at 1.1 GHz | tile 41.3 mW | sign-off `power` (`tile-r6`, `top-r14`) |
+| static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.954% on VDD and 2.164% on VSS with the 780 and 810 bumps as sources, passed | tile within its limit, signed off; top 2.306% on VDD and 2.553% on VSS, failed | sign-off `ir` (`top-r14`, `top-eco-r14`) |
+| power | | tile 34.97 mW; whole block 304.7 mW (each tile at the 34.97 mW of its own run), on the bench workload at 1.1 GHz | tile 41.3 mW; whole block 357.2 mW | sign-off `power` (`tile-r6`, `top-r14`, `tile-eco-r6`, `top-eco-r14`) |
 | bench coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | the same run | sign-off `mutants` |
 
@@ -207,9 +212,13 @@ Open:
     last markers again; the closure stage that would have done so was
     stopped (`top-r17`).
 * The top's kit-update ECO `top-eco-r14` misses setup by 131.8 ps at SS on
-  2 endpoints (a detoured X tap net) and the slew limit on 49 pins, and
-  adds 8,604 cells against the project's own goal of 8,000
-  (`signoff/pending`, `doc/kit_update.rst`).
+  2 endpoints (a detoured X tap net), the slew limit on 49 pins and the
+  static drop limit (2.306%/2.553% against 2.25%), and adds 8,604 cells
+  against the project's own goal of 8,000 (`signoff/pending`,
+  `doc/kit_update.rst`). On both ECO levels (`make own-checks-eco`) scan
+  shift and the four-state reset simulation pass; flat timing fails
+  (-388.6 ps at SS into `u_tile_x0/tap_data_q[100]`, the same detoured
+  net, and -48.7 ps of hold at FF).
 * Own checks on `tile-r6` and `top-r16`: flat timing fails (setup
   -137.7 ps at SS from `u_tile_y3/tap_data_q[77]` into the scan input of
   `u_xport_tap_x/q[28]`, and -96.3 ps at the sample input registers; hold
@@ -220,7 +229,7 @@ Open:
   TOP registers 85.4/92.6 ps and transport registers 99.4/94.4 ps at SS/FF
   against 45.5 ps; the sample input registers are within it. Scan shift,
   the four-state reset simulation and the metrics last ran on `top-r12`
-  and passed. `make own-checks-eco` has not run on `top-eco-r14`.
+  and passed.
 * The ECO tile stands at 65.4% utilization against the specification's
   54% (`signoff/pending`, `eco_utilization`).
 * `make signoff` from a clean checkout has not been run end to end, and no
