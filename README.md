@@ -218,7 +218,9 @@ Open:
   `doc/kit_update.rst`). On both ECO levels (`make own-checks-eco`) scan
   shift and the four-state reset simulation pass; flat timing fails
   (-388.6 ps at SS into `u_tile_x0/tap_data_q[100]`, the same detoured
-  net, and -48.7 ps of hold at FF).
+  net, and -48.7 ps of hold at FF), the clock-group report fails (TOP
+  94.6/102.7 ps, transport 106.8/102.2 ps) and the metrics fail on the ECO
+  tile's utilization alone (`runs/own_checks.rst`).
 * Own checks on `tile-r6` and `top-r16`: flat timing fails (setup
   -137.7 ps at SS from `u_tile_y3/tap_data_q[77]` into the scan input of
   `u_xport_tap_x/q[28]`, and -96.3 ps at the sample input registers; hold
