@@ -152,6 +152,16 @@ setup -22.4 ps at SS on 9 endpoints (TNS -0.074 ns, the worst again
 ``scan_in[1]`` to ``u_tile_x0/scan_in[1]``; electrical open with the same
 62 slew pins as ``top-r14``; clocks pass (16 items, port skew within 5% of the period at every corner). The run ends ``SIGNOFF PARTIAL aeq (not signed off)``. ``top-r15`` has no sign-off run.
 
+The whole sign-off on ``top-r16`` (``signoff run signoff/aeq.toml --record
+-j 12`` at ``5ee0f9b``, 5,409 s, the DRC most of it) ends ``SIGNOFF OPEN aeq
+(not signed off): 26 passed; open: routing, slack, electrical``. DRC, LVS,
+clocks, static drop (the same 1.954% and 2.164% as ``top-r14``), power
+(304.72 mW), macros, grid, constraints and the rest pass; slack (setup
+-22.4 ps at SS on 9 endpoints, TNS -0.074 ns; hold -0.435 ps at FF on
+``scan_in[1]`` in both modes), electrical (62 pins at SS, 60 at TT, 58 at
+FF) and routing (the M7 fault of ``net2064``) are open on their pending
+rows. ``runs/signoff.csv`` holds this run for ``aeq``.
+
 The top's kit-update ECO was started from this run's final database
 (``make top-eco TOP_ECO_START=build/aeq_r14/6_final.odb``). Its swap
 stage ran; its first route was killed by the kernel at 27.7 GB after 45

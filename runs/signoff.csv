@@ -6,11 +6,11 @@ aeq,core_area_um2,228167
 aeq,die_area_um2,229205
 aeq,excepted_endpoints,1620
 aeq,exceptions,14
-aeq,hold_slack_ns,-0.000661
+aeq,hold_slack_ns,-0.000435
 aeq,max_delays_ns,0.909
 aeq,period_ns,0.909
-aeq,power_mw,304.727
-aeq,setup_slack_ns,-0.0382
+aeq,power_mw,304.722
+aeq,setup_slack_ns,-0.022374
 aeq,synth_cells,30698
 aeq,timed_endpoints,27974
 aeq,wire_length_um,713852

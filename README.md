@@ -74,7 +74,12 @@ The best tops since the release, each with its run record:
   in its final report; sign-off's timing checks alone on it (`--only
   lock,slack,clocks,electrical`, no record) read setup -22.4 ps on 9
   endpoints, hold -0.435 ps at the same scan input and the same 62 slew
-  pins; clocks pass. `build/aeq` holds it, and the own checks below ran on it.
+  pins; clocks pass. The whole `signoff run signoff/aeq.toml --record -j
+  12` on it then ended `SIGNOFF OPEN aeq (not signed off): 26 passed; open:
+  routing, slack, electrical`, every failure on the pending list (setup
+  -22.4 ps at SS on 9 endpoints, hold -0.435 ps at FF at `scan_in[1]`, 62
+  slew pins, the one M7 fault). `runs/signoff.csv` now holds this run for
+  `aeq`. `build/aeq` holds it, and the own checks below ran on it.
 * frozen kit, run `top-r17` (`runs/aeq_top_r17.rst`, scripts of `dae48be`):
   a closure ECO on `top-r16`'s database, with repeaters on the routed paths
   of the 106 detoured nets over the slew bound, sizing and hold buffers, and
@@ -110,9 +115,10 @@ as each run record says.
 ## Targets and results
 
 Frozen kit: the tile from `tile-r6` (= `tile-r3`) and its sign-off run,
-the top from `top-r14` and its sign-off run (`runs/signoff.csv`, written by
-`--record`, scripts of `b1ba461`), with `top-r16`'s figures where a cell
-names it. Updated kit: the tile's ECO `tile-eco-r6` (= `tile-eco-r3`) and
+the top from `top-r14` and its sign-off run (scripts of `b1ba461`), with
+`top-r16`'s figures where a cell names it; `top-r16`'s own sign-off run,
+written by `--record` into `runs/signoff.csv`, reads the same figures
+except setup and hold, which it improves. Updated kit: the tile's ECO `tile-eco-r6` (= `tile-eco-r3`) and
 its sign-off run, and the top's ECO `top-eco-r14` (its flow report and its
 sign-off run in `doc/kit_update.rst`). Bench figures come from sign-off's
 bench at the commit of this README. `runs/runs.rst` lists every run.
@@ -195,7 +201,9 @@ Closed:
 
 Open:
 
-* **Not signed off: the top**, on either kit. On `top-r14`, `signoff run
+* **Not signed off: the top**, on either kit. On `top-r16` the recorded
+  run ends `SIGNOFF OPEN` with routing, slack and electrical open (26
+  passed). On `top-r14`, `signoff run
   signoff/aeq.toml --record -j 8` ends `SIGNOFF FAIL aeq (not signed off)`:
   23 checks pass (DRC, LVS, port skew, static drop 1.954%/2.164%, power,
   macros, grid, parasitics, constraints, exceptions, SDC among them), and
