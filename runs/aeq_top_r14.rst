@@ -153,7 +153,7 @@ setup -22.4 ps at SS on 9 endpoints (TNS -0.074 ns, the worst again
 62 slew pins as ``top-r14``; clocks pass (16 items, port skew within 5% of the period at every corner). The run ends ``SIGNOFF PARTIAL aeq (not signed off)``. ``top-r15`` has no sign-off run.
 
 The whole sign-off on ``top-r16`` (``signoff run signoff/aeq.toml --record
--j 12`` at ``5ee0f9b``, 5,409 s, the DRC most of it) ends ``SIGNOFF OPEN aeq
+-j 12`` at ``d869cc0``, 5,409 s, the DRC most of it) ends ``SIGNOFF OPEN aeq
 (not signed off): 26 passed; open: routing, slack, electrical``. DRC, LVS,
 clocks, static drop (the same 1.954% and 2.164% as ``top-r14``), power
 (304.72 mW), macros, grid, constraints and the rest pass; slack (setup
