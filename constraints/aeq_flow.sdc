@@ -3,5 +3,5 @@
 source [file join [file dirname [info script]] aeq_func.sdc]
 unset_case_analysis [get_ports scan_en]
 
-# scan_en is static in function, and shift mode times it at 10 ns in sign-off.
+# scan_en is static in function. Sign-off's shift mode times it at 10 ns with the tester's input delay.
 set_false_path -setup -from [get_ports scan_en]

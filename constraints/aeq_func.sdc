@@ -53,7 +53,7 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[4]}]
 
 # SCAN ENABLE
 # scan_en is static in function. Left free, it would have to reach every flop and tile of both domains within a
-# fifth of the fabric period, so it is held at 0 here; the shift mode times every path from it.
+# fifth of the fabric period, so it is held at 0 here. The shift mode times every path from it.
 set_case_analysis 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -max 182 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]

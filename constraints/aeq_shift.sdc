@@ -11,10 +11,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks {clk hclk}]
 }
 
-# MODE
-# Shift holds the scan enable at 1, so every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -42,6 +38,16 @@ set_output_delay {*}$core_outside -min 0 [get_ports {out_valid out_data[*]}]
 
 # FABRIC PORTS
 set fabric_outside [at_mean_arrival hclk]
+
+# SCAN ENABLE
+# scan_en is left free, so its paths to the scan flops and clock gates of both domains are timed, each against
+# its own domain's shift clock. The launch on the other clock is cut, since no flop is clocked by both.
+set_input_delay {*}$core_outside -max $tester_share [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max $tester_share -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Scan chain 4
 set_input_delay {*}$fabric_outside -max $tester_share [get_ports {scan_in[4]}]

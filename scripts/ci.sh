@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: the bench and its mutants, the tile through global placement, early sign-off of both levels.
+# Landing checks: the bench and its mutants, the reset-crossing bench, the tile through global placement, early
+# sign-off of both levels.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -53,6 +54,7 @@ signoff_step build/ci/bench.log signoff/aeq.toml --only lock,design,bench,covera
   --out build/signoff/ci_aeq > /dev/null 2>&1 &
 bench_pid=$!
 
+step reset_bench make reset-bench
 step tile_global_place make tile-ci NUM_CORES="$flow_cores"
 step tile_early signoff_step build/ci/tile_early.log signoff/aeq_tile.toml --early build/aeq_tile/global_place.odb -j "$flow_cores"
 step tile_views make top-views TOP_TILE_DB=build/aeq_tile/global_place.odb

@@ -13,6 +13,23 @@ to = ["u_reset_sync_fabric.stage1", "u_reset_sync_fabric.rst_n"]
 modes = ["func"]
 reason = "fabric reset pin, asserted asynchronously and released by the two-flop reset synchronizer on hclk"
 
+# The pin copy beside the fabric synchronizer lets the slave see hresetn fall again in its reset window. It is one
+# flop, which the reset scheme does not take, so it is listed on its reason. AHB-Lite releases hresetn just after an
+# edge of hclk, so that flop settles at the first edge, and an assertion near an edge is seen at the next one.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_reset_sync_fabric.pin_low"]
+modes = ["func"]
+reason = "fabric reset pin into the slave's reset window through one flop that the pin sets at once and that releases on the synchronous deassertion of hresetn"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_reset_sync_fabric.pin_low"]
+modes = ["shift"]
+reason = "fabric reset pin in shift, where the pin copy is part of no chain"
+
 # The reset synchronizers keep the only flop with an asynchronous reset, which has no scan twin, so they stay out
 # of the chains and shift sees the same structure as function.
 [[crossing]]
@@ -61,7 +78,7 @@ reason = "synchronized fabric reset into aeq_sync on clk. It clears the core sid
 scheme = "qualified"
 from = ["u_regs.snap_*"]
 to = ["u_core_cfg.copy_*", "u_core_cfg.step_init"]
-reason = "the snapshot is held from APPLY until the acknowledge, and the copy registers are clocked only through the gate that the synchronized request opens"
+reason = "the snapshot loads no later than the request rises and is held until the acknowledge, and the copy registers are clocked only through the gate that the synchronized request opens"
 
 [[crossing]]
 scheme = "qualified"

@@ -34,11 +34,13 @@ module aeq
   logic core_rst_n;
   logic core_clear;
   logic fabric_rst_n;
+  logic fabric_pin_n;
 
   aeq_reset_sync u_reset_sync_core (
     .clk         (clk),
     .async_rst_n (rst_n),
-    .rst_n       (core_sync_n)
+    .rst_n       (core_sync_n),
+    .pin_rst_n   ()
   );
 
   // Core reset register, with one copy for each unit so that every reset
@@ -85,7 +87,8 @@ module aeq
   aeq_reset_sync u_reset_sync_fabric (
     .clk         (hclk),
     .async_rst_n (hresetn),
-    .rst_n       (fabric_rst_n)
+    .rst_n       (fabric_rst_n),
+    .pin_rst_n   (fabric_pin_n)
   );
 
   // SAMPLE INPUT
@@ -637,6 +640,7 @@ module aeq
   aeq_regs #(.TAPS(TAPS)) u_regs (
     .hclk              (hclk),
     .rst_n             (fabric_rst_n),
+    .pin_rst_n         (fabric_pin_n),
     .scan_en           (scan_en),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),

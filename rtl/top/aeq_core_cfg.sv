@@ -103,7 +103,23 @@ module aeq_core_cfg #(
   logic take;
   logic commit_now;
 
-  assign take = req_seen & ~cfg_taken & ~cfg_ack & ~seq_busy & ~commit_ready & ~fabric_reset;
+  logic req_armed;
+  logic tap_armed;
+
+  // A request still high from before a reset is not taken. The fabric drops
+  // it only once the reset status has crossed, which can be after a short
+  // core reset has already ended.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      req_armed <= 1'b0;
+      tap_armed <= 1'b0;
+    end else begin
+      req_armed <= req_armed | ~req_seen;
+      tap_armed <= tap_armed | ~tap_req_seen;
+    end
+  end
+
+  assign take = req_seen & req_armed & ~cfg_taken & ~cfg_ack & ~seq_busy & ~commit_ready & ~fabric_reset;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -260,7 +276,7 @@ module aeq_core_cfg #(
     assign tap_words[2*TAPS + s] = taps_y[20*s +: 20];
   end
 
-  assign tap_take = tap_req_seen & ~tap_ack & ~fabric_reset;
+  assign tap_take = tap_req_seen & tap_armed & ~tap_ack & ~fabric_reset;
 
   always_ff @(posedge clk) begin
     if (clear | fabric_reset) begin

@@ -4,6 +4,7 @@ module aeq_regs #(
 ) (
   input  logic                 hclk,
   input  logic                 rst_n,
+  input  logic                 pin_rst_n,     // hresetn as one flop sees it, low at once
   input  logic                 scan_en,
 
   // AHB-Lite
@@ -58,9 +59,21 @@ module aeq_regs #(
   localparam logic [31:0] ID_VALUE = 32'h4145_0100 + 32'(TAPS);
 
 
+  // FABRIC RESET
+  // The banks and CTRL take the reset one edge late, from a register, so that
+  // a reset falling in the data phase of an APPLY write leaves them unchanged
+  // until the snapshot has decided. They leave reset with the others.
   logic fabric_reset;
+  logic fabric_reset_q;
+  logic register_reset;
 
   assign fabric_reset = ~rst_n;
+
+  always_ff @(posedge hclk) begin
+    fabric_reset_q <= fabric_reset;
+  end
+
+  assign register_reset = fabric_reset & fabric_reset_q;
 
   // SYNCHRONIZERS
   logic core_alive_n;
@@ -147,7 +160,7 @@ module aeq_regs #(
     logic [15:0] value;
 
     always_comb begin
-      bank_enable = fabric_reset | write_to(bank_word(k));
+      bank_enable = register_reset | write_to(bank_word(k));
     end
 
     aeq_icg u_icg (
@@ -158,7 +171,7 @@ module aeq_regs #(
     );
 
     always_ff @(posedge bank_clk) begin
-      if (fabric_reset) begin
+      if (register_reset) begin
         value <= bank_default(k);
       end else begin
         value <= (k == 1) ? {8'd0, ahb_hwdata[7:0]} : ahb_hwdata[15:0];
@@ -172,14 +185,16 @@ module aeq_regs #(
   logic ctrl_adapt_en;
   logic ctrl_reinit;
   logic ctrl_format;
+  logic apply_write;
   logic apply_take;
 
   always_comb begin
-    apply_take = ~fabric_reset & write_to(WORD_APPLY) & ahb_hwdata[0];
+    apply_write = write_to(WORD_APPLY) & ahb_hwdata[0];
+    apply_take  = ~fabric_reset & apply_write;
   end
 
   always_ff @(posedge hclk) begin
-    if (fabric_reset) begin
+    if (register_reset) begin
       ctrl_adapt_en <= 1'b1;
       ctrl_reinit   <= 1'b0;
       ctrl_format   <= 1'b0;
@@ -193,14 +208,24 @@ module aeq_regs #(
   end
 
   // SNAPSHOT
-  // A fabric reset alone keeps the snapshot, also when it cuts the data phase
-  // of an APPLY write, so that a later core reset brings back the set that
-  // the core had. With both domains in reset the registers hold their
-  // defaults, and the snapshot takes them.
+  // The snapshot loads at the edge after the data phase of an APPLY write,
+  // and its clock gate's enable comes from registers alone. A fabric reset
+  // seen at the end of that data phase leaves it as it was, so a later core
+  // reset brings back the set that the core had. When hresetn is low at an
+  // edge at which the core is in reset, it takes the defaults.
+  logic apply_q;
+  logic reinit_q;
+  logic both_reset_q;
   logic snap_enable;
   logic snap_clk;
 
-  assign snap_enable = apply_take | (fabric_reset & core_in_reset);
+  always_ff @(posedge hclk) begin
+    apply_q      <= apply_write;
+    reinit_q     <= ctrl_reinit;
+    both_reset_q <= fabric_reset & core_in_reset;
+  end
+
+  assign snap_enable = both_reset_q | (apply_q & ~fabric_reset_q);
 
   aeq_icg u_icg_snapshot (
     .clk       (hclk),
@@ -210,19 +235,36 @@ module aeq_regs #(
   );
 
   always_ff @(posedge snap_clk) begin
-    snap_adapt_en  <= ctrl_adapt_en;
-    snap_reinit    <= ctrl_reinit;
-    snap_format    <= ctrl_format;
-    snap_band      <= bank[0];
-    snap_weight    <= bank[1][7:0];
-    snap_step_min  <= bank[2];
-    snap_step_max  <= bank[3];
-    snap_step_init <= bank[4];
-    for (int r = 0; r < 9; r++) begin
-      snap_r2[16*r +: 16] <= bank[5 + r];
-    end
-    for (int i = 0; i < 8; i++) begin
-      snap_edge[16*i +: 16] <= bank[14 + i];
+    if (both_reset_q) begin
+      snap_adapt_en  <= 1'b1;
+      snap_reinit    <= 1'b0;
+      snap_format    <= 1'b0;
+      snap_band      <= bank_default(0);
+      snap_weight    <= 8'(bank_default(1));
+      snap_step_min  <= bank_default(2);
+      snap_step_max  <= bank_default(3);
+      snap_step_init <= bank_default(4);
+      for (int r = 0; r < 9; r++) begin
+        snap_r2[16*r +: 16] <= bank_default(5 + r);
+      end
+      for (int i = 0; i < 8; i++) begin
+        snap_edge[16*i +: 16] <= bank_default(14 + i);
+      end
+    end else begin
+      snap_adapt_en  <= ctrl_adapt_en;
+      snap_reinit    <= reinit_q;
+      snap_format    <= ctrl_format;
+      snap_band      <= bank[0];
+      snap_weight    <= bank[1][7:0];
+      snap_step_min  <= bank[2];
+      snap_step_max  <= bank[3];
+      snap_step_init <= bank[4];
+      for (int r = 0; r < 9; r++) begin
+        snap_r2[16*r +: 16] <= bank[5 + r];
+      end
+      for (int i = 0; i < 8; i++) begin
+        snap_edge[16*i +: 16] <= bank[14 + i];
+      end
     end
   end
 
@@ -275,7 +317,9 @@ module aeq_regs #(
   // registers go. A transfer taken at one of them is held with HREADYOUT low
   // and carried out at the first edge after the release. The flags have no
   // hold term, so two idle edges in reset define them even if HREADY is
-  // unknown at power-up.
+  // unknown at power-up. When hresetn falls again in the window, pin_rst_n is
+  // low at the next edge, and the held transfer is dropped. AHB-Lite releases
+  // hresetn just after an edge of hclk, so pin_rst_n is settled at edge 1.
   logic        window_taken;
   logic        window_held;
   logic        window_pending;
@@ -285,7 +329,7 @@ module aeq_regs #(
 
   always_ff @(posedge hclk) begin
     window_taken <= fabric_reset & taken;
-    window_held  <= fabric_reset & window_taken;
+    window_held  <= fabric_reset & window_taken & pin_rst_n;
   end
 
   always_ff @(posedge hclk) begin
@@ -372,7 +416,7 @@ module aeq_regs #(
 
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
-      ahb_hreadyout <= ~(taken | window_taken);
+      ahb_hreadyout <= ~(taken | (window_taken & pin_rst_n));
       ahb_hresp     <= 1'b0;
       ahb_hrdata    <= '0;
       error_second  <= 1'b0;
@@ -431,7 +475,7 @@ module aeq_regs #(
         else $error("aeq_regs: data phase of a reset-window transfer ended before it was carried out");
     end
     if ((window_check_edges == 2'd3) && window_held) begin
-      assert (!fabric_reset)
+      assert (!fabric_reset || !pin_rst_n)
         else $error("aeq_regs: reset-window transfer lost, the registers stayed in reset");
     end
   end

@@ -56,6 +56,11 @@ check-clock-groups:
 	  CLOCK_GROUPS_MACRO_LIB=$(CHECK_TILE_VIEW) CLOCK_GROUPS_LIMIT=45.5 CLOCK_GROUPS_OUT=$(CHECKS_BUILD)/clock-groups.txt \
 	  openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) $(CHECKS_DIR)/clock_groups.tcl
 
+# RESET BENCH
+.PHONY: reset-bench
+reset-bench:
+	$(CHECKS_DIR)/reset_bench.sh $(AEQ_ROOT) build/reset_bench
+
 # SCAN SHIFT
 check-scan-shift:
 	mkdir -p $(CHECKS_BUILD)
