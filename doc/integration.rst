@@ -13,7 +13,8 @@ Clocks and resets
   They are asynchronous to each other. In scan shift both ports carry the
   100 MHz shift clock.
 * ``rst_n`` and ``hresetn`` may be asserted and released at any time,
-  separately. Each is synchronized inside the block. At power-up hold
+  separately. Each is synchronized inside the block. Each reset must be held
+  low across at least one rising edge of its own clock. At power-up hold
   ``hresetn`` low for at least two ``hclk`` edges while ``rst_n`` is low, so
   that the configuration snapshot takes its defaults.
 * After ``rst_n`` rises, the first input beat is taken at the fourth rising
@@ -71,8 +72,16 @@ Software sequence
 #. Poll ``STATUS.APPLY_BUSY`` until it is 0. The set is then committed, at a
    block boundary, for every symbol after that boundary.
 
-Tap reads insert wait states on the bus for about ten ``hclk`` cycles each.
-Clear ``ADAPT_EN`` first if the read taps must belong to one update.
+Tap reads insert at most 8 wait states each at the rated clocks. Clear
+``ADAPT_EN`` first if the read taps must belong to one update.
+
+From the initial taps the radius-directed error separates only polarization
+states within about 0.2 rad of the axes, and a floating-point model of the
+same arithmetic behaves alike. To acquire any polarization state, first
+apply a set with ``REINIT``, ``BAND`` 0 and every ``R2`` at the
+constant-modulus radius E|s|^4/E|s|^2 (3379 for the default 16QAM points,
+3712 for 64QAM at odd multiples of 1/8), run it for about 40 blocks, and then
+apply the ring set without ``REINIT``.
 
 Scan
 ----

@@ -182,6 +182,8 @@ has no wait state. Only word transfers (``ahb_hsize`` = 2) are supported.
 * A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
   are 1 at a rising edge of ``hclk``. IDLE and BUSY transfers get OKAY with
   no wait state and change nothing.
+* ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 in every cycle that is not
+  the data phase of a transfer to this slave.
 * ERROR is the usual two-cycle response: ``ahb_hreadyout`` low with
   ``ahb_hresp`` high, then both high. A transfer that gets ERROR changes
   nothing.
@@ -199,8 +201,9 @@ has no wait state. Only word transfers (``ahb_hsize`` = 2) are supported.
 Fabric reset
 ^^^^^^^^^^^^
 
-While ``hresetn`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and the
-master keeps ``ahb_htrans`` at IDLE, as AHB-Lite requires. We number the
+From the first rising edge of ``hclk`` at which ``hresetn`` is low until it
+rises, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, and the master keeps
+``ahb_htrans`` at IDLE, as AHB-Lite requires. We number the
 rising edges of ``hclk`` at which ``hresetn`` is high from 1. The release
 passes a two-flop synchronizer, so the registers leave reset at edge 3.
 
@@ -209,7 +212,8 @@ holds its address phase, drives ``ahb_hreadyout`` low from the next cycle,
 and carries the transfer out at edge 3 exactly as if it had been taken
 there. A write takes ``ahb_hwdata`` of its data phase, a read returns the
 register, and ERROR and tap reads follow their usual rules. No second
-transfer can be taken meanwhile, because ``ahb_hready`` is low.
+transfer can be taken meanwhile, because ``ahb_hready`` is low. A transfer
+kept at edge 1 or 2 is dropped if ``hresetn`` falls again before edge 3.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +240,9 @@ Registers
 Reset values are the defaults. Addresses not listed, addresses whose bits
 1:0 are not zero, writes to read-only registers and transfers of another size
 get ERROR. Only the listed fields are stored, and other bits read as 0.
-``APPLY`` reads as 0 with OKAY.
+``APPLY`` reads as 0 with OKAY. ``CORE_IN_RESET`` reads 1 from at most 2
+``clk`` plus 3 ``hclk`` cycles after ``rst_n`` falls, until at most 6 ``clk``
+plus 3 ``hclk`` cycles after ``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -322,16 +328,19 @@ Configuration apply
 * ``APPLY`` takes the snapshot of ``CTRL``, ``BAND``, ``WEIGHT``, the step
   registers, ``R2`` and ``EDGE`` and sets ``APPLY_BUSY``. ``APPLY_BUSY`` falls
   when the four-phase handshake is complete, which is after the commit.
-* An ``APPLY`` write while ``APPLY_BUSY`` is set gets ERROR and changes
-  nothing. Registers may be written at any time; a write after the snapshot
+* Every write to ``APPLY`` while ``APPLY_BUSY`` is set gets ERROR, whatever
+  bit 0 holds, and changes nothing. Registers may be written at any time; a write after the snapshot
   waits for the next ``APPLY``.
 * A register write and ``APPLY`` in back-to-back transfers: the snapshot
   holds the written value.
-* After a core reset the core requests the applied set again, and
-  ``APPLY_BUSY`` is set until that set is committed (normally at beat 256).
+* After a core reset the core requests the applied set again.
+  ``APPLY_BUSY`` reads 1 from the first read at which ``CORE_IN_RESET`` reads
+  0 until that set is committed (normally at beat 256). If the fabric is in
+  reset when the core leaves reset, ``APPLY_BUSY`` is set when the fabric
+  leaves reset, and the set is committed at a block boundary after that.
   An ``APPLY`` in that time gets ERROR. The set brought back is the snapshot
   as it was taken, so a ``REINIT`` in it re-initializes again at that commit.
-* An ``APPLY`` written while the core is in reset is answered OKAY and takes
+* An ``APPLY`` written while ``CORE_IN_RESET`` reads 1 is answered OKAY and takes
   the snapshot without setting ``APPLY_BUSY``. The core applies that snapshot
   when it leaves reset.
 * At power-up ``hresetn`` must stay low for at least two ``hclk`` edges while
@@ -343,12 +352,13 @@ Tap readback
 A read of ``TAP[t]`` raises a request with t. The core copies working tap t
 into a hold register and acknowledges; the slave then returns it and drops
 the request. The access ends when the data is returned, and a new request
-waits until the acknowledge has fallen, so back-to-back tap reads take about
-ten ``hclk`` cycles each.
+waits until the acknowledge has fallen, so back-to-back tap reads take at
+most 8 wait states each at the rated clocks.
 
-* A core reset seen while the request is outstanding ends the access with
-  ERROR.
-* A read that starts while ``CORE_IN_RESET`` is set gets ERROR at once.
+* A tap read ends with ERROR if ``CORE_IN_RESET`` reads 1 at its address
+  phase or rises before the data is returned. Otherwise it returns the
+  working tap, which is the initial tap until the first update after a core
+  reset.
 * Working taps change only between blocks, so a read returns a tap of one
   update, but two reads may straddle an update. Software that needs a
   consistent set clears ``ADAPT_EN`` first.

@@ -282,6 +282,12 @@ Each polarization has a step STEP, a reference energy per record (held as
   arithmetic is done in 17 bits before the limit. Then the reference becomes
   ``Esum``, ``Csum``, and the taps are updated with the new step.
 
+In a steady channel rises and falls of the block energy come about equally
+often. A rise multiplies the step by about 1.125 and a fall by 0.875, so the
+step settles at ``STEP_MIN``, and ``STEP_MIN`` sets the polarization rotation
+that the taps follow: 0.001 rad per block (4 krad/s) with the default, and
+0.003 rad per block (13 krad/s) with ``STEP_MIN`` 0x4000.
+
 This is the gain adaptation of "Filtros digitais para recepção coerente em
 112 Gb/s ...", section 3.4.3, with the radius-directed error in place of the
 constant-modulus one, applied once per block to the mean error energy.
@@ -300,8 +306,9 @@ block boundary.
   the first block boundary after the shadow writes end. From beat 256b' on,
   every symbol's ring decision uses the new set, and the top uses the new step
   limits and ``ADAPT_EN``. No symbol sees a mixed table.
-* Timing. The commit is ready between 20 and 48 core cycles after the data
-  phase of the ``APPLY`` write. The commit block is therefore known whenever
+* Timing. Core cycles are counted as rising edges of ``clk`` after the
+  rising edge of ``hclk`` that ends the data phase of the ``APPLY`` write.
+  The commit is ready between 20 and 48 core cycles after that edge. The commit block is therefore known whenever
   no block boundary falls between 20 and 48 core cycles after that data
   phase: the set is committed at the first boundary after it.
 * The stream of block b reaches the top during block b+2 and uses the
@@ -338,10 +345,10 @@ Core reset alone:
   broadcasts the initial taps with ``tap_load``, so they are used from beat 0.
 * The sample port ignores beats while the core is in reset. ``out_valid`` is
   low.
-* A tap readback whose request is outstanding when the core reset is seen
-  ends with ERROR. A readback that starts while the core is in reset, or
-  within 4 ``hclk`` cycles after the core reset ends, may also end with ERROR;
-  a later one returns data. An ``APPLY`` that was being handled is abandoned
+* A tap read ends with ERROR if ``CORE_IN_RESET`` reads 1 at its address
+  phase or rises before the data is returned. Otherwise it returns the
+  working tap, which is the initial tap until the first update after a core
+  reset. An ``APPLY`` that was being handled is abandoned
   and the core requests the applied set again when it leaves reset.
 
 Fabric reset alone:
@@ -349,16 +356,19 @@ Fabric reset alone:
 * The registers return to their defaults. The snapshot is kept, so a later
   core reset brings back the set of the last ``APPLY`` write that completed.
   That is the set the core had, unless the fabric reset dropped that apply
-  (below). The snapshot returns to the defaults only when both domains are
-  in reset.
-* While ``hresetn`` is low the slave answers with ``ahb_hreadyout`` high and
+  (below). Both domains count as in reset when ``hresetn`` is low at a
+  rising edge of ``hclk`` at which ``CORE_IN_RESET`` reads 1. The snapshot
+  then returns to the defaults.
+* From the first rising edge of ``hclk`` at which ``hresetn`` is low until
+  it rises, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, and the slave
   takes nothing. A transfer whose address phase comes at the first or
   second rising edge of ``hclk`` at which ``hresetn`` is high, while the
   registers are still held by the synchronized reset, is kept. Its data
   phase is extended with ``ahb_hreadyout`` low until the registers leave
   reset, and it is then carried out normally (a write takes effect, a read
-  returns data, OKAY, and ERROR where it is due). :doc:`interface` gives the
-  wait states.
+  returns data, OKAY, and ERROR where it is due). A kept transfer is dropped
+  if ``hresetn`` falls again before the third such edge. :doc:`interface`
+  gives the wait states.
 * The core keeps the set it last applied until software writes ``APPLY``
   again.
 * An apply whose set the core has copied is committed. The core copies the
