@@ -41,7 +41,8 @@ set fabric_outside [at_mean_arrival hclk]
 
 # SCAN ENABLE
 # scan_en is left free, so its paths to the scan flops and clock gates of both domains are timed, each against
-# its own domain's shift clock. The launch on the other clock is cut, since no flop is clocked by both.
+# its own domain's shift clock. Its launch on the other domain's clock repeats a path that is timed already, and it
+# is cut, since a bound on it would have to cover the tester's 2 ns.
 set_input_delay {*}$core_outside -max $tester_share [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric_outside -max $tester_share -add_delay [get_ports scan_en]

@@ -374,8 +374,8 @@ every tile's scan inputs keep their RTL drivers. From ``u_tile_y3``'s
      - 13,359 or 13,360
    * - 4
      - ``scan_in[4]`` to ``scan_out[4]``
-     - top (771)
-     - 771
+     - top (775)
+     - 775
 
 * The top's flops are ordered along a Hilbert curve over the die and cut into
   four runs of equal length, so each core chain's top segment is a compact

@@ -91,7 +91,7 @@ each running through the top's own flops and all eight tiles, and
 ``scan_in[4]`` to ``scan_out[4]`` on ``hclk``. The netlist of the layout has
 them all: each core chain holds 1,279 or 1,280 top flops and then the chain
 of the same index in every tile, 13,359 or 13,360 flops in all, and the
-``hclk`` chain holds 771 flops. ``scan_out`` is tied low only in the RTL.
+``hclk`` chain holds 775 flops. ``scan_out`` is tied low only in the RTL.
 Hold ``scan_en`` at 0 in function. Scan flops are mux-D and the ASAP7 scan
 flop has only an inverted output, so a chain's data inverts from flop to
 flop, and a chain's polarity follows its inversion count.
