@@ -484,3 +484,32 @@ capacitance:
   tap update loop 9 cycles.
 * ``clock-groups``: fail. TOP 94.6 ps (SS) and 102.7 ps (FF), transport
   106.8 and 102.2 ps, against 45.5 ps.
+
+Frozen kit, ``top-r18``
+-----------------------
+
+``make own-checks CHECK_THREADS=2`` on ``tile-r7`` and ``top-r18``, the top
+of the reset-crossing RTL (``75aa326``):
+
+* ``scan-shift``: pass. Tile chains of 1,510 flops (four), top chains of
+  13,359, 13,360, 13,360, 13,360 and 775 flops, each pattern out after
+  exactly its chain length.
+* ``reset-x``: pass, on the RTL and on the top netlist.
+* ``flat-timing``: fail (ps)::
+
+      mode   corner  setup WNS  setup TNS   hold WNS   hold TNS  into tiles setup/hold  out of tiles setup/hold
+      func   SS         -103.8    -7856.9      -41.3    -2571.6       -27.9       -8.2      -103.8      145.4
+      func   FF           90.1        0.0      -50.8    -4627.8       250.7      -27.8       241.8       43.1
+      shift  SS            5.8        0.0      -41.3    -2571.6      6779.7       -8.2      8987.2      145.4
+      shift  FF          477.0        0.0      -50.8    -4627.8      7162.0      -27.8      9332.8       43.1
+
+  The worst setup path runs from ``u_tile_y3/tap_data_q[77]`` into
+  ``u_port_in/q[143]``, the one into the tiles from ``u_xport_tap_x/q[15]``
+  into ``u_tile_x3/tap_data_q[14]``; the worst hold into a tile ends at
+  ``u_tile_y1``'s window registers.
+* ``metrics``: pass. Tile 54.2%, SLVT 0.5% of the tile, 19.2% of the top's
+  cells, 1.8% of the block (621,138 cells); channels unchanged; the tap
+  update loop 9 cycles.
+* ``clock-groups``: fail. TOP 97.3 ps (SS) and 102.8 ps (FF), transport
+  79.3 and 93.6 ps, and the sample input registers ``u_port_in`` 57.9 ps at
+  FF, against 45.5 ps.

@@ -382,3 +382,39 @@ standard-cell area without the SRAMs or tiles.
      -
      -
      - ``aeq_top_r17.rst``
+   * - ``tile-r7``
+     - ``75aa326``
+     - ``aeq_tile``
+     - rebuilt on a replaced machine (45 minutes to GDS, 8 threads): the figures of ``tile-r3`` and ``tile-r6``
+     - +5.0
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 72,140
+     - 7,174
+     - ``aeq_top_r18.rst``
+   * - ``tile-eco-r7``
+     - ``75aa326``
+     - ``aeq_tile``
+     - the kit-update ECO on ``tile-r7`` (4 threads), to GDS and views; equals ``tile-eco-r6``
+     - +6.9
+     - 0
+     - +10.9
+     -
+     - 0
+     - 77,461
+     - 8,955
+     - ``aeq_top_r18.rst``
+   * - ``top-r18``
+     - ``75aa326``
+     - ``aeq``
+     - the reset-crossing RTL from the sources on ``tile-r7``'s views: first route (10 threads, 18 M7 markers), repair, second route (12 threads, 0 markers), trim, final
+     - -39.5
+     - -0.52
+     - -8.6
+     - 1,076
+     - 0
+     - 44,018
+     - 5,601
+     - ``aeq_top_r18.rst``
