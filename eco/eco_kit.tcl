@@ -120,14 +120,28 @@ proc destroy_all_wires {block} {
   return $cleared
 }
 
-proc legalize_cells {block movable} {
+# The cells named in padded keep one free site on each side in this legalization, so that buffers that repair
+# stacks on one driver spread out (see swap.tcl).
+proc legalize_cells {block movable {padded {}}} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $movable [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  set padded_insts {}
+  foreach name $padded {
+    if {[$block findInst $name] ne "NULL"} {
+      lappend padded_insts [sta::find_instance $name]
+    }
+  }
+  if {[llength $padded_insts] > 0} {
+    set_placement_padding -instances $padded_insts -left 1 -right 1
+  }
   detailed_placement
+  if {[llength $padded_insts] > 0} {
+    set_placement_padding -instances $padded_insts -left 0 -right 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

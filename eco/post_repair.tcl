@@ -37,7 +37,14 @@ foreach inst [$block getInsts] {
     dict set movable $name 1
   }
 }
-legalize_cells $block $movable
+# The cells that repair adds keep a free site on each side, as in swap.tcl.
+set padded {}
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen [$inst getName]]} {
+    lappend padded [$inst getName]
+  }
+}
+legalize_cells $block $movable $padded
 check_placement -verbose
 global_connect
 set stale [destroy_stale_wires $block $before]

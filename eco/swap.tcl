@@ -127,6 +127,10 @@ read_repair_constraints
 estimate_parasitics -placement
 report_kit_slack swapped
 report_kit_slack swapped $report
+set before_repair {}
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
 repair_design
 repair_timing -setup -repair_tns 100
 repair_hold $hold_margin
@@ -138,7 +142,20 @@ foreach inst [$block getInsts] {
     dict set movable $name 1
   }
 }
-legalize_cells $block $movable
+# At the top, the cells that repair adds keep a free site on each side. Repair puts a hold buffer at its driver,
+# and the frozen top's 256 hold cells on the sample inputs, which the kit update bans, become buffers of less
+# delay: in run top-eco-r18 the swap's hold buffers then filled an 8 x 12 um window at the west edge with 928
+# buffers, and the ECO route stalled there at 114 markers from its 13th iteration on.
+set padded {}
+if {$level eq "top"} {
+  foreach inst [$block getInsts] {
+    if {![dict exists $before_repair [$inst getName]]} {
+      lappend padded [$inst getName]
+    }
+  }
+}
+puts $report "cells added by repair, padded in legalization: [llength $padded]"
+legalize_cells $block $movable $padded
 check_placement -verbose
 global_connect
 

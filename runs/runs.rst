@@ -418,3 +418,15 @@ standard-cell area without the SRAMs or tiles.
      - 44,018
      - 5,601
      - ``aeq_top_r18.rst``
+   * - ``top-eco-r18``
+     - ``4944553``
+     - ``aeq``
+     - kit-update ECO of ``top-r18``: swap (322 hold buffers, 928 packed at the west-edge inputs); first route stopped in its 17th iteration at 114 to 121 markers, nearly all in that spot
+     - (-0.9 estimate)
+     -
+     - (-22.1 estimate)
+     -
+     - (121)
+     -
+     -
+     - ``aeq_top_eco_r18.rst``

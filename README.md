@@ -99,9 +99,16 @@ The tops of the earlier RTL, each with its run record:
   signed off)`: 26 checks pass, DRC, LVS, macros and routing among them;
   ir fails (2.306% VDD, 2.553% VSS against 2.25%), and slack (-131.8 ps),
   electrical (49 pins) and the cell-count goal are open. The top's ECO has
-  not run on `top-r18`, so the updated kit has no top of the current RTL.
-  The ECO stages (`eco/`, `make top-eco`) are those that ran there, at
-  `c8d90b6`.
+  not run to its end on `top-r18`, so the updated kit has no top of the
+  current RTL. The ECO stages that ran there were those of `c8d90b6`.
+* updated kit, run `top-eco-r18` (`runs/aeq_top_eco_r18.rst`): the top's
+  ECO on `top-r18`, stopped in its first route at 114 to 121 markers, all
+  but a few in one spot at the west edge, where the swap's hold buffers
+  (928 in an 8 x 12 um window, in place of the frozen top's 256 banned
+  `HB4xp67` hold cells) fill every site beside the sample inputs. Since the
+  commit that adds that record, the cells that the top ECO's repair adds keep a
+  free site on each side when they are legalized; that run has not
+  finished.
 
 All the top's slew misses and its worst setup paths share one cause: the
 channels' horizontal layers M4 and M6 are full (1,076 global-route
@@ -119,8 +126,8 @@ figures above come from the stages run one by one, as each run record says.
 
 Frozen kit: the tile from `tile-r7` (= `tile-r3`, `tile-r6`) and its
 sign-off run, the top from `top-r18` (commit `75aa326`) and its recorded
-sign-off run. Updated kit: the tile's ECO `tile-eco-r7` (= `tile-eco-r6`),
-whose sign-off run is that of `tile-eco-r6`; the top's ECO is of the earlier
+sign-off run. Updated kit: the tile's ECO `tile-eco-r7` (= `tile-eco-r6`)
+and its recorded sign-off run (SIGNOFF PASS, 29 checks); the top's ECO is of the earlier
 RTL (`top-eco-r14`, `doc/kit_update.rst`), marked as such. Bench figures
 come from sign-off's bench at the commit of this README. `runs/runs.rst`
 lists every run.
@@ -140,7 +147,7 @@ lists every run.
 | size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 44,018 routed | tile 77,461 (8,603 added, 3,282 removed, 49,305 resized); top of the earlier RTL 49,591; no banned cell in either | `tile-r7`, `top-r18`, `tile-eco-r7`, `top-eco-r14` |
 | slew | Liberty limits (320 ps) | tile met, signed off; top 47 pins over at SS, worst 1.263 ns (routes round a tile) | tile met; top of the earlier RTL 49 pins over | `top-r18`, `top-eco-r14` sign-off `electrical` |
 | static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.95% on VDD and 2.16% on VSS, passed | tile within its limit, signed off; top of the earlier RTL 2.306% on VDD and 2.553% on VSS, failed | sign-off `ir` (`top-r18`, `top-eco-r14`) |
-| power | | tile 34.97 mW; whole block 304.8 mW (each tile at the 34.97 mW of its own run), on the bench workload at 1.1 GHz | tile 41.3 mW; whole block of the earlier RTL 357.2 mW | sign-off `power` (`tile-r7`, `top-r18`, `tile-eco-r6`, `top-eco-r14`) |
+| power | | tile 34.97 mW; whole block 304.8 mW (each tile at the 34.97 mW of its own run), on the bench workload at 1.1 GHz | tile 41.3 mW; whole block of the earlier RTL 357.2 mW | sign-off `power` (`tile-r7`, `top-r18`, `tile-eco-r7`, `top-eco-r14`) |
 | bench coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | the same run | sign-off `mutants` |
 | reset crossings | the interface's reset rules | the three cases of `make reset-bench` pass (660, 213 and 18 sweep points); each fails on the RTL before `75aa326` | the same RTL | `make reset-bench` |
@@ -186,7 +193,8 @@ Closed:
   replaces all 52,467 banned instances, closes at +6.9 ps of setup at SS and
   +10.9 ps of hold at FF on the updated kit, and `signoff run
   signoff/aeq_tile_eco.toml` gives SIGNOFF PASS (29 checks) (`tile-eco-r3`,
-  rebuilt as `tile-eco-r4` and `tile-eco-r6`). `make kit-update-check
+  rebuilt as `tile-eco-r4`, `tile-eco-r6` and `tile-eco-r7`; the run on
+  `tile-eco-r7` is recorded in `runs/signoff.csv`). `make kit-update-check
   tile-eco-check` passes on `tile-eco-r6` (183 banned cells, none in the
   usable set; 8,603 instances added, 3,282 removed, 49,305 resized; no
   banned instance; both SRAMs in place). The cost is in
@@ -226,7 +234,10 @@ Open:
     routes that go round a tile (see Since release 1.0);
   * constrained: the shift mode's cut launches of `scan_en` into the other
     domain, which a bound within the locked 0.909 ns cannot cover.
-* The top's kit-update ECO has not run on `top-r18`; the updated kit's top
+* The top's kit-update ECO has not run to its end on `top-r18`: its first
+  route (`top-eco-r18`) stalled at the packed hold buffers beside the
+  sample inputs and was stopped, and the run with the padded repair cells
+  has not finished (`runs/aeq_top_eco_r18.rst`). The updated kit's top
   is `top-eco-r14`, of the earlier RTL, whose sign-off run fails on the
   static drop (2.306%/2.553% against 2.25%) and leaves setup (-131.8 ps),
   slew (49 pins) and the cell-count goal open (`signoff/pending`,
