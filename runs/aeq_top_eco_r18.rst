@@ -65,7 +65,13 @@ displacement, ``check_placement`` clean), not yet on the top.
 Not run
 -------
 
-The ECO top with the padding was started at the end of this session and had
-not finished its swap when the records were written. No ECO top of the
+The ECO top with the padding was started at ``11f146e`` at the end of this
+session. Its swap (656 s, 2.7 GB) gave the same slack figures as the first
+one, and legalized 5,114 padded cells with a mean displacement of 0.4 um and
+a maximum of 50.3 um. The stage reports 5,114 padded cells, but repair reports
+only 491 inserted buffers; the difference has not been examined. In the same
+8 x 12 um window, it left 883 cells covering 67.4 um2, where the unpadded swap
+left 1,031 cells covering 78.1 um2, so the spot is thinned but not cleared.
+Its route had only just started when this record was written. No ECO top of the
 current RTL has been routed, so none was signed off; the ``aeq_eco`` rows
 of ``signoff/pending`` still stand for ``top-eco-r14``, of the earlier RTL.
