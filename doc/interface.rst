@@ -355,10 +355,10 @@ the request. The access ends when the data is returned, and a new request
 waits until the acknowledge has fallen, so back-to-back tap reads take at
 most 8 wait states each at the rated clocks.
 
-* A tap read ends with ERROR if ``CORE_IN_RESET`` reads 1 at its address
-  phase or rises before the data is returned. Otherwise it returns the
-  working tap, which is the initial tap until the first update after a core
-  reset.
+* A tap read gets ERROR at once if ``CORE_IN_RESET`` reads 1 at its address
+  phase, and ends with ERROR if ``CORE_IN_RESET`` rises before the data is
+  returned. Otherwise it returns the working tap, which is the initial tap
+  until the first update after a core reset.
 * Working taps change only between blocks, so a read returns a tap of one
   update, but two reads may straddle an update. Software that needs a
   consistent set clears ``ADAPT_EN`` first.

@@ -285,8 +285,10 @@ Each polarization has a step STEP, a reference energy per record (held as
 In a steady channel rises and falls of the block energy come about equally
 often. A rise multiplies the step by about 1.125 and a fall by 0.875, so the
 step settles at ``STEP_MIN``, and ``STEP_MIN`` sets the polarization rotation
-that the taps follow: 0.001 rad per block (4 krad/s) with the default, and
-0.003 rad per block (13 krad/s) with ``STEP_MIN`` 0x4000.
+that the taps follow. At an SNR of 35 dB for DP-16QAM and 43 dB for DP-64QAM,
+the default follows 0.00005 and 0.00003 rad per block (0.2 and 0.13 krad/s),
+and ``STEP_MIN`` 0x1000 follows 0.002 and 0.0005 rad per block (9 and
+2 krad/s). Above 0x1000 the taps at times lose even a steady polarization.
 
 This is the gain adaptation of "Filtros digitais para recepção coerente em
 112 Gb/s ...", section 3.4.3, with the radius-directed error in place of the
@@ -345,11 +347,12 @@ Core reset alone:
   broadcasts the initial taps with ``tap_load``, so they are used from beat 0.
 * The sample port ignores beats while the core is in reset. ``out_valid`` is
   low.
-* A tap read ends with ERROR if ``CORE_IN_RESET`` reads 1 at its address
-  phase or rises before the data is returned. Otherwise it returns the
-  working tap, which is the initial tap until the first update after a core
-  reset. An ``APPLY`` that was being handled is abandoned
-  and the core requests the applied set again when it leaves reset.
+* A tap read gets ERROR at once if ``CORE_IN_RESET`` reads 1 at its address
+  phase, and ends with ERROR if ``CORE_IN_RESET`` rises before the data is
+  returned. Otherwise it returns the working tap, which is the initial tap
+  until the first update after a core reset. An ``APPLY`` that was being
+  handled is abandoned and the core requests the applied set again when it
+  leaves reset.
 
 Fabric reset alone:
 
