@@ -68,6 +68,12 @@ reason = "core reset status into aeq_sync on hclk. It lasts three core cycles pa
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_regs.u_sync_core_reset.stage2"]
+to = ["u_core_cfg.u_sync_reset_seen.stage1"]
+reason = "the core reset status as the fabric has seen it, back into aeq_sync on clk. The core arms its request takes on it."
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_reset_sync_fabric.rst_n"]
 to = ["u_core_cfg.u_sync_fabric_reset.stage1"]
 reason = "synchronized fabric reset into aeq_sync on clk. It clears the core side of both handshakes."

@@ -580,6 +580,7 @@ module aeq
 
   // CONFIGURATION AND READBACK, CORE SIDE
   logic             reset_status;
+  logic             reset_seen;
   logic             cfg_req;
   logic             cfg_ack;
   logic             cfg_need;
@@ -604,6 +605,7 @@ module aeq
     .scan_en        (scan_en),
     .fabric_rst_n   (fabric_rst_n),
     .reset_status   (reset_status),
+    .reset_seen     (reset_seen),
     .cfg_req        (cfg_req),
     .cfg_ack        (cfg_ack),
     .cfg_need       (cfg_need),
@@ -653,6 +655,7 @@ module aeq
     .ahb_hresp         (ahb_hresp),
     .ahb_hrdata        (ahb_hrdata),
     .core_reset_status (reset_status),
+    .core_reset_seen   (reset_seen),
     .cfg_ack           (cfg_ack),
     .cfg_need          (cfg_need),
     .cfg_req           (cfg_req),

@@ -9,6 +9,7 @@ module aeq_core_cfg #(
   // other domain
   input  logic                 fabric_rst_n,
   output logic                 reset_status,
+  input  logic                 reset_seen,    // reset_status as the fabric has seen it
 
   // configuration handshake and snapshot
   input  logic                 cfg_req,
@@ -59,6 +60,7 @@ module aeq_core_cfg #(
   logic tap_req_seen;
   logic fabric_alive;
   logic fabric_reset;
+  logic reset_returned;
 
   aeq_sync u_sync_cfg_req (
     .clk (clk),
@@ -76,6 +78,12 @@ module aeq_core_cfg #(
     .clk (clk),
     .d   (fabric_rst_n),
     .q   (fabric_alive)
+  );
+
+  aeq_sync u_sync_reset_seen (
+    .clk (clk),
+    .d   (reset_seen),
+    .q   (reset_returned)
   );
 
   assign fabric_reset = ~fabric_alive;
@@ -103,19 +111,23 @@ module aeq_core_cfg #(
   logic take;
   logic commit_now;
 
+  logic return_seen;
   logic req_armed;
   logic tap_armed;
 
-  // A request still high from before a reset is not taken. The fabric drops
-  // it only once the reset status has crossed, which can be after a short
-  // core reset has already ended.
+  // A request is taken only if the fabric raised it after it saw this reset.
+  // A request raised just before the reset can still arrive after a short
+  // reset has ended, so the arms wait until the fabric's copy of the reset
+  // status has come back high and low, and the request has been seen low.
   always_ff @(posedge clk) begin
     if (clear) begin
-      req_armed <= 1'b0;
-      tap_armed <= 1'b0;
+      return_seen <= 1'b0;
+      req_armed   <= 1'b0;
+      tap_armed   <= 1'b0;
     end else begin
-      req_armed <= req_armed | ~req_seen;
-      tap_armed <= tap_armed | ~tap_req_seen;
+      return_seen <= return_seen | reset_returned;
+      req_armed   <= req_armed | (return_seen & ~reset_returned & ~req_seen);
+      tap_armed   <= tap_armed | (return_seen & ~reset_returned & ~tap_req_seen);
     end
   end
 

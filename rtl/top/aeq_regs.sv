@@ -21,6 +21,7 @@ module aeq_regs #(
 
   // core side
   input  logic                 core_reset_status,
+  output logic                 core_reset_seen,
   input  logic                 cfg_ack,
   input  logic                 cfg_need,
   output logic                 cfg_req,
@@ -106,7 +107,8 @@ module aeq_regs #(
     .q   (tap_ack_seen)
   );
 
-  assign core_in_reset = core_alive_n;
+  assign core_in_reset   = core_alive_n;
+  assign core_reset_seen = core_in_reset;
 
   // DATA PHASE OF A WRITE
   logic       dp_write;
