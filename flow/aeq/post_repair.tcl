@@ -75,6 +75,18 @@ repair_timing -setup -setup_margin 15 -repair_tns 10 -max_iterations 60
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 report_corners "repaired"
 
+# SCAN INPUT HOLD
+# The tiles' scan inputs need about 47 ps of hold at FF, and the trim's skew swaps move the clock of the register
+# that the input delays refer to. On top-r18 the hold at scan_in[3] fell from +10 ps here to -8.2 ps at sign-off,
+# so these four inputs are repaired once more against a minimum input delay TOP_SCAN_IN_HOLD_EXTRA ps earlier.
+set scan_in_ports [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$env(TOP_SCAN_IN_HOLD_EXTRA)}] $scan_in_ports
+report_checks -path_delay min -through $scan_in_ports -format end -group_path_count 4
+repair_timing -hold -hold_margin 10 -max_buffer_percent 1
+report_checks -path_delay min -through $scan_in_ports -format end -group_path_count 4
+set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_in_ports
+report_corners "scan inputs repaired"
+
 # LEGALIZATION
 # Cells that kept their width are locked, so that only new and resized cells move.
 set locked {}

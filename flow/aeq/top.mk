@@ -121,9 +121,11 @@ TOP_POST_ROUTE_MEMORY ?= 40
 TOP_KEEP_RELAY_RATIO ?= 1.3
 TOP_PORT_BALANCE ?= 1
 TOP_PORT_SKEW_BOUND ?= 30
+# TOP_SCAN_IN_HOLD_EXTRA: the scan inputs' hold repair in ps beyond the others' margin (post_repair.tcl).
+TOP_SCAN_IN_HOLD_EXTRA ?= 30
 $(TOP_BUILD)/post_repair.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_DIR)/post_repair.tcl $(TOP_DIR)/session.tcl \
     $(TOP_DIR)/detour_buffers.tcl $(AEQ_ROOT)/flow/common/spef_drop_nets.py $(TOP_DIR)/port_clock_balance.tcl
-	$(call top_stage,post_repair,TOP_DETOUR_REPEATERS=$(TOP_DETOUR_REPEATERS) TOP_PORT_BALANCE=$(TOP_PORT_BALANCE) TOP_PORT_SKEW_BOUND=$(TOP_PORT_SKEW_BOUND),$(TOP_DIR)/post_repair.tcl)
+	$(call top_stage,post_repair,TOP_DETOUR_REPEATERS=$(TOP_DETOUR_REPEATERS) TOP_PORT_BALANCE=$(TOP_PORT_BALANCE) TOP_PORT_SKEW_BOUND=$(TOP_PORT_SKEW_BOUND) TOP_SCAN_IN_HOLD_EXTRA=$(TOP_SCAN_IN_HOLD_EXTRA),$(TOP_DIR)/post_repair.tcl)
 
 $(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_repair.odb $(TOP_DIR)/post_route.tcl $(TOP_DIR)/detour_buffers.tcl \
     $(TOP_DIR)/relay_wires.tcl
