@@ -352,7 +352,9 @@ Core reset alone:
   returned. Otherwise it returns the working tap, which is the initial tap
   until the first update after a core reset. An ``APPLY`` that was being
   handled is abandoned and the core requests the applied set again when it
-  leaves reset.
+  leaves reset. The core takes a request only once the fabric has seen its
+  reset, so an abandoned request is never taken, even when it reaches the
+  core after a short reset has ended.
 
 Fabric reset alone:
 

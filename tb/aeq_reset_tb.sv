@@ -314,56 +314,17 @@ module aeq_reset_tb;
     end
   endtask
 
-  // SHORT CORE RESET DURING AN APPLY
+  // APPLY BUSY ACROSS A CORE RESET
+  // Starts right after an APPLY write, with a core reset under way or pending, and returns once the set that the
+  // core requested again is committed and STATUS reads 0. The task that pulses rst_n sets core_rise_time and
+  // core_pulse_done.
   realtime core_rise_time;
   bit core_pulse_done;
 
-  task automatic core_pulse(input int delay_cycles, input int pulse_edges);
-    @(posedge hclk);
-    repeat (delay_cycles) begin
-      @(posedge clk);
-    end
-    @(negedge clk);
-    rst_n = 1'b0;
-    repeat (pulse_edges) begin
-      @(posedge clk);
-    end
-    @(negedge clk);
-    rst_n = 1'b1;
-    core_rise_time = $realtime;
-    core_pulse_done = 1'b1;
-  endtask
-
-  task automatic short_core_reset(input int delay_cycles, input int pulse_edges, input realtime phase);
+  task automatic expect_reapply();
     logic [31:0] status;
-    int errors_before;
     bit seen_in_reset;
-    string label;
-    errors_before = errors;
     seen_in_reset = 1'b0;
-    label = $sformatf("pulse %0d clk edges, %0d cycles after APPLY, hclk phase %0.3f ns", pulse_edges,
-                      delay_cycles, phase);
-    reset_both(phase);
-
-    // 64QAM set with REINIT
-    for (int r = 0; r < 9; r++) begin
-      write_register(AddrR2 + 12'(4 * r), 32'(R2Qam64[r]), 1'b0);
-    end
-    for (int i = 0; i < 8; i++) begin
-      write_register(AddrEdge + 12'(4 * i), 32'(EdgeQam64[i]), 1'b0);
-    end
-    write_register(AddrCtrl, AdaptEn | Reinit | Format64, 1'b0);
-
-    // Apply well inside a block
-    idle_edges(1);
-    while ((beat() % 256) < 80 || (beat() % 256) > 150) begin
-      next_edge();
-    end
-    write_register(AddrApply, 32'h1, 1'b0);
-    core_pulse_done = 1'b0;
-    fork
-      core_pulse(delay_cycles, pulse_edges);
-    join_none
     expect_register(AddrStatus, ApplyBusy, "right after APPLY");
 
     // Poll through the core reset up to beat 40
@@ -387,6 +348,9 @@ module aeq_reset_tb;
         break;
       end
     end
+    if (!seen_in_reset) begin
+      fail("CORE_IN_RESET never read 1");
+    end
 
     // Software at beat 40
     expect_register(AddrStatus, ApplyBusy, "at beat 40");
@@ -401,14 +365,58 @@ module aeq_reset_tb;
       end
     end
     wait_apply_done(64, "after the commit at beat 256");
+  endtask
+
+  // SHORT CORE RESET DURING AN APPLY
+  task automatic core_pulse(input int delay_cycles, input int pulse_edges);
+    @(posedge hclk);
+    repeat (delay_cycles) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (pulse_edges) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_rise_time = $realtime;
+    core_pulse_done = 1'b1;
+  endtask
+
+  task automatic short_core_reset(input int delay_cycles, input int pulse_edges, input realtime phase);
+    int errors_before;
+    string label;
+    errors_before = errors;
+    label = $sformatf("pulse %0d clk edges, %0d cycles after APPLY, hclk phase %0.3f ns", pulse_edges,
+                      delay_cycles, phase);
+    reset_both(phase);
+
+    // 64QAM set with REINIT
+    for (int r = 0; r < 9; r++) begin
+      write_register(AddrR2 + 12'(4 * r), 32'(R2Qam64[r]), 1'b0);
+    end
+    for (int i = 0; i < 8; i++) begin
+      write_register(AddrEdge + 12'(4 * i), 32'(EdgeQam64[i]), 1'b0);
+    end
+    write_register(AddrCtrl, AdaptEn | Reinit | Format64, 1'b0);
+
+    // Apply well inside a block
+    idle_edges(1);
+    while ((beat() % 256) < 80 || (beat() % 256) > 150) begin
+      next_edge();
+    end
+    write_register(AddrApply, 32'h1, 1'b0);
+    core_pulse_done = 1'b0;
+    fork
+      core_pulse(delay_cycles, pulse_edges);
+    join_none
+    expect_reapply();
 
     // Retry
     write_register(AddrApply, 32'h1, 1'b0);
     expect_register(AddrStatus, ApplyBusy, "right after the retried APPLY");
     wait_apply_done(400, "after the retried APPLY");
-    if (!seen_in_reset) begin
-      fail("CORE_IN_RESET never read 1");
-    end
     end_iteration(errors_before, label);
   endtask
 
@@ -653,17 +661,158 @@ module aeq_reset_tb;
     end
   endtask
 
+  // CORE RESET RIGHT AFTER AN APPLY
+  // rst_n falls a few tenths of a nanosecond after the edge that ends the data phase of the APPLY write, which is
+  // the edge at which the fabric sets APPLY_BUSY, and before its request has reached the core.
+  int apply_offset_ps;
+  int commits = 0;
+  int reinit_commits = 0;
+
+  // Commit strobes, sampled away from the edge that changes them
+  always @(negedge clk) begin
+    if (dut.u_core_cfg.commit_now === 1'b1) begin
+      commits++;
+      if (dut.u_core_cfg.reinit_now === 1'b1) begin
+        reinit_commits++;
+      end
+    end
+  end
+
+  // $realtime is copied first, because Verilator 5.046 truncates it to whole nanoseconds in a product.
+  function automatic int ps_after_clk_rise();
+    realtime now;
+    longint now_ps;
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
+    return int'((now_ps - longint'(ClkLow * 1000.0)) % longint'((ClkLow + ClkHigh) * 1000.0));
+  endfunction
+
+  // Forked just before the APPLY write, so the second hclk edge ends its data phase when it has no wait state.
+  // A fall that lands on a rising edge of clk is moved 2 ps later, so that the pulse spans a definite number of
+  // edges.
+  task automatic apply_edge_pulse(input realtime fall_delay, input int pulse_edges);
+    repeat (2) begin
+      @(posedge hclk);
+    end
+    apply_offset_ps = ps_after_clk_rise();
+    #(fall_delay);
+    if (ps_after_clk_rise() == 0) begin
+      #(0.002);
+    end
+    rst_n = 1'b0;
+    commits = 0;
+    reinit_commits = 0;
+    repeat (pulse_edges) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_rise_time = $realtime;
+    core_pulse_done = 1'b1;
+  endtask
+
+  task automatic core_reset_after_apply(input realtime fall_delay, input int pulse_edges, input realtime phase);
+    set_t second;
+    int errors_before;
+    string label;
+    errors_before = errors;
+    second = default_set();
+    reset_both(phase);
+
+    // hclk is moved to the phase once more, outside reset. The hclk cycles that reset_both spends change with
+    // the phase, and without this move the end of the APPLY would cover only part of the clk cycle. One low
+    // half-period of hclk is stretched, which neither domain minds.
+    hclk_align = 1'b1;
+    idle_edges(1);
+
+    // 16QAM set with REINIT
+    write_register(AddrCtrl, AdaptEn | Reinit, 1'b0);
+
+    // APPLY, then the core reset
+    core_pulse_done = 1'b0;
+    fork
+      apply_edge_pulse(fall_delay, pulse_edges);
+    join_none
+    write_register(AddrApply, 32'h1, 1'b0);
+    if ($realtime - DriveDelay > address_time + 0.001) begin
+      fail("APPLY write had wait states, so the core reset came before the end of its data phase");
+    end
+    expect_reapply();
+
+    // Applied set committed once, with its REINIT
+    if (commits != 1 || reinit_commits != 1) begin
+      fail($sformatf("%0d commits, %0d with REINIT, up to the commit at beat 256; expected 1 and 1", commits,
+                     reinit_commits));
+    end
+
+    // Retry with the second set
+    write_register(AddrApply, 32'h1, 1'b0);
+    expect_register(AddrStatus, ApplyBusy, "right after the retried APPLY");
+    wait_apply_done(400, "after the retried APPLY");
+    if (snapshot() !== second) begin
+      fail($sformatf("snapshot after the retried APPLY: %s", describe(snapshot())));
+    end
+    if (commits != 2 || reinit_commits != 1) begin
+      fail($sformatf("%0d commits, %0d with REINIT, after the retried APPLY; expected 2 and 1", commits,
+                     reinit_commits));
+    end
+    if (dut.u_core_cfg.copy_adapt_en !== 1'b1 || dut.u_core_cfg.copy_reinit !== 1'b0 ||
+        dut.u_core_cfg.copy_format !== 1'b0 || dut.u_core_cfg.adapt_en !== 1'b1) begin
+      fail($sformatf("core set after the retried APPLY: ADAPT_EN %b REINIT %b FORMAT %b, committed ADAPT_EN %b",
+                     dut.u_core_cfg.copy_adapt_en, dut.u_core_cfg.copy_reinit, dut.u_core_cfg.copy_format,
+                     dut.u_core_cfg.adapt_en));
+    end
+
+    label = $sformatf("pulse %0d clk edges, APPLY end %0d ps after clk, fall %0d ps after that", pulse_edges,
+                      apply_offset_ps, int'(fall_delay * 1000.0));
+    end_iteration(errors_before, label);
+  endtask
+
+  // The phases step over one clk period, and with them the end of the APPLY and the fall.
+  task automatic run_core_reset_after_apply();
+    int first_pulse = 1;
+    int last_pulse = 2;
+    int first_ps = 100;
+    int last_ps = 800;
+    int step_ps = 100;
+    int phases = 26;
+    int phase_step_ps = 35;
+    int base_ps = 613;
+    int failed_before;
+    void'($value$plusargs("pulse_from=%d", first_pulse));
+    void'($value$plusargs("pulse_to=%d", last_pulse));
+    void'($value$plusargs("fall_from_ps=%d", first_ps));
+    void'($value$plusargs("fall_to_ps=%d", last_ps));
+    void'($value$plusargs("fall_step_ps=%d", step_ps));
+    void'($value$plusargs("phases=%d", phases));
+    void'($value$plusargs("phase_step_ps=%d", phase_step_ps));
+    void'($value$plusargs("hclk_phase_ps=%d", base_ps));
+    for (int pulse = first_pulse; pulse <= last_pulse; pulse++) begin
+      for (int fall_ps = first_ps; fall_ps <= last_ps; fall_ps += step_ps) begin
+        failed_before = failed_iterations;
+        for (int p = 0; p < phases; p++) begin
+          start_iteration();
+          core_reset_after_apply(fall_ps / 1000.0, pulse, ((base_ps + p * phase_step_ps) % 909) / 1000.0);
+        end
+        $display("pulse %0d clk edges, fall %0d ps after the APPLY: %0d of %0d phases failed", pulse, fall_ps,
+                 failed_iterations - failed_before, phases);
+      end
+    end
+  endtask
+
   // MAIN
   initial begin
     trace = $test$plusargs("trace");
     drive_idle();
     void'($value$plusargs("test=%s", test));
-    if (test != "short_core_reset" && test != "fabric_after_core_reset" && test != "reset_window_refall") begin
+    if (test != "short_core_reset" && test != "fabric_after_core_reset" && test != "reset_window_refall" &&
+        test != "core_reset_after_apply") begin
       abort("missing or unknown +test");
     end else begin
       case (test)
         "short_core_reset": run_short_core_reset();
         "fabric_after_core_reset": run_fabric_after_core_reset();
+        "core_reset_after_apply": run_core_reset_after_apply();
         default: run_reset_window_refall();
       endcase
       $display("%s: %0d iterations, %0d failed", test, iteration, failed_iterations);

@@ -4,7 +4,7 @@ set -uo pipefail
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 rtl_root=$(cd "${1:-$repo}" && pwd) || exit 1
 out=${2:-$repo/build/reset_bench}
-tests=(short_core_reset fabric_after_core_reset reset_window_refall)
+tests=(short_core_reset fabric_after_core_reset reset_window_refall core_reset_after_apply)
 
 mkdir -p "$out" || exit 1
 out=$(cd "$out" && pwd)
