@@ -150,7 +150,7 @@ lists every run.
 | power | | tile 34.97 mW; whole block 304.8 mW (each tile at the 34.97 mW of its own run), on the bench workload at 1.1 GHz | tile 41.3 mW; whole block of the earlier RTL 357.2 mW | sign-off `power` (`tile-r7`, `top-r18`, `tile-eco-r7`, `top-eco-r14`) |
 | bench coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | the same run | sign-off `mutants` |
-| reset crossings | the interface's reset rules | the three cases of `make reset-bench` pass (660, 213 and 18 sweep points); each fails on the RTL before `75aa326` | the same RTL | `make reset-bench` |
+| reset crossings | the interface's reset rules | the four cases of `make reset-bench` pass (660, 213, 18 and 416 sweep points); the first three fail on the RTL before `75aa326`, `core_reset_after_apply` on the RTL before `f058798` (57 of 416) | the same RTL | `make reset-bench` |
 
 ## RTL freeze
 
@@ -160,7 +160,9 @@ tap update's accumulators packed arrays, because sign-off's `rtl` check
 paired 464 of the top's accumulator registers wrongly by name. `75aa326`
 mends three reset crossings of the top (`aeq_core_cfg`, `aeq_regs`,
 `aeq_reset_sync`), each shown by a failing case of the reset-crossing bench
-(`runs/aeq_top_r18.rst`); the tile's RTL is unchanged. The top's
+(`runs/aeq_top_r18.rst`); the tile's RTL is unchanged. `f058798` arms the
+core's request takes on the fabric's view of the core reset, shown by the
+bench case `core_reset_after_apply`. The top's
 outline is an L in a bounding box of 524.016 x 437.400 um (229,205 um2,
 which sign-off reports as `die_area_um2`), whose north-east quarter is cut
 away; the L itself covers 171,904 um2. No pipeline stage was added for the
@@ -187,8 +189,11 @@ Closed:
   the core take a request from before it, the snapshot takes the defaults
   themselves when both domains are in reset and its clock gate's enable
   comes from registers alone, and a transfer kept in the fabric's reset
-  window is dropped when `hresetn` falls again. `make reset-bench` (a CI
-  step) checks each, and fails on the RTL before the change.
+  window is dropped when `hresetn` falls again. Since `f058798` the core
+  takes a request only once the fabric has seen the core reset, so a
+  request raised just before a short reset is never taken after it.
+  `make reset-bench` (a CI step) checks each, and each case fails on the RTL
+  before its change.
 * Kit-update ECO of the tile: `make kit-update tile-eco tile-eco-views`
   replaces all 52,467 banned instances, closes at +6.9 ps of setup at SS and
   +10.9 ps of hold at FF on the updated kit, and `signoff run
@@ -300,7 +305,7 @@ all four configurations, the project's own checks on both kits
 `make handoff`. It takes many hours.
 
 Other targets: `make bench` (the twelve bench runs), `make reset-bench`
-(the three reset-crossing cases, `tb/aeq_reset_tb.sv`, built by Verilator;
+(the four reset-crossing cases, `tb/aeq_reset_tb.sv`, built by Verilator;
 `scripts/checks/reset_bench.sh RTL_ROOT` runs them on another copy of
 `rtl/`), `make vectors` (the
 reference vectors), `make top-grt-paths` and `make top-routed-timing` (worst
