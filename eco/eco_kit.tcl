@@ -120,7 +120,7 @@ proc destroy_all_wires {block} {
   return $cleared
 }
 
-# The cells named in padded keep one free site on each side in this legalization, so that buffers that repair
+# The cells named in padded keep two free sites on each side in this legalization, so that buffers that repair
 # stacks on one driver spread out (see swap.tcl).
 proc legalize_cells {block movable {padded {}}} {
   set locked {}
@@ -136,7 +136,7 @@ proc legalize_cells {block movable {padded {}}} {
     }
   }
   if {[llength $padded_insts] > 0} {
-    set_placement_padding -instances $padded_insts -left 1 -right 1
+    set_placement_padding -instances $padded_insts -left 2 -right 2
   }
   detailed_placement
   if {[llength $padded_insts] > 0} {

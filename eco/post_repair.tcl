@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
     dict set movable $name 1
   }
 }
-# The cells that repair adds keep a free site on each side, as in swap.tcl.
+# The cells that repair adds keep two free sites on each side, as in swap.tcl.
 set padded {}
 foreach inst [$block getInsts] {
   if {![dict exists $frozen [$inst getName]]} {

@@ -142,10 +142,11 @@ foreach inst [$block getInsts] {
     dict set movable $name 1
   }
 }
-# At the top, the cells that repair adds keep a free site on each side. Repair puts a hold buffer at its driver,
-# and the frozen top's 256 hold cells on the sample inputs, which the kit update bans, become buffers of less
-# delay: in run top-eco-r18 the swap's hold buffers then filled an 8 x 12 um window at the west edge with 928
-# buffers, and the ECO route stalled there at 114 markers from its 13th iteration on.
+# At the top, the cells that repair adds keep two free sites on each side. Repair puts a hold buffer at its
+# driver, and the frozen top's 256 hold cells on the sample inputs, which the kit update bans, become buffers of
+# less delay: in run top-eco-r18 the swap's hold buffers then filled an 8 x 12 um window at the west edge with 928
+# buffers, and the ECO route stalled there at 114 markers from its 13th iteration on. One free site a side left
+# that window 70% full (883 cells on 67.4 of 96 um2).
 set padded {}
 if {$level eq "top"} {
   foreach inst [$block getInsts] {
