@@ -165,7 +165,7 @@ $(TOP_BUILD)/post_route_fix.spef: $(TOP_BUILD)/post_route_fix.odb $(TOP_DIR)/ext
 TOP_TRIM_INPUT ?= post_route_fix
 $(TOP_BUILD)/trim.odb: $(TOP_BUILD)/$(TOP_TRIM_INPUT).odb $(TOP_BUILD)/$(TOP_TRIM_INPUT).spef $(TOP_DIR)/trim.tcl \
     $(TOP_DIR)/session.tcl $(AEQ_ROOT)/flow/common/trim_apply.tcl $(AEQ_ROOT)/flow/common/hold_swaps.tcl \
-    $(AEQ_ROOT)/flow/common/skew_swaps.tcl
+    $(AEQ_ROOT)/flow/common/skew_swaps.tcl $(AEQ_ROOT)/flow/common/slvt_swaps.tcl
 	$(call top_stage,trim,TOP_TRIM_INPUT=$(TOP_TRIM_INPUT),$(TOP_DIR)/trim.tcl)
 	$(call top_stage,trim_apply,TRIM_INPUT=$(abspath $(TOP_BUILD))/$(TOP_TRIM_INPUT).odb TRIM_SWAPS=$(abspath $(TOP_BUILD))/trim_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
 

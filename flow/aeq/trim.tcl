@@ -104,6 +104,17 @@ if {$skew_moves > 0} {
   puts "trim: [dict size $hold_swaps] Vt swaps for hold after the skew swaps"
   set swap_list [dict merge $swap_list $hold_swaps]
 }
+# SLVT SHARE
+# The requirements allow at most 28% SLVT cells at each level. Above TOP_TRIM_SLVT_MAX percent, SLVT cells with at
+# least TOP_TRIM_SLVT_ROOM ps of setup slack go to LVT (flow/common/slvt_swaps.tcl).
+set slvt_max [expr {[info exists env(TOP_TRIM_SLVT_MAX)] ? $env(TOP_TRIM_SLVT_MAX) : 27.0}]
+set slvt_room [expr {[info exists env(TOP_TRIM_SLVT_ROOM)] ? $env(TOP_TRIM_SLVT_ROOM) : 40.0}]
+source $env(AEQ_ROOT)/flow/common/slvt_swaps.tcl
+set slvt_swaps [slvt_cap_swaps $block $slvt_max $slvt_room]
+puts "trim: [dict size $slvt_swaps] Vt swaps for the SLVT share"
+set swap_list [dict merge $swap_list $slvt_swaps]
+report_corners "SLVT capped"
+
 # The worst slack of each group at each corner, from report_checks: after swapMaster on registers,
 # sta::worst_slack_scene read -855.0 ps at SS where every path group's worst was -90.0 ps (a trial on top-r12).
 foreach corner $env(ASAP7_CORNERS) {
