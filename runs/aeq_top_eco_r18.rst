@@ -72,6 +72,9 @@ a maximum of 50.3 um. The stage reports 5,114 padded cells, but repair reports
 only 491 inserted buffers; the difference has not been examined. In the same
 8 x 12 um window, it left 883 cells covering 67.4 um2, where the unpadded swap
 left 1,031 cells covering 78.1 um2, so the spot is thinned but not cleared.
-Its route had only just started when this record was written. No ECO top of the
-current RTL has been routed, so none was signed off; the ``aeq_eco`` rows
-of ``signoff/pending`` still stand for ``top-eco-r14``, of the earlier RTL.
+That route died with its session. It was started again on the same swap
+(12 threads): its first pass left 9,396 markers, against 9,360 unpadded, and
+it was stopped in its second iteration to give the machine to the first
+route of ``top-r19``, so whether one free site a side clears the spot is not
+known. The padding is two sites a side since ``74969b3``, and the ECO of the
+mended RTL's top runs on ``top-r19`` (``runs/aeq_top_r19.rst``).

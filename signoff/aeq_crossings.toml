@@ -68,9 +68,9 @@ reason = "core reset status into aeq_sync on hclk. It lasts three core cycles pa
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_sync_core_reset.stage2"]
+from = ["u_regs.u_sync_core_reset.q"]
 to = ["u_core_cfg.u_sync_reset_seen.stage1"]
-reason = "the core reset status as the fabric has seen it, back into aeq_sync on clk. The core arms its request takes on it."
+reason = "the core reset status as the fabric has seen it (its synchronizer's second stage, which synthesis names after the output q), back into aeq_sync on clk. The core arms its request takes on it."
 
 [[crossing]]
 scheme = "synchroniser"
