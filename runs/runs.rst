@@ -430,3 +430,27 @@ standard-cell area without the SRAMs or tiles.
      -
      -
      - ``aeq_top_eco_r18.rst``
+   * - ``top-r19``
+     - ``f058798`` / ``e331da8``
+     - ``aeq``
+     - the request-arm RTL from the sources on ``tile-r7``: first route (17 markers), repair with the scan inputs' extra hold repair, second route (0 markers), trim with the SLVT cap, final
+     - -50.5
+     - -4.20
+     - +3.2
+     - 1,122
+     - 0
+     - 42,711
+     - 5,533
+     - ``aeq_top_r19.rst``
+   * - ``top-eco-r19``
+     - ``e331da8``
+     - ``aeq``
+     - kit-update ECO of ``top-r19``, repair cells padded by two sites a side: swap (642 hold buffers in the west-edge window, 57.4 of 96 um2)
+     - (-15.0 estimate)
+     -
+     - (+6.0 estimate)
+     -
+     -
+     -
+     -
+     - ``aeq_top_r19.rst``

@@ -14,7 +14,7 @@ polarization, is hardened once and placed eight times, with two
 ![routed top](doc/images/aeq_routed.png)
 
 The top with its eight tiles and the carrier-recovery notch in the
-north-east, routed twice, with no router marker (run `top-r18`).
+north-east, routed twice, with no router marker (run `top-r19`).
 The routed tile is in `doc/images/aeq_tile_routed.png`.
 
 ## Release 1.0
@@ -59,28 +59,40 @@ release keeps `top-r12`.
 
 The top's RTL changed at `75aa326`: three reset crossings mended, each shown
 by a case of the reset-crossing bench that fails on the RTL before it, and
-`scan_en` timed in the shift mode (`runs/aeq_top_r18.rst`). The tile's RTL
-did not change. Every top laid out before that commit holds the earlier
-RTL, so its figures are no longer the design's.
+`scan_en` timed in the shift mode (`runs/aeq_top_r18.rst`). It changed
+again at `f058798`: the core takes a configuration or tap request only once
+the fabric has seen the core reset, shown by the bench case
+`core_reset_after_apply` (`runs/aeq_top_r19.rst`). The tile's RTL did not
+change. Every top laid out before `f058798` holds earlier RTL, so its
+figures are no longer the design's.
 
-The current top, run `top-r18` (`runs/aeq_top_r18.rst`, commit `75aa326`,
-on `tile-r7`, both rebuilt from an empty build folder on a replaced
-machine): the flow's defaults from the sources to GDS, a first route with
-18 markers, the repair on its parasitics, a second route of the whole die
-with no marker, and the trim. Its final report reads setup -39.5 ps at SS
-(TNS -0.52 ns, inside the tap update) and hold -8.6 ps at FF (`scan_in[3]`
-into `u_tile_x0`), 44,018 cells and 19.2% SLVT. `signoff run
-signoff/aeq.toml --record` on it ends `SIGNOFF OPEN aeq (not signed off): 26 passed; open: slack,
-  electrical, constrained`: setup and hold (the two
-misses above), slew (47 pins, the routes round a tile) and the shift
-mode's unbounded `scan_en` crossings stay open on their pending rows; DRC,
-LVS, routing, IR, power (304.8 mW), clocks and port skew, crossings,
-equivalence, gate-level simulation, levels and goals pass.
-`runs/signoff.csv` holds that run for `aeq`, and `build/aeq` holds the
-top.
+The current top, run `top-r19` (`runs/aeq_top_r19.rst`, RTL of `f058798`,
+flow of `e331da8`, on `tile-r7`): the flow's defaults from the sources to
+GDS, a first route with 17 markers, the repair on its parasitics (with a
+second hold repair of the scan inputs), a second route of the whole die
+with no marker, and the trim (with the SLVT cap). Its final report reads
+setup -50.5 ps at SS (TNS -4.20 ns, 202 endpoints inside the tap update)
+and hold +3.2 ps at FF, 42,711 cells and 27.0% SLVT. `signoff run
+signoff/aeq.toml --record` on it ends `SIGNOFF FAIL aeq (not signed off):
+25 passed; failed: levels; open: slack, electrical, constrained`: setup
+(the misses above), slew (61 pins, the routes round a tile) and the shift
+mode's unbounded `scan_en` crossings stay open on their pending rows; hold,
+DRC, LVS, routing, IR, power (304.8 mW), clocks and port skew, crossings,
+equivalence, gate-level simulation and goals pass. `levels` failed because
+the tile's recorded sign-off run predates the top's RTL change, which its
+record counts as a change of the design; the tile's runs are being
+repeated on the same GDS for it. Against
+`top-r18` the hold miss at the scan input is mended, but setup is worse
+(-39.5 ps and TNS -0.52 ns there), so this layout misses the setup figure
+of `top-r16` (-22.4 ps) that it was to match. `runs/signoff.csv` holds that
+run for `aeq`, and `build/aeq` holds the top.
 
 The tops of the earlier RTL, each with its run record:
 
+* frozen kit, run `top-r18` (`runs/aeq_top_r18.rst`, RTL of `75aa326`):
+  its recorded sign-off run ended `SIGNOFF OPEN aeq (not signed off): 26
+  passed; open: slack, electrical, constrained` (setup -39.5 ps at SS on 47
+  tap-update endpoints, hold -8.2 ps at FF at `scan_in[3]`, 47 slew pins).
 * frozen kit, run `top-r14` (`runs/aeq_top_r14.rst`, scripts of `b1ba461`)
   and `top-r16` (its routes trimmed again, scripts of `d2e0f56`): `top-r16`'s
   recorded sign-off run ended `SIGNOFF OPEN aeq (not signed off): 26
@@ -98,19 +110,19 @@ The tops of the earlier RTL, each with its run record:
   `top-r14`; its recorded sign-off run ended `SIGNOFF FAIL aeq_eco (not
   signed off)`: 26 checks pass, DRC, LVS, macros and routing among them;
   ir fails (2.306% VDD, 2.553% VSS against 2.25%), and slack (-131.8 ps),
-  electrical (49 pins) and the cell-count goal are open. The top's ECO has
-  not run to its end on `top-r18`, so the updated kit has no top of the
-  current RTL. The ECO stages that ran there were those of `c8d90b6`.
+  electrical (49 pins) and the cell-count goal are open. The ECO stages
+  that ran there were those of `c8d90b6`.
 * updated kit, run `top-eco-r18` (`runs/aeq_top_eco_r18.rst`): the top's
   ECO on `top-r18`, stopped in its first route at 114 to 121 markers, all
   but a few in one spot at the west edge, where the swap's hold buffers
   (928 in an 8 x 12 um window, in place of the frozen top's 256 banned
-  `HB4xp67` hold cells) fill every site beside the sample inputs. Since the
-  commit that adds that record, the cells that the top ECO's repair adds keep a
-  free site on each side when they are legalized; that run has not
-  finished.
+  `HB4xp67` hold cells) fill every site beside the sample inputs. A second
+  try, with one free site a side for the cells that repair adds, was stopped
+  in its second iteration to free the machine. Since `74969b3` those cells
+  keep two free sites a side.
 
-All the top's slew misses and its worst setup paths share one cause: the
+All the top's slew misses, and the worst setup paths of `top-r14` to
+`top-r18`, share one cause: the
 channels' horizontal layers M4 and M6 are full (1,076 global-route
 overflows in `top-r18`'s second route, 1,354 in `top-r14`'s), so nets from
 one channel to the next cannot climb to M7 over the tile and go round it
@@ -125,7 +137,7 @@ figures above come from the stages run one by one, as each run record says.
 ## Targets and results
 
 Frozen kit: the tile from `tile-r7` (= `tile-r3`, `tile-r6`) and its
-sign-off run, the top from `top-r18` (commit `75aa326`) and its recorded
+sign-off run, the top from `top-r19` (RTL of `f058798`) and its recorded
 sign-off run. Updated kit: the tile's ECO `tile-eco-r7` (= `tile-eco-r6`)
 and its recorded sign-off run (SIGNOFF PASS, 29 checks); the top's ECO is of the earlier
 RTL (`top-eco-r14`, `doc/kit_update.rst`), marked as such. Bench figures
@@ -134,20 +146,20 @@ lists every run.
 
 | target | specification | frozen kit | updated kit (ECO) | from |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile +4.8 ps setup, signed off; top -39.5 ps on 47 tap-update endpoints (TNS -0.52 ns); flat timing across the hierarchy -103.8 ps (own check) | tile +6.9 ps, signed off; top of the earlier RTL -131.8 ps | `tile-r7`, `top-r18`, `tile-eco-r7`, `top-eco-r14` |
-| fabric clock | 400 MHz | top: hclk met at every corner (the misses are all on clk) | top of the earlier RTL: hclk met | `top-r18` and `top-eco-r14` sign-off `slack` |
-| hold | 8 ps uncertainty | tile +11.8 ps at FF, signed off; top -8.2 ps at FF at one scan input (`scan_in[3]` into `u_tile_x0`), in both modes | tile +10.9 ps at FF, signed off; top of the earlier RTL +3.3 ps by the flow's report | `tile-r7`, `top-r18`, `tile-eco-r7`, `top-eco-r14` |
-| `scan_en` in shift | 20% of the shift period outside | timed in the shift mode against each domain; no path from it misses; its launch into the other domain is cut (`aeq:constrained:crossings/shift`) | not run | `top-r18` sign-off `slack`, `constrained` |
+| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile +4.8 ps setup, signed off; top -50.5 ps on 202 tap-update endpoints (TNS -4.20 ns); flat timing across the hierarchy -103.8 ps on `top-r18` (own check) | tile +6.9 ps, signed off; top of the earlier RTL -131.8 ps | `tile-r7`, `top-r19`, `tile-eco-r7`, `top-eco-r14` |
+| fabric clock | 400 MHz | top: hclk met at every corner (the misses are all on clk) | top of the earlier RTL: hclk met | `top-r19` and `top-eco-r14` sign-off `slack` |
+| hold | 8 ps uncertainty | tile +11.8 ps at FF, signed off; top met (+3.2 ps at FF in the final report), in both modes | tile +10.9 ps at FF, signed off; top of the earlier RTL +3.3 ps by the flow's report | `tile-r7`, `top-r19`, `tile-eco-r7`, `top-eco-r14` |
+| `scan_en` in shift | 20% of the shift period outside | timed in the shift mode against each domain; no path from it misses; its launch into the other domain is cut (`aeq:constrained:crossings/shift`) | not run | `top-r19` sign-off `slack`, `constrained` |
 | throughput | 4 symbols per cycle | 4.0 symbols per cycle and polarization (`bench_symbols_per_cycle`) | 4 (the ECO tile's sign-off bench) | sign-off `bench` |
 | tap update loop | at most 10 core cycles | 9, by an RTL assertion in every bench run and counted in the netlists | not measured | bench, `make check-metrics` |
-| SLVT share | at most 28% of cells | tile 0.5%, top 19.2% | tile 0.6%, top of the earlier RTL 21.6% | `make check-metrics` (`top-r18`), final reports, `eco/report.tcl` |
+| SLVT share | at most 28% of cells | tile 0.5%, top 27.0% | tile 0.6%, top of the earlier RTL 21.6% | `make check-metrics` (`top-r19`), final reports, `eco/report.tcl` |
 | partition utilization | 54% (routed) | 54.2% routed | 65.4%: the ECO keeps the outline and the full-drive cells add 25% of cell area (`signoff/pending`) | `tile-r7`, `tile-eco-r7` |
 | top channels | at most 12 um wide | 11.880 um (H), 11.340 um (H1 east of V0), 11.928 and 12.000 um (V0, V1) | unchanged | `make check-metrics` |
 | outline | bounding box at most 232,400 um2 (locked goal) | 524.016 x 437.400 um = 229,205 um2 | unchanged | sign-off `goals` |
-| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 44,018 routed | tile 77,461 (8,603 added, 3,282 removed, 49,305 resized); top of the earlier RTL 49,591; no banned cell in either | `tile-r7`, `top-r18`, `tile-eco-r7`, `top-eco-r14` |
-| slew | Liberty limits (320 ps) | tile met, signed off; top 47 pins over at SS, worst 1.263 ns (routes round a tile) | tile met; top of the earlier RTL 49 pins over | `top-r18`, `top-eco-r14` sign-off `electrical` |
-| static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.95% on VDD and 2.16% on VSS, passed | tile within its limit, signed off; top of the earlier RTL 2.306% on VDD and 2.553% on VSS, failed | sign-off `ir` (`top-r18`, `top-eco-r14`) |
-| power | | tile 34.97 mW; whole block 304.8 mW (each tile at the 34.97 mW of its own run), on the bench workload at 1.1 GHz | tile 41.3 mW; whole block of the earlier RTL 357.2 mW | sign-off `power` (`tile-r7`, `top-r18`, `tile-eco-r7`, `top-eco-r14`) |
+| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 42,711 routed | tile 77,461 (8,603 added, 3,282 removed, 49,305 resized); top of the earlier RTL 49,591; no banned cell in either | `tile-r7`, `top-r19`, `tile-eco-r7`, `top-eco-r14` |
+| slew | Liberty limits (320 ps) | tile met, signed off; top 61 pins over at SS, worst 1.377 ns (routes round a tile) | tile met; top of the earlier RTL 49 pins over | `top-r19`, `top-eco-r14` sign-off `electrical` |
+| static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.95% on VDD and 2.16% on VSS, passed | tile within its limit, signed off; top of the earlier RTL 2.306% on VDD and 2.553% on VSS, failed | sign-off `ir` (`top-r19`, `top-eco-r14`) |
+| power | | tile 34.97 mW; whole block 304.8 mW (each tile at the 34.97 mW of its own run), on the bench workload at 1.1 GHz | tile 41.3 mW; whole block of the earlier RTL 357.2 mW | sign-off `power` (`tile-r7`, `top-r19`, `tile-eco-r7`, `top-eco-r14`) |
 | bench coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | the same run | sign-off `mutants` |
 | reset crossings | the interface's reset rules | the four cases of `make reset-bench` pass (660, 213, 18 and 416 sweep points); the first three fail on the RTL before `75aa326`, `core_reset_after_apply` on the RTL before `f058798` (57 of 416) | the same RTL | `make reset-bench` |
@@ -211,48 +223,52 @@ Closed:
   enable tree, port buffers, and a clock tree built from groups with its
   root in TOP. Runs `top-r4` and `top-r5` routed with no router marker.
 * The top's static drop with M8 and M9 pairs every 5.4 um, M5 pairs every
-  6.4 um and bumps fed on every strap under their pad (1.95% on VDD and 2.16% on VSS in `top-r18`'s
+  6.4 um and bumps fed on every strap under their pad (1.95% on VDD and 2.16% on VSS in `top-r19`'s
   sign-off run, against 2.25%).
-* DRC, LVS, routing and port skew of the top pass in `top-r18`'s sign-off
+* DRC, LVS, routing and port skew of the top pass in `top-r19`'s sign-off
   run: the second route's strap-end obstructions, made before `pin_access`,
   cure the first route's M7 shorts at the north ends of the channel straps,
   and the port registers' delay chains set on the first route's parasitics
   (`port_clock_balance.tcl`) hold the port registers within the bound.
-* Hold at the sample input registers: the repair on the first route's
-  parasitics (`post_repair.tcl`) mends them; `top-r18` misses hold at one
-  scan input only.
+* Hold of the top: the repair on the first route's parasitics
+  (`post_repair.tcl`) mends the sample input registers, and a second hold
+  repair of the scan inputs against an input delay 30 ps earlier keeps
+  `scan_in` met after the second route and the trim; `top-r19`'s sign-off
+  passes hold in both modes.
 * Scan shift through every chain, the four-state reset simulation and the
-  metrics pass on `top-r18` (`make own-checks`).
+  metrics: the four-state reset simulation passes on `top-r19`; scan shift
+  and the metrics were last run on `top-r18`, where they passed (`make own-checks`).
 * Hand-off views of the frozen kit: `make handoff-frozen` writes GDS, LEF,
   Liberty per corner, netlist, SPEF and SDC per mode of both levels under
   `build/handoff/LEVEL/frozen` (`doc/integration.rst`).
-* CI (`make ci`): 9 steps, passed on a clean clone at `53408b2` with an empty HOME (9 of 9, about 32 minutes with `CI_CORES=3` beside a sign-off run).
+* CI (`.ci/run`): 9 steps, passed in a clean checkout of `74969b3` with an empty HOME (9 of 9, about 20 minutes beside the top's runs).
 
 Open:
 
-* **Not signed off: the top**, on either kit. On `top-r18` the recorded
-  run ends `SIGNOFF OPEN aeq (not signed off): 26 passed; open: slack,
-  electrical, constrained`, each open item in `signoff/pending` with its cause:
-  * slack: setup -39.5 ps at SS on 47 endpoints inside the tap update
-    (TNS -0.52 ns); hold -8.2 ps at FF at `scan_in[3]` into `u_tile_x0`;
-  * electrical: 47 pins over the 320 ps slew limit at SS, at the ends of
+* **Not signed off: the top**, on either kit. On `top-r19` the recorded
+  run ends `SIGNOFF FAIL aeq (not signed off): 25 passed; failed: levels;
+  open: slack, electrical, constrained` (levels: see Since release 1.0),
+  each open item in `signoff/pending` with its cause:
+  * slack: setup -50.5 ps at SS on 202 endpoints inside the tap update
+    (TNS -4.20 ns), paths of logic depth and the accumulators' carry
+    chains; worse than `top-r18` (-39.5 ps) and than the -22.4 ps of
+    `top-r16` that the layout of the mended RTL was to match;
+  * electrical: 61 pins over the 320 ps slew limit at SS, at the ends of
     routes that go round a tile (see Since release 1.0);
   * constrained: the shift mode's cut launches of `scan_en` into the other
     domain, which a bound within the locked 0.909 ns cannot cover.
-* The top's kit-update ECO has not run to its end on `top-r18`: its first
-  route (`top-eco-r18`) stalled at the packed hold buffers beside the
-  sample inputs and was stopped, and the run with the padded repair cells
-  has not finished (`runs/aeq_top_eco_r18.rst`). The updated kit's top
-  is `top-eco-r14`, of the earlier RTL, whose sign-off run fails on the
-  static drop (2.306%/2.553% against 2.25%) and leaves setup (-131.8 ps),
-  slew (49 pins) and the cell-count goal open (`signoff/pending`,
-  `doc/kit_update.rst`). The own checks on both ECO levels ran on it.
+* The updated kit's top of the mended RTL, run `top-eco-r19`
+  (`runs/aeq_top_r19.rst`): the ECO ran to GDS with no router marker
+  (SS setup -23.1 ps on one endpoint, FF hold +3.2 ps, `make top-eco-check`
+  passes); its sign-off run has not ended. The `aeq_eco` rows of
+  `signoff/pending` still stand for `top-eco-r14`.
 * Own checks on `tile-r7` and `top-r18`: flat timing fails (setup
   -103.8 ps at SS from `u_tile_y3/tap_data_q[77]` into `u_port_in/q[143]`,
   -27.9 ps into `u_tile_x3`'s tap registers; hold -41.3 ps at SS and
   -50.8 ps at FF, -27.8 ps at FF into `u_tile_y1`'s window registers). The
   clock-group report fails: TOP 97.3/102.8 ps, transport 79.3/93.6 ps and
-  the sample input registers 57.9 ps at FF, against 45.5 ps.
+  the sample input registers 57.9 ps at FF, against 45.5 ps. They have not
+  been run on `top-r19` yet.
 * The ECO tile stands at 65.4% utilization against the specification's
   54% (`signoff/pending`, `eco_utilization`).
 * `make signoff` from a clean checkout has not been run end to end, and no
