@@ -167,3 +167,46 @@ The one setup miss is ``u_window.win_lanes[381]`` to
 missed by 17.7 ps in ``top-eco-r14``). The padding cleared the spot at the
 west edge: the first route had 42 markers after its iteration 3, where
 ``top-eco-r18``'s unpadded route had 373, and none at its end.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/aeq.toml --record -j 4`` on ``top-r19`` (at
+``e331da8``, about 2 hours beside the ECO's routes, most of it DRC) ends::
+
+    SIGNOFF FAIL aeq (not signed off): 25 passed; failed: levels; open: slack, electrical, constrained
+
+* slack: setup -50.5 ps at SS, 202 of 13,801 endpoints (TNS -4.20 ns);
+  hold passes in both modes.
+* electrical: 61 pins over the slew limit at SS (54 at FF), worst
+  1.377 ns at ``u_xport_win_y1/q[14]``, the routes round a tile.
+* constrained: the shift mode's cut launches of ``scan_en``.
+* levels: the tile's recorded run predates the top's RTL change, which its
+  record counts as a change. ``signoff run signoff/aeq_tile.toml
+  --record`` and ``signoff/aeq_tile_eco.toml --record`` on the same GDS
+  then gave SIGNOFF PASS (27 and 29 checks, figures unchanged), and
+  ``signoff run signoff/aeq.toml --only lock,levels`` passes ``levels``.
+  The full top run was not repeated.
+* passed: DRC, LVS, routing, IR (1.95% VDD, 2.16% VSS), power 304.8 mW,
+  clocks and port skew, crossings (18 items), equivalence, gate-level
+  simulation, bench, coverage, mutants and goals.
+
+``make own-checks CHECK_THREADS=2``: the four-state reset simulation and
+the metrics pass (SLVT 27.0% at the top). Scan shift passes (top chains of
+13,360 and 13,361 flops, fabric chain of 775) on its second run. The first
+run failed with "cannot run: 'aeq'", because a run killed earlier had left a
+partial top netlist in the check's cache, and ``netlist.py`` takes a cached
+netlist that is newer than its database as current. That cache is a
+weakness: a netlist written under a temporary name and then renamed would
+avoid it. Flat timing fails (SS setup -78.5 ps, hold -32.6 ps at SS and
+-35.5 ps at FF), and so does the clock-group report (TOP 69.2/68.6 ps,
+transport 69.0/61.1 ps, against 45.5 ps).
+
+Not run
+-------
+
+The ECO top's sign-off (``signoff run signoff/aeq_eco.toml --record
+-j 10``) had passed every check up to power and was in DRC when this
+record was written. It has no verdict, and the ``aeq_eco`` rows of
+``signoff/pending`` still stand for ``top-eco-r14``. The own checks of the
+ECO levels were not run.

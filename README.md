@@ -80,8 +80,10 @@ mode's unbounded `scan_en` crossings stay open on their pending rows; hold,
 DRC, LVS, routing, IR, power (304.8 mW), clocks and port skew, crossings,
 equivalence, gate-level simulation and goals pass. `levels` failed because
 the tile's recorded sign-off run predates the top's RTL change, which its
-record counts as a change of the design; the tile's runs are being
-repeated on the same GDS for it. Against
+record counts as a change of the design. The tiles' runs, repeated on the
+same GDS at `3244d64`, give SIGNOFF PASS (27 and 29 checks), and `signoff
+run signoff/aeq.toml --only lock,levels` then passes `levels`; the full
+run has not been repeated. Against
 `top-r18` the hold miss at the scan input is mended, but setup is worse
 (-39.5 ps and TNS -0.52 ns there), so this layout misses the setup figure
 of `top-r16` (-22.4 ps) that it was to match. `runs/signoff.csv` holds that
@@ -146,7 +148,7 @@ lists every run.
 
 | target | specification | frozen kit | updated kit (ECO) | from |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile +4.8 ps setup, signed off; top -50.5 ps on 202 tap-update endpoints (TNS -4.20 ns); flat timing across the hierarchy -103.8 ps on `top-r18` (own check) | tile +6.9 ps, signed off; top of the earlier RTL -131.8 ps | `tile-r7`, `top-r19`, `tile-eco-r7`, `top-eco-r14` |
+| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile +4.8 ps setup, signed off; top -50.5 ps on 202 tap-update endpoints (TNS -4.20 ns); flat timing across the hierarchy -78.5 ps (own check) | tile +6.9 ps, signed off; top of the earlier RTL -131.8 ps | `tile-r7`, `top-r19`, `tile-eco-r7`, `top-eco-r14` |
 | fabric clock | 400 MHz | top: hclk met at every corner (the misses are all on clk) | top of the earlier RTL: hclk met | `top-r19` and `top-eco-r14` sign-off `slack` |
 | hold | 8 ps uncertainty | tile +11.8 ps at FF, signed off; top met (+3.2 ps at FF in the final report), in both modes | tile +10.9 ps at FF, signed off; top of the earlier RTL +3.3 ps by the flow's report | `tile-r7`, `top-r19`, `tile-eco-r7`, `top-eco-r14` |
 | `scan_en` in shift | 20% of the shift period outside | timed in the shift mode against each domain; no path from it misses; its launch into the other domain is cut (`aeq:constrained:crossings/shift`) | not run | `top-r19` sign-off `slack`, `constrained` |
@@ -236,8 +238,8 @@ Closed:
   `scan_in` met after the second route and the trim; `top-r19`'s sign-off
   passes hold in both modes.
 * Scan shift through every chain, the four-state reset simulation and the
-  metrics: the four-state reset simulation passes on `top-r19`; scan shift
-  and the metrics were last run on `top-r18`, where they passed (`make own-checks`).
+  metrics pass on `top-r19` (`make own-checks`; top chains of 13,360 and
+  13,361 flops and a fabric chain of 775).
 * Hand-off views of the frozen kit: `make handoff-frozen` writes GDS, LEF,
   Liberty per corner, netlist, SPEF and SDC per mode of both levels under
   `build/handoff/LEVEL/frozen` (`doc/integration.rst`).
@@ -260,15 +262,16 @@ Open:
 * The updated kit's top of the mended RTL, run `top-eco-r19`
   (`runs/aeq_top_r19.rst`): the ECO ran to GDS with no router marker
   (SS setup -23.1 ps on one endpoint, FF hold +3.2 ps, `make top-eco-check`
-  passes); its sign-off run has not ended. The `aeq_eco` rows of
-  `signoff/pending` still stand for `top-eco-r14`.
-* Own checks on `tile-r7` and `top-r18`: flat timing fails (setup
-  -103.8 ps at SS from `u_tile_y3/tap_data_q[77]` into `u_port_in/q[143]`,
-  -27.9 ps into `u_tile_x3`'s tap registers; hold -41.3 ps at SS and
-  -50.8 ps at FF, -27.8 ps at FF into `u_tile_y1`'s window registers). The
-  clock-group report fails: TOP 97.3/102.8 ps, transport 79.3/93.6 ps and
-  the sample input registers 57.9 ps at FF, against 45.5 ps. They have not
-  been run on `top-r19` yet.
+  passes). Its sign-off run (`signoff run signoff/aeq_eco.toml --record`)
+  had passed everything up to power and was in DRC at this commit, so it has
+  no verdict. The `aeq_eco` rows of `signoff/pending` still stand for
+  `top-eco-r14`.
+* Own checks on `tile-r7` and `top-r19`: flat timing fails (setup
+  -78.5 ps at SS in function, hold -32.6 ps at SS and -35.5 ps at FF; the
+  tiles' Liberty views, by which sign-off times the top, do not show these
+  paths), and the clock-group report fails (TOP 69.2/68.6 ps, transport
+  69.0/61.1 ps at SS/FF, against 45.5 ps). The own checks on the ECO levels
+  were not run on `top-eco-r19`.
 * The ECO tile stands at 65.4% utilization against the specification's
   54% (`signoff/pending`, `eco_utilization`).
 * `make signoff` from a clean checkout has not been run end to end, and no
