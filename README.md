@@ -81,7 +81,7 @@ DRC, LVS, routing, IR, power (304.8 mW), clocks and port skew, crossings,
 equivalence, gate-level simulation and goals pass. `levels` failed because
 the tile's recorded sign-off run predates the top's RTL change, which its
 record counts as a change of the design. The tiles' runs, repeated on the
-same GDS at `3244d64`, give SIGNOFF PASS (27 and 29 checks), and `signoff
+same GDS at `e331da8`, give SIGNOFF PASS (27 and 29 checks), and `signoff
 run signoff/aeq.toml --only lock,levels` then passes `levels`; the full
 run has not been repeated. Against
 `top-r18` the hold miss at the scan input is mended, but setup is worse
