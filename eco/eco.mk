@@ -179,11 +179,18 @@ $(TOP_ECO_BUILD)/close_trim.odb: $(TOP_ECO_BUILD)/close_fix.odb $(TOP_ECO_BUILD)
 	$(call eco_stage,$(TOP_ECO_BUILD),close_trim,$(TOP_ECO_ENV) ECO_TRIM_INPUT=close_fix ECO_TRIM_TAG=close_trim,$(ECO_DIR)/trim.tcl)
 	$(call eco_stage,$(TOP_ECO_BUILD),close_trim_apply,TRIM_INPUT=$(abspath $(TOP_ECO_BUILD))/close_fix.odb TRIM_SWAPS=$(abspath $(TOP_ECO_BUILD))/close_trim_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
 
-ifeq ($(TOP_ECO_CLOSE),1)
-TOP_ECO_FINAL_INPUT ?= close_trim
-else
-TOP_ECO_FINAL_INPUT ?= trim
-endif
+# USEFUL SKEW, as the frozen top's skew stage (flow/aeq/top.mk), on the ECO top's trimmed database.
+TOP_ECO_SKEW_INPUT ?= $(if $(filter 1,$(TOP_ECO_CLOSE)),close_trim,trim)
+TOP_ECO_SKEW_SPEF ?= $(if $(filter 1,$(TOP_ECO_CLOSE)),close_fix,post_route)
+$(TOP_ECO_BUILD)/skew.odb: $(TOP_ECO_BUILD)/$(TOP_ECO_SKEW_INPUT).odb $(TOP_ECO_BUILD)/$(TOP_ECO_SKEW_SPEF).spef \
+    $(ECO_DIR)/skew.tcl $(AEQ_ROOT)/flow/common/skew_stage.tcl $(AEQ_ROOT)/flow/common/skew_plan.tcl \
+    $(AEQ_ROOT)/flow/common/skew_swaps.tcl $(AEQ_ROOT)/flow/common/hold_swaps.tcl $(AEQ_ROOT)/flow/common/trim_apply.tcl \
+    $(TILE_ECO_VIEWS)/aeq_tile_TT.lib
+	$(call eco_stage,$(TOP_ECO_BUILD),skew,$(TOP_ECO_ENV) ASAP7_CORNERS="SS TT FF" ECO_SKEW_INPUT=$(TOP_ECO_SKEW_INPUT) ECO_SKEW_SPEF=$(TOP_ECO_SKEW_SPEF),$(ECO_DIR)/skew.tcl)
+	$(call eco_stage,$(TOP_ECO_BUILD),skew_apply,TRIM_INPUT=$(abspath $(TOP_ECO_BUILD))/$(TOP_ECO_SKEW_INPUT).odb TRIM_SWAPS=$(abspath $(TOP_ECO_BUILD))/skew_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
+
+# The final stage starts from the skew stage; TOP_ECO_FINAL_INPUT=trim leaves it out.
+TOP_ECO_FINAL_INPUT ?= skew
 $(TOP_ECO_BUILD)/6_final.odb: $(TOP_ECO_BUILD)/$(TOP_ECO_FINAL_INPUT).odb $(ECO_DIR)/final.tcl
 	$(call eco_stage,$(TOP_ECO_BUILD),final,$(TOP_ECO_ENV) ECO_FINAL_INPUT=$(TOP_ECO_FINAL_INPUT),$(ECO_DIR)/final.tcl)
 

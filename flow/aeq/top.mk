@@ -198,13 +198,22 @@ $(TOP_BUILD)/close_trim.odb: $(TOP_BUILD)/close_fix.odb $(TOP_BUILD)/close_fix.s
 	$(call top_stage,close_trim,TOP_TRIM_INPUT=close_fix TOP_TRIM_TAG=close_trim,$(TOP_DIR)/trim.tcl)
 	$(call top_stage,close_trim_apply,TRIM_INPUT=$(abspath $(TOP_BUILD))/close_fix.odb TRIM_SWAPS=$(abspath $(TOP_BUILD))/close_trim_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
 
-# The final stage starts from the closure ECO's trimmed database, or with TOP_CLOSE=0 from the trimmed one
-# (TOP_FINAL_INPUT=route takes the first routes).
-ifeq ($(TOP_CLOSE),1)
-TOP_FINAL_INPUT ?= close_trim
-else
-TOP_FINAL_INPUT ?= trim
-endif
+# USEFUL SKEW
+# The delay chains' clocks are shifted by Vt swaps on their stages, as planned over every pair of chains, and the
+# hold endpoints that this brings near hold get data path cells one Vt slower (skew.tcl, flow/common/skew_stage.tcl).
+# Nothing is routed again, so the trim's parasitics stay true. The stage reads SS, TT and FF, since hold at TT moves
+# with the shifts too. In run top-r19 the trim's one-move search had stopped at -48.8 ps on the tap update.
+TOP_SKEW_INPUT ?= $(if $(filter 1,$(TOP_CLOSE)),close_trim,trim)
+TOP_SKEW_SPEF ?= $(if $(filter 1,$(TOP_CLOSE)),close_fix,$(TOP_TRIM_INPUT))
+$(TOP_BUILD)/skew.odb: $(TOP_BUILD)/$(TOP_SKEW_INPUT).odb $(TOP_BUILD)/$(TOP_SKEW_SPEF).spef $(TOP_DIR)/skew.tcl \
+    $(AEQ_ROOT)/flow/common/skew_stage.tcl $(AEQ_ROOT)/flow/common/skew_plan.tcl \
+    $(AEQ_ROOT)/flow/common/skew_swaps.tcl $(AEQ_ROOT)/flow/common/hold_swaps.tcl $(AEQ_ROOT)/flow/common/trim_apply.tcl
+	$(call top_stage,skew,ASAP7_CORNERS="SS TT FF" TOP_SKEW_INPUT=$(TOP_SKEW_INPUT) TOP_SKEW_SPEF=$(abspath $(TOP_BUILD))/$(TOP_SKEW_SPEF).spef,$(TOP_DIR)/skew.tcl)
+	$(call top_stage,skew_apply,TRIM_INPUT=$(abspath $(TOP_BUILD))/$(TOP_SKEW_INPUT).odb TRIM_SWAPS=$(abspath $(TOP_BUILD))/skew_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
+
+# The final stage starts from the skew stage, which follows the closure ECO's trimmed database, or with TOP_CLOSE=0
+# the trimmed one. TOP_FINAL_INPUT=trim leaves the skew stage out (TOP_FINAL_INPUT=route takes the first routes).
+TOP_FINAL_INPUT ?= skew
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_INPUT).odb $(TOP_DIR)/final.tcl
 	$(call top_stage,final,TOP_FINAL_INPUT=$(TOP_FINAL_INPUT),$(TOP_DIR)/final.tcl)
 
