@@ -202,11 +202,119 @@ avoid it. Flat timing fails (SS setup -78.5 ps, hold -32.6 ps at SS and
 -35.5 ps at FF), and so does the clock-group report (TOP 69.2/68.6 ps,
 transport 69.0/61.1 ps, against 45.5 ps).
 
-Not run
--------
-
 The ECO top's sign-off (``signoff run signoff/aeq_eco.toml --record
--j 10``) had passed every check up to power and was in DRC when this
-record was written. It has no verdict, and the ``aeq_eco`` rows of
-``signoff/pending`` still stand for ``top-eco-r14``. The own checks of the
-ECO levels were not run.
+-j 12`` on ``top-eco-r19``, at ``c7dc61a``, 53 minutes) ended::
+
+    SIGNOFF FAIL aeq_eco (not signed off): 25 passed; failed: constrained; open: ir, slack, electrical, goals
+
+* constrained: the shift mode's cut launches of ``scan_en``, as at the
+  frozen top; ``signoff/pending`` had no ``aeq_eco`` row for it, so the
+  check failed rather than stood open.
+* slack: -23.1 ps at ``u_xport_win_y3/q[93]``, 1 of 13,801 endpoints;
+  hold passes.
+* electrical: 40 pins over the slew limit at SS in shift, worst 1.154 ns.
+* ir: 2.306% on VDD and 2.553% on VSS against 2.25%.
+* goals: 8,129 cells added, against the ECO goal of at most 8,000.
+* passed: DRC, LVS, routing, frozen (ports, pins, outline), macros, power
+  357.3 mW, clocks, crossings, equivalence, gate-level simulation and
+  levels.
+
+That ECO top was made from ``top-r19`` before its skew stage (below), and
+it was replaced by ``top-eco-r19s``.
+
+Skew stage: run top-r19s
+------------------------
+
+The trim's useful skew (``flow/common/skew_swaps.tcl``) tries one delay
+chain stage at a time for the five worst endpoints and keeps a swap only if
+the worst slack rises. On ``top-r19`` it stopped after five moves at
+-48.8 ps: the move that helps ``operand_q`` (chain 36) delays the launch of
+the accumulators' paths out of the same chain. ``c27f6df`` adds a stage
+after the trim (``flow/aeq/skew.tcl``, ``flow/common/skew_stage.tcl``,
+``flow/common/skew_plan.tcl``) that plans every chain at once:
+
+* It reads every setup path within 150 ps at SS and every hold path within
+  100 ps at SS, TT and FF (16 an endpoint), and reduces each to its
+  launching and capturing delay chain. Ports, tiles, port registers, hclk
+  and ``set_max_delay`` paths are fixed. 36 chains may move and 17 are
+  fixed.
+* A shift d of a chain's clock (ps at SS) gives a path a -> b setup slack
+  s + d_b - d_a less the OCV derate's 0.05 (d_a + d_b), and hold slack
+  h - r (d_b - d_a) less r times 0.05 (d_a + d_b). r, the share of a SS
+  shift seen at the corner, is measured on one chain: 0.284 at FF and 0.557
+  at TT (a stage takes 20.9, 24.5 and 31.9 ps at SS as SLVT, LVT and RVT,
+  and 13.4, 14.2 and 16.5 ps at FF). The best worst setup slack is found
+  by bisection over these difference constraints with a Bellman-Ford test,
+  the derate term from the last of four rounds; the shifts are then moved
+  towards 0 one chain at a time as far as the constraints allow.
+* Scan paths into SI keep 2 ps of hold, since no data cell stands on
+  them; other hold paths may be planned down to -4 ps, for the trim's hold
+  swaps to mend.
+* Each chain's stages get the nearest mix of Vt flavours, and one stage
+  more moves one step until a flop of the chain is within 2 ps of the
+  plan. A second plan on the shifted clocks follows, then the hold swaps
+  and the trim's one-move search.
+
+``make top-final`` ran the stage and the final stage on ``top-r19``'s
+trimmed database (316 s and 72 s). Its log::
+
+    skew_plan: round 4, best worst setup slack -31.5 ps, planned at -32.0 ps
+    skew_plan: bound at -31.3 ps by d_c36 - d_c9 <= -18.1 (max,SS,c36,c9: u_tap_update_y.partial_carry_i[14]$_DFF_P_/QN -> u_tap_update_y.acc_i[138]$_SDFF_PP0_/D)
+    skew_plan: bound at -31.3 ps by d_c9 - d_c8 <= -15.2 (min,TT,c8,c9: u_tap_update_y.tap_data[87]$_SDFF_PP0_/QN -> u_tap_update_y.acc_i[69]$_SDFF_PP0_/SI)
+    skew_plan: bound at -31.3 ps by d_c8 - d_c33 <= 13.1 (min,SS,c33,c8: u_tap_update_y.in_word[0][22]$_DFF_P_/QN -> u_tap_update_y.tap_data[58]$_SDFF_PP0_/SI)
+    skew_plan: bound at -31.3 ps by d_c33 - d_c36 <= 19.8 (max,SS,c36,c33: u_tap_update_y.multiplier_q[3]$_DFF_P_/QN -> u_tap_update_y.partial_carry_q[33]$_DFF_P_/D)
+    skew: plan 1, 36 Vt swaps on delay chain stages
+    skew_plan: round 4, best worst setup slack -34.1 ps, planned at -34.6 ps
+    skew: planned shifts made, setup WNS -36.0 ps (u_tap_update_x.acc_q[87]$_SDFF_PP0_ to u_tap_update_x.tap_data[74]$_SDFF_PP0_), TNS -3177.8 ps, hold WNS -5.6 ps
+    skew: 32 Vt swaps for hold
+    skew_vt_swaps: start, setup WNS -37.1 ps, TNS -3202.7 ps, hold WNS 3.2 ps
+    skew: 75 Vt swaps
+
+The plan is bound by a loop of four chains of the Y tap update: two
+setup paths of the accumulators' carry chains and two scan paths into SI.
+The second plan read -36.2 ps where the first had planned -32.0 ps: the
+first plan's paths per endpoint miss some pairs, and the shifts came within
+2 ps of the plan. The largest shifts are +52 ps (chain 8, the Y broadcast
+group) and +50 ps (chain 10, the X broadcast group).
+
+The final reports::
+
+    func   SS  setup WNS    -34.8 ps  TNS    -2658.6 ps  hold WNS      4.5 ps
+    func   FF  setup WNS    155.8 ps  TNS        0.0 ps  hold WNS      3.2 ps
+    shift  SS  setup WNS     11.6 ps  TNS        0.0 ps  hold WNS      4.5 ps
+    shift  FF  setup WNS    474.2 ps  TNS        0.0 ps  hold WNS      3.2 ps
+    cells 42711 (5532.6 um2), SLVT 26.9%, physical cells 1203119
+
+Port budgets count from the register nearest the mean clock arrival, so
+the shifts move them too, by the shifted chains' share of the mean (about
+2 ps at SS by their sink counts); the plan holds ports fixed and does not
+count this.
+
+Sign-off of top-r19s
+--------------------
+
+``signoff run signoff/aeq.toml --record -j 4`` on ``top-r19s`` (at
+``c27f6df``, 2 h 14 min beside the ECO's routes, DRC 7,958 s of it) ends::
+
+    SIGNOFF OPEN aeq (not signed off): 26 passed; open: slack, electrical, constrained
+
+* slack: setup -34.8 ps at SS, ``u_tap_update_y.acc_q[37]`` to
+  ``tap_data[34]``, 185 of 13,801 endpoints (TNS -2.66 ns); hold passes in
+  both modes (+3.2 ps).
+* electrical: 61 pins over the slew limit at SS, worst 1.377 ns at
+  ``u_xport_win_y1/q[14]``, as before the stage.
+* constrained: the shift mode's cut launches of ``scan_en``.
+* passed: levels (the tiles' runs repeated after the RTL change), DRC,
+  LVS, routing, IR (1.95% VDD, 2.16% VSS), power 304.8 mW, clocks and port
+  skew, crossings, equivalence, gate-level simulation, bench, coverage,
+  mutants and goals.
+
+The first try of the ECO's first route beside this run was killed by the
+kernel for want of memory (27.4 GB route, an 11.5 GB session of the
+sign-off run and the rest): the sign-off processes were then marked as
+the first to go, and the route was run again.
+
+Own checks on top-r19s: ``make check-clock-groups`` fails (TOP 70.1/64.2
+ps, transport 66.5/59.1 ps at SS/FF, against 45.5 ps; the Y broadcast gate
+group sits 58.5 ps after the mean at SS, as the skew stage placed it), and
+``make check-metrics`` passes (SLVT 27.0% of the top's 42,711 cells).

@@ -445,12 +445,24 @@ standard-cell area without the SRAMs or tiles.
    * - ``top-eco-r19``
      - ``e331da8``
      - ``aeq``
-     - kit-update ECO of ``top-r19``, repair cells padded by two sites a side: swap (642 hold buffers in the west-edge window, 57.4 of 96 um2)
-     - (-15.0 estimate)
+     - kit-update ECO of ``top-r19``, repair cells padded by two sites a side (642 hold buffers in the west-edge window, 57.4 of 96 um2): both routes 0 markers, trim, final; sign-off FAIL (constrained: no pending row for the ``scan_en`` shift crossings), open ir, slack, electrical, goals; replaced by ``top-eco-r19s``
+     - -23.1
+     - -0.02
+     - +3.2
      -
-     - (+6.0 estimate)
-     -
-     -
-     -
-     -
+     - 0
+     - 49,061
+     - 6,461
+     - ``aeq_top_r19.rst``
+   * - ``top-r19s``
+     - ``c27f6df``
+     - ``aeq``
+     - ``top-r19``'s trimmed database through the skew stage (75 Vt swaps: 42 on delay chain stages, 33 for hold) and the final stage
+     - -34.8
+     - -2.66
+     - +3.2
+     - 1,122
+     - 0
+     - 42,711
+     - 5,533
      - ``aeq_top_r19.rst``

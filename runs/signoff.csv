@@ -6,29 +6,29 @@ aeq,core_area_um2,228167
 aeq,die_area_um2,229205
 aeq,excepted_endpoints,19430
 aeq,exceptions,15
-aeq,hold_slack_ns,0.003242
+aeq,hold_slack_ns,0.003217
 aeq,max_delays_ns,0.909
 aeq,period_ns,0.909
-aeq,power_mw,304.815
-aeq,setup_slack_ns,-0.050528
+aeq,power_mw,304.773
+aeq,setup_slack_ns,-0.034807
 aeq,synth_cells,30752
 aeq,timed_endpoints,33946
 aeq,wire_length_um,734394
 aeq_eco,bench_cycles,10795
 aeq_eco,bench_symbols_per_cycle,4
-aeq_eco,cell_area_um2,6480.14
+aeq_eco,cell_area_um2,6460.92
 aeq_eco,core_area_um2,228167
 aeq_eco,die_area_um2,229205
-aeq_eco,excepted_endpoints,1620
-aeq_eco,exceptions,14
-aeq_eco,hold_slack_ns,0.003315
+aeq_eco,excepted_endpoints,19430
+aeq_eco,exceptions,15
+aeq_eco,hold_slack_ns,0.003221
 aeq_eco,max_delays_ns,0.909
 aeq_eco,period_ns,0.909
-aeq_eco,power_mw,357.155
-aeq_eco,setup_slack_ns,-0.131794
-aeq_eco,synth_cells,30698
-aeq_eco,timed_endpoints,27974
-aeq_eco,wire_length_um,722450
+aeq_eco,power_mw,357.288
+aeq_eco,setup_slack_ns,-0.023085
+aeq_eco,synth_cells,30752
+aeq_eco,timed_endpoints,33946
+aeq_eco,wire_length_um,744145
 aeq_tile,bench_cycles,10795
 aeq_tile,bench_symbols_per_cycle,4
 aeq_tile,cell_area_um2,7173.87

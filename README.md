@@ -66,28 +66,21 @@ the fabric has seen the core reset, shown by the bench case
 change. Every top laid out before `f058798` holds earlier RTL, so its
 figures are no longer the design's.
 
-The current top, run `top-r19` (`runs/aeq_top_r19.rst`, RTL of `f058798`,
-flow of `e331da8`, on `tile-r7`): the flow's defaults from the sources to
-GDS, a first route with 17 markers, the repair on its parasitics (with a
-second hold repair of the scan inputs), a second route of the whole die
-with no marker, and the trim (with the SLVT cap). Its final report reads
-setup -50.5 ps at SS (TNS -4.20 ns, 202 endpoints inside the tap update)
-and hold +3.2 ps at FF, 42,711 cells and 27.0% SLVT. `signoff run
-signoff/aeq.toml --record` on it ends `SIGNOFF FAIL aeq (not signed off):
-25 passed; failed: levels; open: slack, electrical, constrained`: setup
-(the misses above), slew (61 pins, the routes round a tile) and the shift
-mode's unbounded `scan_en` crossings stay open on their pending rows; hold,
-DRC, LVS, routing, IR, power (304.8 mW), clocks and port skew, crossings,
-equivalence, gate-level simulation and goals pass. `levels` failed because
-the tile's recorded sign-off run predates the top's RTL change, which its
-record counts as a change of the design. The tiles' runs, repeated on the
-same GDS at `e331da8`, give SIGNOFF PASS (27 and 29 checks), and `signoff
-run signoff/aeq.toml --only lock,levels` then passes `levels`; the full
-run has not been repeated. Against
-`top-r18` the hold miss at the scan input is mended, but setup is worse
-(-39.5 ps and TNS -0.52 ns there), so this layout misses the setup figure
-of `top-r16` (-22.4 ps) that it was to match. `runs/signoff.csv` holds that
-run for `aeq`, and `build/aeq` holds the top.
+The current top, run `top-r19s` (`runs/aeq_top_r19.rst`, RTL of
+`f058798`, on `tile-r7`): run `top-r19`'s database (the flow's defaults
+from the sources to GDS at `e331da8`: a first route with 17 markers, the
+repair on its parasitics with a second hold repair of the scan inputs, a
+second route of the whole die with no marker, and the trim with the SLVT
+cap), taken through the skew stage of `c27f6df` and the final stage. The
+skew stage shifts the clocks of the delay chains by Vt swaps on their
+stages, as planned over every pair of chains, and mends with Vt swaps the
+hold paths that this brings near hold; no wire changes. Its final report
+reads setup -34.8 ps at SS (TNS -2.66 ns; -50.5 ps and -4.20 ns before
+the stage) and hold +3.2 ps at FF, 42,711 cells and 26.9% SLVT. The
+setup misses are all inside the tap update, and the plan is bound by a
+loop of four delay chains of the Y tap update (two carry-chain setup paths
+and two scan paths into SI). This is still worse than the -22.4 ps of
+`top-r16` that the layout of the mended RTL was to match.
 
 The tops of the earlier RTL, each with its run record:
 
@@ -247,18 +240,22 @@ Closed:
 
 Open:
 
-* **Not signed off: the top**, on either kit. On `top-r19` the recorded
-  run ends `SIGNOFF FAIL aeq (not signed off): 25 passed; failed: levels;
-  open: slack, electrical, constrained` (levels: see Since release 1.0),
-  each open item in `signoff/pending` with its cause:
-  * slack: setup -50.5 ps at SS on 202 endpoints inside the tap update
-    (TNS -4.20 ns), paths of logic depth and the accumulators' carry
-    chains; worse than `top-r18` (-39.5 ps) and than the -22.4 ps of
-    `top-r16` that the layout of the mended RTL was to match;
+* **Not signed off: the top**, on either kit. On `top-r19s` the recorded
+  run (`signoff run signoff/aeq.toml --record`, at `c27f6df`) ends
+  `SIGNOFF OPEN aeq (not signed off): 26 passed; open: slack, electrical,
+  constrained`, each open item in `signoff/pending` with its cause:
+  * slack: setup -34.8 ps at SS on 185 endpoints inside the tap update
+    (TNS -2.66 ns), paths of logic depth and the accumulators' carry
+    chains; better than `top-r19` before the skew stage (-50.5 ps) and
+    `top-r18` (-39.5 ps), worse than the -22.4 ps of `top-r16` that the
+    layout of the mended RTL was to match;
   * electrical: 61 pins over the 320 ps slew limit at SS, at the ends of
     routes that go round a tile (see Since release 1.0);
   * constrained: the shift mode's cut launches of `scan_en` into the other
     domain, which a bound within the locked 0.909 ns cannot cover.
+  Hold in both modes, DRC, LVS, routing, IR (1.95% VDD, 2.16% VSS), power
+  (304.8 mW), clocks and port skew, crossings, equivalence, gate-level
+  simulation, levels and goals pass.
 * The updated kit's top of the mended RTL, run `top-eco-r19`
   (`runs/aeq_top_r19.rst`): the ECO ran to GDS with no router marker
   (SS setup -23.1 ps on one endpoint, FF hold +3.2 ps, `make top-eco-check`
