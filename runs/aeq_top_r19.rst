@@ -318,3 +318,138 @@ Own checks on top-r19s: ``make check-clock-groups`` fails (TOP 70.1/64.2
 ps, transport 66.5/59.1 ps at SS/FF, against 45.5 ps; the Y broadcast gate
 group sits 58.5 ps after the mean at SS, as the skew stage placed it), and
 ``make check-metrics`` passes (SLVT 27.0% of the top's 42,711 cells).
+
+Kit-update ECO of top-r19s: run top-eco-r19s
+--------------------------------------------
+
+``make top-eco`` on ``top-r19s`` at ``c27f6df`` (into a folder of its own,
+now ``build/aeq_eco_r19s``): swap, first route and repair at 12 threads,
+the rest at 10. The swap's hold repair stopped early (RSZ-0064, 244 hold
+buffers, where ``top-eco-r19``'s inserted 2,099)::
+
+    swapped        SS  setup WNS   -128.1 ps   hold WNS   -119.8 ps
+    swapped        FF  setup WNS    283.4 ps   hold WNS   -126.5 ps
+    repaired       SS  setup WNS      0.0 ps   hold WNS      8.4 ps
+    repaired       FF  setup WNS    298.4 ps   hold WNS    -25.0 ps
+    cells added by repair, padded in legalization: 4407
+    nets to route again: 34173 of 49269
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - wall time
+   * - first route (first try)
+     - killed by the kernel for want of memory after 1,591 s, beside the
+       frozen top's sign-off run
+     -
+   * - first route
+     - 0 markers; 35.8 GB at 12 threads
+     - 3,008 s
+   * - repair on its parasitics
+     - routed SS -567.0 ps (TNS -22.2 ns), FF setup -66.0 ps, FF hold
+       -11.7 ps; repaired SS +15.0 ps, FF hold +6.3 ps by the estimate;
+       1,617 nets changed
+     - 168 s
+   * - second route (10 threads)
+     - 0 markers; 32.1 GB
+     - 2,990 s
+   * - trim
+     - routed SS -297.1 ps (TNS -0.71 ns), FF setup -111.9 ps; trimmed
+       SS -273.2 ps, FF -105.2 ps
+     - 568 s
+   * - skew stage
+     - no chain shift helps: the worst path, ``u_xport_tap_x/q[20]`` to
+       ``u_tile_x0/tap_data[19]``, ends in a tile, whose clock is fixed
+     - 325 s
+
+The X tap net into ``u_tile_x0/tap_data[19]`` was routed round a tile (the
+X taps have no relays, so none of its first-route wire was kept), as
+``top-eco-r14``'s net into ``tap_data[100]`` was. A route that misses
+setup at the fast corner is not worth a sign-off run, so this top was not
+signed off and is not the ECO top; it stays in ``build/aeq_eco_r19s``.
+
+The ECO top: run top-eco-r19b
+-----------------------------
+
+``top-eco-r19``'s trimmed database (the ECO of ``top-r19`` before its skew
+stage) taken through the skew stage (``eco/skew.tcl``) and the final
+stage, by ``make top-eco`` at ``c27f6df`` with the ECO's earlier stages
+held (``-o``). The plan is bound at +15.4 ps, then +13.9 ps on the shifted
+clocks, by paths of the X tap update's step registers; 19 stage swaps, 23
+hold swaps::
+
+    skew_plan: round 4, best worst setup slack 15.1 ps, planned at 14.6 ps
+    skew: planned shifts made, setup WNS 5.3 ps (in_data[24] to u_port_in/q[25]$_DFF_P_), TNS 0.0 ps, hold WNS -5.1 ps
+    skew: 23 Vt swaps for hold
+    skew_vt_swaps: start, setup WNS 5.3 ps, TNS 0.0 ps, hold WNS 2.1 ps
+    skew: 42 Vt swaps
+
+``make top-eco-report top-eco-check``::
+
+    func           SS  setup WNS     -7.8 ps  TNS      -21.2 ps
+    func           SS  hold  WNS      3.8 ps  TNS        0.0 ps
+    func           FF  setup WNS    221.8 ps  TNS        0.0 ps
+    func           FF  hold  WNS      2.1 ps  TNS        0.0 ps
+    shift          SS  setup WNS     32.4 ps  TNS        0.0 ps
+    shift          FF  hold  WNS      2.1 ps  TNS        0.0 ps
+    cells       49061, 6460.9 um2
+    utilization 59.6 %
+    SLVT        12460 cells, 25.4 %
+    banned      0 cells
+    instances: 49808 frozen, 49069 final; 8129 added, 8868 removed, 18611 resized
+    ECO check: pass
+
+The misses left are the sample inputs' port paths (``in_data`` to
+``u_port_in``, -7.8 ps on 5 endpoints). Port budgets count from the
+register nearest the mean clock arrival, and the shifts moved that mean
+later; the plan holds ports fixed, so it planned these paths at +5.3 ps
+with the reference register chosen before the shifts. The check compares
+against ``top-r19s``, the frozen top as it now stands, and counts the
+frozen top's 75 skew-stage swaps among the resized cells.
+
+This ECO top was made from ``top-r19`` as it stood before the frozen top's
+skew stage: the two differ in the Vt of those 75 cells and in nothing
+else. ``make top-eco`` on the current tree makes the ECO of ``top-r19s``
+(``top-eco-r19s`` above). The steps that made ``top-eco-r19b`` are
+``make top-final TOP_FINAL_INPUT=trim`` (the frozen top without its skew
+stage), ``make top-eco``, then ``touch build/aeq/skew.odb`` and ``make
+top-final`` for the frozen top with its skew stage; the routes were not
+repeated to see whether they come out the same.
+
+Sign-off of top-eco-r19b
+------------------------
+
+``signoff run signoff/aeq_eco.toml --record -j 12`` on ``top-eco-r19b``
+(at ``3d34413``, with the ``aeq_eco:constrained:crossings/shift`` row added
+to ``signoff/pending``; 62 minutes beside the own checks) ends::
+
+    SIGNOFF OPEN aeq_eco (not signed off): 25 passed; open: ir, slack, electrical, constrained, goals
+
+* slack: setup -5.2 ps at SS, ``in_data[24]`` to ``u_port_in/q[25]``, 3 of
+  13,801 endpoints (TNS -0.010 ns); hold passes (+2.1 ps).
+* electrical: 40 pins over the slew limit at SS (39 at TT and FF), worst
+  1.154 ns at ``u_xport_win_y3/q[93]``.
+* ir: 2.306% on VDD and 2.553% on VSS, against 2.25%.
+* constrained: the shift mode's cut launches of ``scan_en``.
+* goals: 8,129 cells added, against the ECO goal of at most 8,000.
+* passed: DRC, LVS, routing, frozen (ports, pins, pin order, outline
+  against ``top-r19s``), macros, power 357.3 mW, clocks and port skew,
+  crossings, equivalence, gate-level simulation, bench, coverage, mutants
+  and levels.
+
+``make own-checks-eco CHECK_THREADS=2`` on ``tile-eco-r7`` and
+``top-eco-r19b``: scan shift (tile chains of 1,510, top chains of 13,360
+and 13,361, fabric chain of 775) and the four-state reset simulation pass.
+Flat timing fails (SS setup -102.2 ps, hold -48.7 ps at SS and -47.6 ps
+at FF), the clock-group report fails (TOP 111.4/85.5 ps, transport
+128.7/87.2 ps at SS/FF), and the metrics fail on the ECO tile's
+utilization (65.4% against 54%); the SLVT shares (top 25.4%) and the
+channels pass.
+
+Own checks on ``top-r19s`` (``make check-reset-x check-scan-shift
+check-flat-timing``, after the sign-off run): the four-state reset
+simulation and scan shift pass; flat timing fails (SS setup -80.1 ps, hold
+-33.2 ps at SS and -35.8 ps at FF; -78.5, -32.6 and -35.5 ps before the
+skew stage).

@@ -466,3 +466,27 @@ standard-cell area without the SRAMs or tiles.
      - 42,711
      - 5,533
      - ``aeq_top_r19.rst``
+   * - ``top-eco-r19s``
+     - ``c27f6df``
+     - ``aeq``
+     - kit-update ECO of ``top-r19s``: swap (hold repair stopped at -25.0 ps at FF), first route (0 markers, after a first try killed for want of memory), repair, second route (0 markers), trim, skew stage; the X tap net into ``u_tile_x0/tap_data[19]`` routed round a tile; not signed off, not used
+     - -273.2
+     - -0.43
+     - +4.5
+     -
+     - 0
+     -
+     -
+     - ``aeq_top_r19.rst``
+   * - ``top-eco-r19b``
+     - ``c27f6df``
+     - ``aeq``
+     - ``top-eco-r19``'s trimmed database through the ECO's skew stage (42 Vt swaps) and the final stage; the ECO top
+     - -7.8
+     - -0.02
+     - +2.1
+     -
+     - 0
+     - 49,061
+     - 6,461
+     - ``aeq_top_r19.rst``

@@ -21,11 +21,11 @@ aeq_eco,core_area_um2,228167
 aeq_eco,die_area_um2,229205
 aeq_eco,excepted_endpoints,19430
 aeq_eco,exceptions,15
-aeq_eco,hold_slack_ns,0.003221
+aeq_eco,hold_slack_ns,0.002085
 aeq_eco,max_delays_ns,0.909
 aeq_eco,period_ns,0.909
-aeq_eco,power_mw,357.288
-aeq_eco,setup_slack_ns,-0.023085
+aeq_eco,power_mw,357.27
+aeq_eco,setup_slack_ns,-0.005228
 aeq_eco,synth_cells,30752
 aeq_eco,timed_endpoints,33946
 aeq_eco,wire_length_um,744145
