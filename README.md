@@ -254,7 +254,7 @@ Closed:
 * Hand-off views of the frozen kit: `make handoff-frozen` writes GDS, LEF,
   Liberty per corner, netlist, SPEF and SDC per mode of both levels under
   `build/handoff/LEVEL/frozen` (`doc/integration.rst`).
-* CI (`.ci/run`): 9 steps, passed in a clean checkout of `74969b3` with an empty HOME (9 of 9, about 20 minutes beside the top's runs).
+* CI (`.ci/run`): 9 steps, passed in a clean checkout of `af655b9` with an empty HOME (9 of 9, about 21 minutes beside the own checks).
 
 Open:
 
