@@ -185,7 +185,7 @@ TOP_ECO_SKEW_SPEF ?= $(if $(filter 1,$(TOP_ECO_CLOSE)),close_fix,post_route)
 $(TOP_ECO_BUILD)/skew.odb: $(TOP_ECO_BUILD)/$(TOP_ECO_SKEW_INPUT).odb $(TOP_ECO_BUILD)/$(TOP_ECO_SKEW_SPEF).spef \
     $(ECO_DIR)/skew.tcl $(AEQ_ROOT)/flow/common/skew_stage.tcl $(AEQ_ROOT)/flow/common/skew_plan.tcl \
     $(AEQ_ROOT)/flow/common/skew_swaps.tcl $(AEQ_ROOT)/flow/common/hold_swaps.tcl $(AEQ_ROOT)/flow/common/trim_apply.tcl \
-    $(TILE_ECO_VIEWS)/aeq_tile_TT.lib
+    $(AEQ_ROOT)/flow/common/setup_swaps.tcl $(AEQ_ROOT)/flow/common/slvt_swaps.tcl $(TILE_ECO_VIEWS)/aeq_tile_TT.lib
 	$(call eco_stage,$(TOP_ECO_BUILD),skew,$(TOP_ECO_ENV) ASAP7_CORNERS="SS TT FF" ECO_SKEW_INPUT=$(TOP_ECO_SKEW_INPUT) ECO_SKEW_SPEF=$(TOP_ECO_SKEW_SPEF),$(ECO_DIR)/skew.tcl)
 	$(call eco_stage,$(TOP_ECO_BUILD),skew_apply,TRIM_INPUT=$(abspath $(TOP_ECO_BUILD))/$(TOP_ECO_SKEW_INPUT).odb TRIM_SWAPS=$(abspath $(TOP_ECO_BUILD))/skew_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
 

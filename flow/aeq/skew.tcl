@@ -10,6 +10,15 @@ foreach corner $env(ASAP7_CORNERS) {
   read_spef -corner $corner $env(TOP_SKEW_SPEF)
 }
 read_constraints
+# The constraints are read again after the shifts, since the port budgets follow the mean clock arrival; the
+# parasitics after them, since a load set after the SPEF is timed wrongly until the SPEF is read again.
+proc skew_reload {} {
+  global env
+  read_constraints
+  foreach corner $env(ASAP7_CORNERS) {
+    read_spef -corner $corner $env(TOP_SKEW_SPEF)
+  }
+}
 set skew_dir $env(TOP_BUILD)
 set skew_tag [expr {[info exists env(TOP_SKEW_TAG)] ? $env(TOP_SKEW_TAG) : "skew"}]
 source $env(AEQ_ROOT)/flow/common/skew_stage.tcl

@@ -207,7 +207,8 @@ TOP_SKEW_INPUT ?= $(if $(filter 1,$(TOP_CLOSE)),close_trim,trim)
 TOP_SKEW_SPEF ?= $(if $(filter 1,$(TOP_CLOSE)),close_fix,$(TOP_TRIM_INPUT))
 $(TOP_BUILD)/skew.odb: $(TOP_BUILD)/$(TOP_SKEW_INPUT).odb $(TOP_BUILD)/$(TOP_SKEW_SPEF).spef $(TOP_DIR)/skew.tcl \
     $(AEQ_ROOT)/flow/common/skew_stage.tcl $(AEQ_ROOT)/flow/common/skew_plan.tcl \
-    $(AEQ_ROOT)/flow/common/skew_swaps.tcl $(AEQ_ROOT)/flow/common/hold_swaps.tcl $(AEQ_ROOT)/flow/common/trim_apply.tcl
+    $(AEQ_ROOT)/flow/common/skew_swaps.tcl $(AEQ_ROOT)/flow/common/hold_swaps.tcl $(AEQ_ROOT)/flow/common/trim_apply.tcl \
+    $(AEQ_ROOT)/flow/common/setup_swaps.tcl $(AEQ_ROOT)/flow/common/slvt_swaps.tcl
 	$(call top_stage,skew,ASAP7_CORNERS="SS TT FF" TOP_SKEW_INPUT=$(TOP_SKEW_INPUT) TOP_SKEW_SPEF=$(abspath $(TOP_BUILD))/$(TOP_SKEW_SPEF).spef,$(TOP_DIR)/skew.tcl)
 	$(call top_stage,skew_apply,TRIM_INPUT=$(abspath $(TOP_BUILD))/$(TOP_SKEW_INPUT).odb TRIM_SWAPS=$(abspath $(TOP_BUILD))/skew_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
 

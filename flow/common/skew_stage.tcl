@@ -1,13 +1,15 @@
 # USEFUL SKEW STAGE
 # Sourced by a level's skew stage (flow/aeq/skew.tcl, eco/skew.tcl) once its session holds the routed database
 # ($block), its parasitics at every corner of ASAP7_CORNERS and the repair constraints; $skew_dir and $skew_tag name
-# the stage's own files. The clocks of the delay chains are shifted by Vt swaps on their stages as planned over every
-# pair of chains (flow/common/skew_plan.tcl), in two plans, the second on the shifted clocks. Hold endpoints that
-# the shifts bring within SKEW_HOLD_MARGIN ps of hold get data path cells one Vt slower where the setup slack through
-# them leaves SKEW_HOLD_SETUP_ROOM ps (flow/common/hold_swaps.tcl). Then the trim's one-move search
-# (flow/common/skew_swaps.tcl) takes what is left. Nothing is routed again: every cell whose master changed in the
-# session is written to ${skew_tag}_swaps.txt, for trim_apply.tcl to make on the same database. The plan keeps scan
-# paths at SKEW_HOLD_FLOOR ps of hold at every corner and plans other hold paths down to SKEW_HOLD_FLOOR_SOFT.
+# the stage's own files, and the wrapper's skew_reload reads the constraints and parasitics again. The clocks of the
+# delay chains are shifted by Vt swaps on their stages as planned over every pair of chains
+# (flow/common/skew_plan.tcl), in two plans, the second on the shifted clocks. Cells on the paths that still miss
+# setup then go one Vt faster where hold has room (flow/common/setup_swaps.tcl), and hold endpoints within
+# SKEW_HOLD_MARGIN ps of hold get data path cells one Vt slower where the setup slack through them leaves
+# SKEW_HOLD_SETUP_ROOM ps (flow/common/hold_swaps.tcl). Then the trim's one-move search (flow/common/skew_swaps.tcl)
+# takes what is left. Nothing is routed again: every cell whose master changed in the session is written to
+# ${skew_tag}_swaps.txt, for trim_apply.tcl to make on the same database. The plan keeps scan paths at
+# SKEW_HOLD_FLOOR ps of hold at every corner and plans other hold paths down to SKEW_HOLD_FLOOR_SOFT.
 
 foreach corner $env(ASAP7_CORNERS) {
   report_checks -path_delay max -corner $corner -group_path_count 1 -endpoint_path_count 1 -format end
@@ -22,6 +24,8 @@ foreach inst [$block getInsts] {
 source $env(AEQ_ROOT)/flow/common/skew_swaps.tcl
 source $env(AEQ_ROOT)/flow/common/skew_plan.tcl
 source $env(AEQ_ROOT)/flow/common/hold_swaps.tcl
+source $env(AEQ_ROOT)/flow/common/slvt_swaps.tcl
+source $env(AEQ_ROOT)/flow/common/setup_swaps.tcl
 
 set max_shift [expr {[info exists env(SKEW_MAX_SHIFT)] ? $env(SKEW_MAX_SHIFT) : 60.0}]
 set hold_floor [expr {[info exists env(SKEW_HOLD_FLOOR)] ? $env(SKEW_HOLD_FLOOR) : 2.0}]
@@ -42,6 +46,28 @@ lassign [skew_worst_path max $report_file] setup start end
 set hold [lindex [skew_worst_path min $report_file] 0]
 puts [format "skew: planned shifts made, setup WNS %.1f ps (%s to %s), TNS %.1f ps, hold WNS %.1f ps" $setup $start \
   $end [skew_tns $report_file] $hold]
+
+# PORT BUDGETS
+# The SDC counts the port budgets from the mean clock arrival at the registers (at_mean_arrival), which the shifts
+# moved, so the level's constraints and parasitics are read again (skew_reload, from the stage's wrapper) before
+# the swaps below judge the ports. In run top-eco-r19b the stage planned the sample inputs at +5.3 ps, and sign-off
+# read -5.2 ps there.
+skew_reload
+lassign [skew_worst_path max $report_file] setup start end
+puts [format "skew: constraints read again, setup WNS %.1f ps (%s to %s)" $setup $start $end]
+
+# SETUP
+# Cells on the data paths of the endpoints that still miss go one Vt faster where hold through them has room
+# (flow/common/setup_swaps.tcl); SKEW_SETUP_PASSES=0 leaves this out.
+set setup_passes [expr {[info exists env(SKEW_SETUP_PASSES)] ? $env(SKEW_SETUP_PASSES) : 6}]
+set setup_hold_room [expr {[info exists env(SKEW_SETUP_HOLD_ROOM)] ? $env(SKEW_SETUP_HOLD_ROOM) : 12.0}]
+set slvt_max [expr {[info exists env(SKEW_SLVT_MAX)] ? $env(SKEW_SLVT_MAX) : 27.5}]
+if {$setup_passes > 0} {
+  set setup_swaps [setup_vt_swaps $block 0 $setup_hold_room 2.0 $slvt_max $skew_dir/${skew_tag}_setup_paths.rpt \
+    $setup_passes]
+  puts "skew: [dict size $setup_swaps] Vt swaps for setup"
+  set swap_list [dict merge $swap_list $setup_swaps]
+}
 
 # HOLD
 set hold_margin [expr {[info exists env(SKEW_HOLD_MARGIN)] ? $env(SKEW_HOLD_MARGIN) : 3.0}]
