@@ -163,7 +163,8 @@ $(TOP_ECO_BUILD)/trim.odb: $(TOP_ECO_BUILD)/post_route.odb $(TOP_ECO_BUILD)/post
 # the Vt trim again. TOP_ECO_CLOSE=1 puts it in; it is off by default, as the frozen top's closure is (run top-r17).
 TOP_ECO_CLOSE ?= 0
 TOP_ECO_CLOSE_ENV = $(TOP_ECO_ENV) TOP_CLOSE_INPUT=trim TOP_CLOSE_SPEF=$(abspath $(TOP_ECO_BUILD))/post_route.spef \
-  TOP_CLOSE_SLEW=$(TOP_CLOSE_SLEW) TOP_CLOSE_SETUP_MARGIN=$(TOP_CLOSE_SETUP_MARGIN) TOP_CLOSE_HOLD_MARGIN=$(TOP_CLOSE_HOLD_MARGIN)
+  TOP_CLOSE_SLEW=$(TOP_CLOSE_SLEW) TOP_CLOSE_SETUP_MARGIN=$(TOP_CLOSE_SETUP_MARGIN) TOP_CLOSE_HOLD_MARGIN=$(TOP_CLOSE_HOLD_MARGIN) \
+  TOP_CLOSE_ITERATIONS=$(TOP_CLOSE_ITERATIONS)
 $(TOP_ECO_BUILD)/close.odb: $(TOP_ECO_BUILD)/trim.odb $(TOP_ECO_BUILD)/post_route.spef $(TOP_DIR)/close_nets.tcl \
     $(TOP_DIR)/close.tcl $(TOP_DIR)/close_session.tcl $(TOP_DIR)/detour_buffers.tcl
 	$(call eco_stage,$(TOP_ECO_BUILD),close_nets,$(TOP_ECO_CLOSE_ENV),$(TOP_DIR)/close_nets.tcl)

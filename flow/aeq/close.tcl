@@ -54,7 +54,11 @@ set env(DETOUR_MAX_REPEATERS) 3
 source $env(AEQ_ROOT)/flow/aeq/detour_buffers.tcl
 set detour_only_nets $listed
 set detour_split_nets {}
-set repeaters [insert_detour_repeaters $block]
+# An empty list would let insert_detour_repeaters take every detoured net.
+set repeaters 0
+if {[dict size $listed]} {
+  set repeaters [insert_detour_repeaters $block]
+}
 
 # SECOND DRIVERS ON CLOCK NETS
 # A listed clock net with four loads or more gets a copy of its driver beside it, on the same input, which takes
@@ -125,14 +129,21 @@ foreach corner $env(ASAP7_CORNERS) {
   read_spef -corner $corner $spef
 }
 read_constraints
-set_max_transition $env(TOP_CLOSE_SLEW) [current_design]
+# TOP_CLOSE_SLEW=0 leaves slew as it is: no repeaters (close_nets.txt is empty) and no repair_design.
+if {$env(TOP_CLOSE_SLEW) > 0} {
+  set_max_transition $env(TOP_CLOSE_SLEW) [current_design]
+}
 report_corners "repeaters"
 
 # REPAIR
 # The global router's callbacks on a cell change crash unless it is set up for incremental work (post_eco.tcl).
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $env(TOP_CLOSE_SETUP_MARGIN) -sequence sizeup,vt_swap -repair_tns 100
+if {$env(TOP_CLOSE_SLEW) > 0} {
+  repair_design
+}
+# On top-r19s's trimmed database the sizing's worst slack stopped improving after about 450 moves.
+repair_timing -setup -setup_margin $env(TOP_CLOSE_SETUP_MARGIN) -sequence sizeup,vt_swap -repair_tns 100 \
+  -max_iterations $env(TOP_CLOSE_ITERATIONS)
 repair_timing -hold -hold_margin $env(TOP_CLOSE_HOLD_MARGIN) -max_buffer_percent 1
 report_corners "repaired"
 

@@ -1,7 +1,13 @@
 # First half of the closure ECO on the routed top (close.tcl): lists the nets whose pins stand over the slew bound
 # TOP_CLOSE_SLEW (ps) at any corner on the extracted parasitics of TOP_CLOSE_INPUT, one net a line, into
 # close_nets.txt. It runs in a session of its own, because close.tcl splits some of these nets and must then read
-# the SPEF without them, which a session that has annotated them cannot undo.
+# the SPEF without them, which a session that has annotated them cannot undo. TOP_CLOSE_SLEW=0 leaves slew out:
+# the list is written empty and the session ends.
+if {$env(TOP_CLOSE_SLEW) == 0} {
+  close [open [expr {[info exists env(ECO_LEVEL)] ? $env(ECO_BUILD) : $env(TOP_BUILD)}]/close_nets.txt w]
+  puts "close_nets: TOP_CLOSE_SLEW is 0, no net listed"
+  exit
+}
 set close_input $env(TOP_CLOSE_INPUT)
 source $env(AEQ_ROOT)/flow/aeq/close_session.tcl
 set ::clock_tree_built 1

@@ -73,6 +73,8 @@ foreach net [$block getNets] {
 puts "route_fix: $unrouted nets without wires"
 if {$unrouted == 0 && [llength $markers] == 0} {
   puts "route_fix: no marker and no net without wires, the database is written unchanged"
+  # An empty marker report, which a later route_fix of the same folder reads as its markers (close_fix)
+  close [open $close_build/[expr {[info exists env(ROUTE_FIX_DRC)] ? $env(ROUTE_FIX_DRC) : "route_fix_drc.rpt"}] w]
   write_db $close_build/$env(ROUTE_FIX_OUTPUT).odb
   exit
 }

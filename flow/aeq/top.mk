@@ -170,19 +170,21 @@ $(TOP_BUILD)/trim.odb: $(TOP_BUILD)/$(TOP_TRIM_INPUT).odb $(TOP_BUILD)/$(TOP_TRI
 	$(call top_stage,trim_apply,TRIM_INPUT=$(abspath $(TOP_BUILD))/$(TOP_TRIM_INPUT).odb TRIM_SWAPS=$(abspath $(TOP_BUILD))/trim_swaps.txt TRIM_OUTPUT=$(abspath $@),$(AEQ_ROOT)/flow/common/trim_apply.tcl)
 
 # CLOSURE ECO
-# The last slew, setup and hold misses of the trimmed top are mended on its routed database (close_nets.tcl lists
-# the nets over TOP_CLOSE_SLEW ps, close.tcl puts repeaters on their detoured routes and repairs sizing and hold),
-# the changed nets are routed among the kept wires together with the nets in the last route's markers
-# (route_fix.tcl, whose markers for the default trim input are in route_fix_drc.rpt), and the Vt trim runs again on
-# the new parasitics. TOP_CLOSE=1 puts the stage in. It is off by default: on top-r16's routes (run top-r17) the
-# route among kept wires had 8,495 markers after its first pass, mostly shorts on M4 and M6 in the channels, and its
-# second pass had done a tenth in five minutes, so the stage was stopped.
-TOP_CLOSE ?= 0
-TOP_CLOSE_SLEW ?= 270
-TOP_CLOSE_SETUP_MARGIN ?= 5
+# The last setup and hold misses of the trimmed top are mended on its routed database by sizing and hold buffers on
+# the extracted parasitics (close.tcl), the changed nets are routed among the kept wires together with the nets in
+# the last route's markers (route_fix.tcl, whose markers for the default trim input are in route_fix_drc.rpt), and
+# the Vt trim runs again on the new parasitics. TOP_CLOSE=0 leaves the stage out. TOP_CLOSE_SLEW, when not 0, also
+# lists the nets over that slew (close_nets.tcl) and puts repeaters on their detoured routes: on top-r16's routes
+# (run top-r17) that route among kept wires had 8,495 markers after its first pass, mostly shorts on M4 and M6 in
+# the channels, and its second pass had done a tenth in five minutes, so it was stopped; it stays off by default.
+TOP_CLOSE ?= 1
+TOP_CLOSE_SLEW ?= 0
+TOP_CLOSE_SETUP_MARGIN ?= 10
 TOP_CLOSE_HOLD_MARGIN ?= 4
+TOP_CLOSE_ITERATIONS ?= 500
 TOP_CLOSE_ENV = TOP_CLOSE_INPUT=trim TOP_CLOSE_SPEF=$(abspath $(TOP_BUILD))/$(TOP_TRIM_INPUT).spef \
-  TOP_CLOSE_SLEW=$(TOP_CLOSE_SLEW) TOP_CLOSE_SETUP_MARGIN=$(TOP_CLOSE_SETUP_MARGIN) TOP_CLOSE_HOLD_MARGIN=$(TOP_CLOSE_HOLD_MARGIN)
+  TOP_CLOSE_SLEW=$(TOP_CLOSE_SLEW) TOP_CLOSE_SETUP_MARGIN=$(TOP_CLOSE_SETUP_MARGIN) TOP_CLOSE_HOLD_MARGIN=$(TOP_CLOSE_HOLD_MARGIN) \
+  TOP_CLOSE_ITERATIONS=$(TOP_CLOSE_ITERATIONS)
 $(TOP_BUILD)/close.odb: $(TOP_BUILD)/trim.odb $(TOP_BUILD)/$(TOP_TRIM_INPUT).spef $(TOP_DIR)/close_nets.tcl \
     $(TOP_DIR)/close.tcl $(TOP_DIR)/detour_buffers.tcl $(AEQ_ROOT)/flow/common/spef_drop_nets.py
 	$(call top_stage,close_nets,$(TOP_CLOSE_ENV),$(TOP_DIR)/close_nets.tcl)
