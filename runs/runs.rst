@@ -490,3 +490,27 @@ standard-cell area without the SRAMs or tiles.
      - 49,061
      - 6,461
      - ``aeq_top_r19.rst``
+   * - ``top-r20``
+     - ``2eee70f``
+     - ``aeq``
+     - ``top-r19``'s trimmed database through the closure ECO as sizing alone (983 resized, 4 hold buffers; 2,210 nets routed among the kept wires, 0 markers), the Vt trim, the skew stage with its setup swaps, final
+     - -5.0
+     - -0.02
+     - +3.1
+     -
+     - 0
+     - 42,715
+     - 5,545
+     - ``aeq_top_r20.rst``
+   * - ``top-eco-r20``
+     - ``19bf6b9``
+     - ``aeq``
+     - ``top-eco-r19``'s trimmed database through the skew stage of ``19bf6b9`` (constraints read again after the plans, 6 setup swaps on the sample-input paths) and the final stage; the ECO top
+     - +0.9
+     - 0
+     - +2.1
+     -
+     - 0
+     - 49,061
+     - 6,461
+     - ``aeq_top_r20.rst``

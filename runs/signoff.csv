@@ -25,7 +25,7 @@ aeq_eco,hold_slack_ns,0.002085
 aeq_eco,max_delays_ns,0.909
 aeq_eco,period_ns,0.909
 aeq_eco,power_mw,357.27
-aeq_eco,setup_slack_ns,-0.005228
+aeq_eco,setup_slack_ns,0.003476
 aeq_eco,synth_cells,30752
 aeq_eco,timed_endpoints,33946
 aeq_eco,wire_length_um,744145
