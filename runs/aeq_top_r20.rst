@@ -131,6 +131,26 @@ The check compares against ``top-r19s``. This ECO top, like
 its skew stage; it does not hold ``top-r20``'s closure (the 983 resized
 cells, the 4 hold buffers and the new wires of their nets).
 
+Sign-off of top-r20
+------------------
+
+``signoff run signoff/aeq.toml --record -j 12`` on ``top-r20`` (moved to
+``build/aeq``, ``top-r19s`` to ``build/aeq_r19s``; scripts of ``2eee70f``
+with the pending rows of ``a54d0c1``; 42 minutes, after the ECO sign-off
+below) ends::
+
+    SIGNOFF OPEN aeq (not signed off): 26 passed; open: slack, electrical, constrained
+
+* slack: setup -4.973 ps at SS, ``u_tap_update_x.step[6]`` to
+  ``u_tap_update_x.step[13]``, 7 of 13,801 endpoints (TNS -0.020 ns); hold
+  passes (+3.105 ps).
+* electrical: 58 pins over the slew limit at SS (54 at TT, 52 at FF),
+  worst 1.375 ns at ``u_xport_win_y1/q[14]``; ``top-r19s`` had 61.
+* constrained: the shift mode's cut launches of ``scan_en``.
+* passed: DRC, LVS, routing, IR (1.95% VDD, 2.16% VSS), power 304.83 mW,
+  clocks and port skew, crossings, equivalence, gate-level simulation,
+  bench, coverage, mutants, levels and goals.
+
 Sign-off of top-eco-r20
 -----------------------
 
@@ -174,3 +194,9 @@ CHECK_THREADS=2`` on ``tile-r7`` and ``top-r20``:
 The ECO levels (``make check-reset-x check-scan-shift`` with the
 variables that ``make own-checks-eco`` sets) on ``tile-eco-r7`` and
 ``top-eco-r20``: scan shift and the four-state reset simulation pass.
+``make check-flat-timing check-metrics check-clock-groups`` with the same
+variables: flat timing fails (func SS setup -93.5 ps, hold -48.7 ps at SS
+and -47.6 ps at FF; ``top-eco-r19b``: -102.2, -48.7 and -47.6 ps), the
+metrics fail on the ECO tile's utilization (65.4% against 54%, row
+``eco_utilization``), and the clock-group report fails (TOP 111.4/85.5 ps,
+transport 128.7/87.2 ps at SS/FF, the figures of ``top-eco-r19b``).

@@ -1,19 +1,19 @@
 name,figure,value
 aeq,bench_cycles,10795
 aeq,bench_symbols_per_cycle,4
-aeq,cell_area_um2,5532.59
+aeq,cell_area_um2,5545.08
 aeq,core_area_um2,228167
 aeq,die_area_um2,229205
 aeq,excepted_endpoints,19430
 aeq,exceptions,15
-aeq,hold_slack_ns,0.003217
+aeq,hold_slack_ns,0.003105
 aeq,max_delays_ns,0.909
 aeq,period_ns,0.909
-aeq,power_mw,304.773
-aeq,setup_slack_ns,-0.034807
+aeq,power_mw,304.826
+aeq,setup_slack_ns,-0.004973
 aeq,synth_cells,30752
 aeq,timed_endpoints,33946
-aeq,wire_length_um,734394
+aeq,wire_length_um,733664
 aeq_eco,bench_cycles,10795
 aeq_eco,bench_symbols_per_cycle,4
 aeq_eco,cell_area_um2,6460.92

@@ -14,7 +14,8 @@ polarization, is hardened once and placed eight times, with two
 ![routed top](doc/images/aeq_routed.png)
 
 The top with its eight tiles and the carrier-recovery notch in the
-north-east, routed twice, with no router marker (run `top-r19`).
+north-east, routed twice and then among kept wires after the closure's
+sizing, with no router marker (run `top-r20`).
 The routed tile is in `doc/images/aeq_tile_routed.png`.
 
 ## Release 1.0
@@ -66,37 +67,44 @@ the fabric has seen the core reset, shown by the bench case
 change. Every top laid out before `f058798` holds earlier RTL, so its
 figures are no longer the design's.
 
-The current top, run `top-r19s` (`runs/aeq_top_r19.rst`, RTL of
-`f058798`, on `tile-r7`): run `top-r19`'s database (the flow's defaults
-from the sources to GDS at `e331da8`: a first route with 17 markers, the
-repair on its parasitics with a second hold repair of the scan inputs, a
-second route of the whole die with no marker, and the trim with the SLVT
-cap), taken through the skew stage of `c27f6df` and the final stage. The
-skew stage shifts the clocks of the delay chains by Vt swaps on their
-stages, as planned over every pair of chains, and mends with Vt swaps the
-hold paths that this brings near hold; no wire changes. Its final report
-reads setup -34.8 ps at SS (TNS -2.66 ns; -50.5 ps and -4.20 ns before
-the stage) and hold +3.2 ps at FF, 42,711 cells and 26.9% SLVT. The
-setup misses are all inside the tap update, and the plan is bound by a
-loop of four delay chains of the Y tap update (two carry-chain setup paths
-and two scan paths into SI). This is still worse than the -22.4 ps of
-`top-r16` that the layout of the mended RTL was to match.
+The current top, run `top-r20` (`runs/aeq_top_r20.rst`, RTL of
+`f058798`, on `tile-r7`, scripts of `2eee70f`): run `top-r19`'s trimmed
+database (the flow from the sources at `e331da8`: a first route with 17
+markers, the repair on its parasitics, a second route of the whole die
+with no marker, and the trim with the SLVT cap) taken through the closure
+ECO, the Vt trim again, the skew stage and the final stage. The closure
+sizes cells on the extracted parasitics (983 resized, 4 hold buffers) and
+routes their 2,210 nets among the kept wires (0 markers); the skew stage
+shifts the clocks of the delay chains by Vt swaps on their stages, as
+planned over every pair of chains, then swaps cells a Vt faster on the
+paths that still miss where hold has room. No other wire changes. Its
+final report reads setup -5.0 ps at SS (TNS -0.02 ns, all on the X tap
+update's step register) and hold +3.1 ps at FF, 42,715 cells and 27.0%
+SLVT; its recorded sign-off run reads -4.97 ps on 7 endpoints and hold
++3.1 ps. Run `top-r19s` before it read -34.8 ps on 185 endpoints, and
+`top-r16` -22.4 ps on 9.
 
-The current ECO top, run `top-eco-r19b` (`runs/aeq_top_r19.rst`): the
-kit-update ECO of `top-r19` as it stood before its skew stage (swap with the
-repair cells padded by two sites a side, two routes with no marker, trim),
-then the ECO's own skew stage and final stage at `c27f6df`. Its report
-reads setup -7.8 ps at SS on 5 sample-input port paths (TNS -0.02 ns;
-sign-off reads -5.2 ps on 3) and hold +2.1 ps at FF, 49,061 cells, 8,129 added; `make top-eco-check`
-passes against `top-r19s`. Its starting point differs from `top-r19s` in
-the Vt of the 75 cells that the frozen top's skew stage swapped. The ECO of
-`top-r19s` itself (`top-eco-r19s`, what `make top-eco` makes on the
-current tree) routed one X tap net round a tile and misses setup by 273 ps
-at SS and 105 ps at FF, so it was not used.
-The run record gives the steps that made `top-eco-r19b`.
+The current ECO top, run `top-eco-r20` (`runs/aeq_top_r20.rst`): the
+kit-update ECO of `top-r19` as it stood before its skew stage (swap with
+the repair cells padded by two sites a side, two routes with no marker,
+trim), then the ECO's own skew stage of `19bf6b9` and the final stage. Its
+report reads setup +0.9 ps at SS and hold +2.1 ps at FF, 49,061 cells,
+8,129 added; `make top-eco-check` passes against `top-r19s`. It is not the
+ECO of `top-r20`: it lacks that top's closure (983 resized cells, 4 hold
+buffers and the new wires of their nets) and its later Vt swaps. The ECO
+of `top-r20` has no result yet. Earlier tries: the ECO of `top-r19s`
+(`top-eco-r19s`) routed one X tap net round a tile and missed setup by
+273 ps; `top-eco-r19b` (this ECO top with the skew stage of `c27f6df`)
+missed by 5.2 ps on sample-input port paths. The run records give the
+steps that made each.
 
 The tops of the earlier RTL, each with its run record:
 
+* frozen kit, run `top-r19s` (`runs/aeq_top_r19.rst`, RTL of `f058798`,
+  whose trimmed routes `top-r20` starts from): its recorded sign-off run
+  ended `SIGNOFF OPEN aeq (not signed off): 26 passed; open: slack,
+  electrical, constrained` (setup -34.8 ps at SS on 185 tap-update
+  endpoints, hold +3.2 ps, 61 slew pins).
 * frozen kit, run `top-r18` (`runs/aeq_top_r18.rst`, RTL of `75aa326`):
   its recorded sign-off run ended `SIGNOFF OPEN aeq (not signed off): 26
   passed; open: slack, electrical, constrained` (setup -39.5 ps at SS on 47
@@ -108,12 +116,13 @@ The tops of the earlier RTL, each with its run record:
   tap-update endpoints, hold -0.435 ps at FF at `scan_in[1]`, 62 slew pins,
   one M7 fault).
 * frozen kit, run `top-r17` (`runs/aeq_top_r17.rst`): a closure ECO on
-  `top-r16`'s database (repeaters on the detoured nets, sizing, hold
-  buffers, a route among the kept wires), stopped at 8,495 markers in its
-  route. Its stages (`close_nets.tcl`, `close.tcl`, `close_session.tcl` and
-  `route_fix.tcl` among kept wires, in `flow/aeq/top.mk` and `eco/eco.mk`)
-  stay in the tree, off by default (`TOP_CLOSE`, `TOP_ECO_CLOSE`), outside
-  CI; they ran at `dae48be`.
+  `top-r16`'s database with repeaters on the detoured nets, sizing and
+  hold buffers, stopped at 8,495 markers in its route among the kept
+  wires. The repeaters on detoured nets (`close_nets.tcl`, and
+  `close.tcl` with `TOP_CLOSE_SLEW` above 0) stay in the tree, off by
+  default, outside CI; they ran at `dae48be`. The closure by sizing alone
+  is on by default at the frozen top since `2eee70f` (`top-r20`); at the
+  ECO top it stays off (`TOP_ECO_CLOSE`).
 * updated kit, run `top-eco-r14` (`doc/kit_update.rst`): the top's ECO on
   `top-r14`; its recorded sign-off run ended `SIGNOFF FAIL aeq_eco (not
   signed off)`: 26 checks pass, DRC, LVS, macros and routing among them;
@@ -145,29 +154,29 @@ figures above come from the stages run one by one, as each run record says.
 ## Targets and results
 
 Frozen kit: the tile from `tile-r7` (= `tile-r3`, `tile-r6`) and its
-sign-off run, the top from `top-r19s` (RTL of `f058798`) and its recorded
+sign-off run, the top from `top-r20` (RTL of `f058798`) and its recorded
 sign-off run. Updated kit: the tile's ECO `tile-eco-r7` (= `tile-eco-r6`)
 and its recorded sign-off run (SIGNOFF PASS, 29 checks), the top's ECO
-`top-eco-r19b` and its recorded sign-off run. Bench figures
+`top-eco-r20` and its recorded sign-off run. Bench figures
 come from sign-off's bench at the commit of this README. `runs/runs.rst`
 lists every run.
 
 | target | specification | frozen kit | updated kit (ECO) | from |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile +4.8 ps setup, signed off; top -34.8 ps on 185 tap-update endpoints (TNS -2.66 ns); flat timing across the hierarchy -80.1 ps (own check) | tile +6.9 ps, signed off; top -5.2 ps on 3 sample-input port paths (TNS -0.010 ns), the port budgets moved by the skew stage | `tile-r7`, `top-r19s`, `tile-eco-r7`, `top-eco-r19b` |
-| fabric clock | 400 MHz | top: hclk met at every corner (the misses are all on clk) | top: hclk met | `top-r19s` and `top-eco-r19b` sign-off `slack` |
-| hold | 8 ps uncertainty | tile +11.8 ps at FF, signed off; top met (+3.2 ps at FF), in both modes | tile +10.9 ps at FF, signed off; top met in both modes (+2.1 ps at FF in the ECO report) | `tile-r7`, `top-r19s`, `tile-eco-r7`, `top-eco-r19b` |
-| `scan_en` in shift | 20% of the shift period outside | timed in the shift mode against each domain; no path from it misses; its launch into the other domain is cut (`aeq:constrained:crossings/shift`) | the same SDC and the same cut (`aeq_eco:constrained:crossings/shift`) | `top-r19s`, `top-eco-r19b` sign-off `slack`, `constrained` |
+| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile +4.8 ps setup, signed off; top -5.0 ps on 7 endpoints of the X step register (TNS -0.020 ns); flat timing across the hierarchy -78.4 ps (own check) | tile +6.9 ps, signed off; top +3.5 ps, met | `tile-r7`, `top-r20`, `tile-eco-r7`, `top-eco-r20` |
+| fabric clock | 400 MHz | top: hclk met at every corner (the misses are all on clk) | top: hclk met | `top-r20` and `top-eco-r20` sign-off `slack` |
+| hold | 8 ps uncertainty | tile +11.8 ps at FF, signed off; top met (+3.1 ps at FF), in both modes | tile +10.9 ps at FF, signed off; top met in both modes (+2.1 ps) | `tile-r7`, `top-r20`, `tile-eco-r7`, `top-eco-r20` |
+| `scan_en` in shift | 20% of the shift period outside | timed in the shift mode against each domain; no path from it misses; its launch into the other domain is cut (`aeq:constrained:crossings/shift`) | the same SDC and the same cut (`aeq_eco:constrained:crossings/shift`) | `top-r20`, `top-eco-r20` sign-off `slack`, `constrained` |
 | throughput | 4 symbols per cycle | 4.0 symbols per cycle and polarization (`bench_symbols_per_cycle`) | 4 (the ECO tile's sign-off bench) | sign-off `bench` |
 | tap update loop | at most 10 core cycles | 9, by an RTL assertion in every bench run and counted in the netlists | not measured | bench, `make check-metrics` |
-| SLVT share | at most 28% of cells | tile 0.5%, top 27.0% | tile 0.6%, top 25.4% | `make check-metrics` (`top-r19s`), final reports, `eco/report.tcl` |
+| SLVT share | at most 28% of cells | tile 0.5%, top 27.0% | tile 0.6%, top 25.4% | `make check-metrics` (`top-r20`), final reports, `eco/report.tcl` |
 | partition utilization | 54% (routed) | 54.2% routed | 65.4%: the ECO keeps the outline and the full-drive cells add 25% of cell area (`signoff/pending`) | `tile-r7`, `tile-eco-r7` |
 | top channels | at most 12 um wide | 11.880 um (H), 11.340 um (H1 east of V0), 11.928 and 12.000 um (V0, V1) | unchanged | `make check-metrics` |
 | outline | bounding box at most 232,400 um2 (locked goal) | 524.016 x 437.400 um = 229,205 um2 | unchanged | sign-off `goals` |
-| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 42,711 routed | tile 77,461 (8,603 added, 3,282 removed, 49,305 resized); top 49,061 (8,129 added, over the ECO goal of 8,000); no banned cell in either | `tile-r7`, `top-r19s`, `tile-eco-r7`, `top-eco-r19b` |
-| slew | Liberty limits (320 ps) | tile met, signed off; top 61 pins over at SS, worst 1.377 ns (routes round a tile) | tile met; top 40 pins over at SS, worst 1.154 ns (routes round a tile) | `top-r19s`, `top-eco-r19b` sign-off `electrical` |
-| static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.95% on VDD and 2.16% on VSS, passed | tile within its limit, signed off; top 2.306% on VDD and 2.553% on VSS, failed | sign-off `ir` (`top-r19s`, `top-eco-r19b`) |
-| power | | tile 34.97 mW; whole block 304.8 mW (each tile at the 34.97 mW of its own run), on the bench workload at 1.1 GHz | tile 41.3 mW; whole block 357.3 mW (each ECO tile at the 41.27 mW of its own run) | sign-off `power` (`tile-r7`, `top-r19s`, `tile-eco-r7`, `top-eco-r19b`) |
+| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 42,715 routed | tile 77,461 (8,603 added, 3,282 removed, 49,305 resized); top 49,061 (8,129 added, over the ECO goal of 8,000); no banned cell in either | `tile-r7`, `top-r20`, `tile-eco-r7`, `top-eco-r20` |
+| slew | Liberty limits (320 ps) | tile met, signed off; top 58 pins over at SS, worst 1.375 ns (routes round a tile) | tile met; top 40 pins over at SS, worst 1.154 ns (routes round a tile) | `top-r20`, `top-eco-r20` sign-off `electrical` |
+| static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.95% on VDD and 2.16% on VSS, passed | tile within its limit, signed off; top 2.306% on VDD and 2.553% on VSS, failed | sign-off `ir` (`top-r20`, `top-eco-r20`) |
+| power | | tile 34.97 mW; whole block 304.8 mW (each tile at the 34.97 mW of its own run), on the bench workload at 1.1 GHz | tile 41.3 mW; whole block 357.3 mW (each ECO tile at the 41.27 mW of its own run) | sign-off `power` (`tile-r7`, `top-r20`, `tile-eco-r7`, `top-eco-r20`) |
 | bench coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | the same run | sign-off `mutants` |
 | reset crossings | the interface's reset rules | the four cases of `make reset-bench` pass (660, 213, 18 and 416 sweep points); the first three fail on the RTL before `75aa326`, `core_reset_after_apply` on the RTL before `f058798` (57 of 416) | the same RTL | `make reset-bench` |
@@ -231,9 +240,9 @@ Closed:
   enable tree, port buffers, and a clock tree built from groups with its
   root in TOP. Runs `top-r4` and `top-r5` routed with no router marker.
 * The top's static drop with M8 and M9 pairs every 5.4 um, M5 pairs every
-  6.4 um and bumps fed on every strap under their pad (1.95% on VDD and 2.16% on VSS in `top-r19s`'s
+  6.4 um and bumps fed on every strap under their pad (1.95% on VDD and 2.16% on VSS in `top-r20`'s
   sign-off run, against 2.25%).
-* DRC, LVS, routing and port skew of the top pass in `top-r19s`'s sign-off
+* DRC, LVS, routing and port skew of the top pass in `top-r20`'s sign-off
   run: the second route's strap-end obstructions, made before `pin_access`,
   cure the first route's M7 shorts at the north ends of the channel straps,
   and the port registers' delay chains set on the first route's parasitics
@@ -241,66 +250,74 @@ Closed:
 * Hold of the top: the repair on the first route's parasitics
   (`post_repair.tcl`) mends the sample input registers, and a second hold
   repair of the scan inputs against an input delay 30 ps earlier keeps
-  `scan_in` met after the second route and the trim; `top-r19s`'s sign-off
+  `scan_in` met after the second route and the trim; `top-r20`'s sign-off
   passes hold in both modes.
 * Scan shift through every chain, the four-state reset simulation and the
-  metrics pass on `top-r19s` (`make own-checks`; top chains of 13,360 and
-  13,361 flops and a fabric chain of 775).
-* Useful skew at both tops (`c27f6df`): a stage after the trim plans the
-  shifts of every delay chain at once over the paths between chains, and
-  makes them by Vt swaps on the chains' stages; it took the frozen top from
-  -50.5 to -34.8 ps and the ECO top from -23.1 ps to the -7.8 ps of its
-  port paths, with hold met.
+  metrics pass on `top-r20` (`make own-checks`; top chains of 13,360 and
+  13,361 flops and a fabric chain of 775), and scan shift and the reset
+  simulation on `top-eco-r20`.
+* Useful skew at both tops (`c27f6df`, `19bf6b9`): a stage after the trim
+  plans the shifts of every delay chain at once over the paths between
+  chains and makes them by Vt swaps on the chains' stages, reads the
+  constraints again (the port budgets follow the mean clock arrival), and
+  swaps cells a Vt faster on the paths that still miss where hold has
+  room. It took `top-r19` from -50.5 to -34.8 ps, and the ECO top from
+  -23.1 ps to +3.5 ps at sign-off (`top-eco-r20`), with hold met.
+* Closure ECO of the frozen top by sizing (`2eee70f`, on by default):
+  983 cells resized and 4 hold buffers on `top-r19`'s trimmed routes, their
+  2,210 nets routed among the kept wires with no marker left; with the trim
+  and the skew stage after it the top went from -34.8 ps (`top-r19s`) to
+  -5.0 ps on 7 endpoints (`top-r20`), better than the -22.4 ps of `top-r16`.
 * Hand-off views of the frozen kit: `make handoff-frozen` writes GDS, LEF,
   Liberty per corner, netlist, SPEF and SDC per mode of both levels under
   `build/handoff/LEVEL/frozen` (`doc/integration.rst`).
-* CI (`.ci/run`): 9 steps, passed in a clean checkout of `af655b9` with an empty HOME (9 of 9, about 21 minutes beside the own checks).
+* CI (`.ci/run`): 9 steps, passed in a clean checkout of `a54d0c1` with an empty HOME (9 of 9, 739 s beside the sign-off runs).
 
 Open:
 
-* **Not signed off: the top**, on either kit. On `top-r19s` the recorded
-  run (`signoff run signoff/aeq.toml --record`, at `c27f6df`) ends
+* **Not signed off: the top**, on either kit. On `top-r20` the recorded
+  run (`signoff run signoff/aeq.toml --record`, on the tree of `2eee70f` with
+  the pending rows of `a54d0c1`) ends
   `SIGNOFF OPEN aeq (not signed off): 26 passed; open: slack, electrical,
   constrained`, each open item in `signoff/pending` with its cause:
-  * slack: setup -34.8 ps at SS on 185 endpoints inside the tap update
-    (TNS -2.66 ns), paths of logic depth and the accumulators' carry
-    chains; better than `top-r19` before the skew stage (-50.5 ps) and
-    `top-r18` (-39.5 ps), worse than the -22.4 ps of `top-r16` that the
-    layout of the mended RTL was to match;
-  * electrical: 61 pins over the 320 ps slew limit at SS, at the ends of
-    routes that go round a tile (see Since release 1.0);
+  * slack: setup -5.0 ps at SS on 7 of 13,801 endpoints (TNS -0.020 ns),
+    the X tap update's step register, whose paths are SLVT cells all
+    through and whose two delay chains bind the skew plan; `top-r19s` read
+    -34.8 ps on 185 endpoints and `top-r16` -22.4 ps on 9;
+  * electrical: 58 pins over the 320 ps slew limit at SS (52 at FF), at the
+    ends of routes that go round a tile (see Since release 1.0);
   * constrained: the shift mode's cut launches of `scan_en` into the other
     domain, which a bound within the locked 0.909 ns cannot cover.
-  Hold in both modes, DRC, LVS, routing, IR (1.95% VDD, 2.16% VSS), power
-  (304.8 mW), clocks and port skew, crossings, equivalence, gate-level
-  simulation, levels and goals pass.
-* **Not signed off: the updated kit's top**, run `top-eco-r19b`. Its
-  recorded run (`signoff run signoff/aeq_eco.toml --record`, at `3d34413`,
-  with the `aeq_eco:constrained:crossings/shift` row of the next commit
-  added to `signoff/pending`) ends `SIGNOFF OPEN aeq_eco (not signed off):
-  25 passed; open: ir, slack, electrical, constrained, goals`, each in
-  `signoff/pending`: setup -5.2 ps at SS on 3 sample-input port paths (the
-  port budgets count from the mean clock arrival, which the skew stage
-  moved, and its plan holds the ports fixed); 40 slew pins at SS; static
-  drop 2.306% on VDD and 2.553% on VSS against 2.25% (each ECO tile draws
-  18% more than a frozen one, on the frozen grid); the shift mode's
-  `scan_en` cut; 8,129 cells added against the ECO goal of 8,000. Hold
-  (+2.1 ps), DRC, LVS, routing, frozen ports and outline, macros, power
-  (357.3 mW), clocks, crossings, equivalence, gate-level simulation and
-  levels pass. The ECO of `top-r19s` itself, `top-eco-r19s`, routed an X
-  tap net round a tile and misses setup by 273 ps; it was not signed off.
-* Own checks: on `tile-r7` and `top-r19s`, flat timing fails (setup
-  -80.1 ps at SS in function, hold -33.2 ps at SS and -35.8 ps at FF; the
+  Hold in both modes (+3.1 ps), DRC, LVS, routing, IR (1.95% VDD, 2.16%
+  VSS), power (304.8 mW), clocks and port skew, crossings, equivalence,
+  gate-level simulation, levels and goals pass.
+* **Not signed off: the updated kit's top**, run `top-eco-r20`. Its
+  recorded run (`signoff run signoff/aeq_eco.toml --record`, on the tree of
+  `2eee70f` with the `aeq_eco:slack` row taken out of `signoff/pending`)
+  ends `SIGNOFF OPEN aeq_eco (not signed off): 26 passed; open: ir,
+  electrical, constrained, goals`, each in `signoff/pending`: 40 slew pins
+  at SS; static drop 2.306% on VDD and 2.553% on VSS against 2.25% (each
+  ECO tile draws 18% more than a frozen one, on the frozen grid); the shift
+  mode's `scan_en` cut; 8,129 cells added against the ECO goal of 8,000.
+  Slack (setup +3.5 ps, hold +2.1 ps), DRC, LVS, routing, frozen ports and
+  outline (against `top-r19s`), macros, power (357.3 mW), clocks,
+  crossings, equivalence, gate-level simulation and levels pass.
+* **The ECO top is not the ECO of the current frozen top.** `top-eco-r20`
+  is the kit-update ECO of `top-r19`'s database before the frozen top's
+  skew stage and closure; `top-r20` adds 983 resized cells, 4 hold buffers
+  and the new wires of their nets, and its own Vt swaps. `make top-eco` on
+  the current tree makes the ECO of `top-r20`, which has no result yet.
+* Own checks: on `tile-r7` and `top-r20`, flat timing fails (setup
+  -78.4 ps at SS in function, hold -32.8 ps at SS and -35.4 ps at FF; the
   tiles' Liberty views, by which sign-off times the top, do not show these
-  paths), and the clock-group report fails (TOP 70.1/64.2 ps, transport
-  66.5/59.1 ps at SS/FF, against 45.5 ps; the skew stage shifts whole
-  groups on purpose). On `tile-eco-r7` and `top-eco-r19b` (`make
-  own-checks-eco`), scan shift and the four-state reset simulation pass;
-  flat timing fails (setup -102.2 ps at SS, hold -48.7 ps at SS and
-  -47.6 ps at FF), the clock-group report fails (TOP 111.4/85.5 ps,
-  transport 128.7/87.2 ps), and the metrics fail on the ECO tile's
-  utilization (65.4%, `eco_utilization`) while the SLVT shares (top 25.4%)
-  and channels pass.
+  paths), and the clock-group report fails (TOP 68.8/68.4 ps, transport
+  68.7/60.9 ps at SS/FF, against 45.5 ps; the skew stage shifts whole
+  groups on purpose). On `tile-eco-r7` and `top-eco-r20`, scan shift and
+  the four-state reset simulation pass; flat timing fails (setup -93.5 ps
+  at SS, hold -48.7 ps at SS and -47.6 ps at FF), the clock-group report
+  fails (TOP 111.4/85.5 ps, transport 128.7/87.2 ps), and the metrics fail
+  on the ECO tile's utilization (65.4%, `eco_utilization`) while the SLVT
+  shares (top 25.4%) and channels pass.
 * The ECO tile stands at 65.4% utilization against the specification's
   54% (`signoff/pending`, `eco_utilization`).
 * `make signoff` from a clean checkout has not been run end to end, and no
