@@ -1,7 +1,7 @@
 aeq: the closure ECO by sizing, and the port budgets in the skew stage
 =====================================================================
 
-Runs ``top-r20`` and ``top-eco-r20``, both with the scripts of ``2eee70f``
+Runs ``top-r20``, ``top-eco-r20`` and ``top-eco-r21``, with the scripts of ``2eee70f``
 and the RTL of ``f058798``, on ``tile-r7`` and ``tile-eco-r7``. Neither
 changes the RTL, the floorplan or the first two routes of ``top-r19``.
 
@@ -200,3 +200,74 @@ and -47.6 ps at FF; ``top-eco-r19b``: -102.2, -48.7 and -47.6 ps), the
 metrics fail on the ECO tile's utilization (65.4% against 54%, row
 ``eco_utilization``), and the clock-group report fails (TOP 111.4/85.5 ps,
 transport 128.7/87.2 ps at SS/FF, the figures of ``top-eco-r19b``).
+
+Run top-eco-r21: the kit-update ECO of top-r20
+----------------------------------------------
+
+``make TOP_ECO_BUILD=build/aeq_eco_r21 top-eco`` at ``a54d0c1`` (the ECO
+stages of ``2eee70f``) on ``top-r20`` in ``build/aeq``, with ``-o`` on both
+levels' frozen and tile ECO files and the updated kit; the swap at 3
+threads beside ``top-r20``'s sign-off, the rest at 12 once it had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - swap
+     - 8.5 min, 2.6 GB
+     - SS -146.1 ps after the swap, 0.0 ps after its repair; 2,396 hold
+       buffers
+   * - route
+     - 36 min, 33.3 GB
+     - 9,476 markers after the first iteration, 0 at the end
+   * - repair
+     - 3.3 min
+     - routed SS -386.1 ps and FF -61.9 ps, repaired +15.1 ps
+   * - second route
+     - 34 min, 33.9 GB
+     - 8,699 markers after the first iteration, 0 at the end
+   * - trim, skew, final, GDS
+     - 4.5 min
+     - trim: SS -1.6 ps; skew stage: the port paths at +7.7 ps after the
+       plans and -4.6 ps with the constraints read again, 9 setup swaps to
+       +0.2 ps; 37 swaps in all
+
+``make top-eco-report top-eco-check`` (against ``top-r20``)::
+
+    func           SS  setup WNS      0.2 ps  TNS        0.0 ps
+    func           SS  hold  WNS      2.5 ps  TNS        0.0 ps
+    func           FF  setup WNS    213.2 ps  TNS        0.0 ps
+    func           FF  hold  WNS      3.3 ps  TNS        0.0 ps
+    cells       49030, 6460.7 um2
+    SLVT        12298 cells, 25.1 %
+    banned      0 cells
+    instances: 49812 frozen, 49038 final; 8095 added, 8869 removed, 18247 resized
+    ECO check: pass
+
+``signoff run signoff/aeq_eco.toml --record -j 13`` on ``top-eco-r21``
+(on the tree of ``d9bcf91``; 42 minutes, beside the own checks) ends::
+
+    SIGNOFF OPEN aeq_eco (not signed off): 26 passed; open: ir, electrical, constrained, goals
+
+* slack passes: setup +5.0 ps at SS, hold +2.5 ps (``setup_slack_ns``
+  0.005021, ``hold_slack_ns`` 0.00249).
+* electrical: 61 pins over the slew limit at SS (59 at TT and FF), worst
+  1.034 ns at ``wire3295/A``.
+* ir: 2.306% on VDD and 2.553% on VSS, against 2.25%.
+* constrained: the shift mode's cut launches of ``scan_en``.
+* goals: 8,095 cells added, against the ECO goal of at most 8,000.
+* passed: DRC, LVS, routing, frozen (against ``top-r20``), macros, power
+  357.27 mW, clocks and port skew, crossings, equivalence, gate-level
+  simulation, bench, coverage, mutants and levels.
+
+Own checks of the ECO levels on ``top-eco-r21`` (``make check-reset-x
+check-scan-shift check-metrics`` with the variables of ``make
+own-checks-eco``): scan shift and the four-state reset simulation pass;
+the metrics fail on the ECO tile's utilization alone (65.4%; SLVT 25.1% of
+the top's 49,030 cells). Flat timing and the clock-group report were not
+run on it.
+
+The build folders were renamed before the sign-off: ``build/aeq_eco`` holds
+``top-eco-r21`` and ``build/aeq_eco_r20`` holds ``top-eco-r20``.

@@ -514,3 +514,15 @@ standard-cell area without the SRAMs or tiles.
      - 49,061
      - 6,461
      - ``aeq_top_r20.rst``
+   * - ``top-eco-r21``
+     - ``a54d0c1``
+     - ``aeq``
+     - kit-update ECO of ``top-r20`` by ``make top-eco``: swap (2,396 hold buffers), both routes 0 markers, repair, trim, skew stage (9 setup swaps on the sample-input paths), final; sign-off OPEN (ir, electrical, constrained, goals), slack met; the ECO top
+     - +0.2
+     - 0
+     - +2.5
+     -
+     - 0
+     - 49,030
+     - 6,461
+     - ``aeq_top_r20.rst``

@@ -16,19 +16,19 @@ aeq,timed_endpoints,33946
 aeq,wire_length_um,733664
 aeq_eco,bench_cycles,10795
 aeq_eco,bench_symbols_per_cycle,4
-aeq_eco,cell_area_um2,6460.92
+aeq_eco,cell_area_um2,6460.68
 aeq_eco,core_area_um2,228167
 aeq_eco,die_area_um2,229205
 aeq_eco,excepted_endpoints,19430
 aeq_eco,exceptions,15
-aeq_eco,hold_slack_ns,0.002085
+aeq_eco,hold_slack_ns,0.00249
 aeq_eco,max_delays_ns,0.909
 aeq_eco,period_ns,0.909
-aeq_eco,power_mw,357.27
-aeq_eco,setup_slack_ns,0.003476
+aeq_eco,power_mw,357.269
+aeq_eco,setup_slack_ns,0.005021
 aeq_eco,synth_cells,30752
 aeq_eco,timed_endpoints,33946
-aeq_eco,wire_length_um,744145
+aeq_eco,wire_length_um,747649
 aeq_tile,bench_cycles,10795
 aeq_tile,bench_symbols_per_cycle,4
 aeq_tile,cell_area_um2,7173.87

@@ -84,19 +84,19 @@ SLVT; its recorded sign-off run reads -4.97 ps on 7 endpoints and hold
 +3.1 ps. Run `top-r19s` before it read -34.8 ps on 185 endpoints, and
 `top-r16` -22.4 ps on 9.
 
-The current ECO top, run `top-eco-r20` (`runs/aeq_top_r20.rst`): the
-kit-update ECO of `top-r19` as it stood before its skew stage (swap with
-the repair cells padded by two sites a side, two routes with no marker,
-trim), then the ECO's own skew stage of `19bf6b9` and the final stage. Its
-report reads setup +0.9 ps at SS and hold +2.1 ps at FF, 49,061 cells,
-8,129 added; `make top-eco-check` passes against `top-r19s`. It is not the
-ECO of `top-r20`: it lacks that top's closure (983 resized cells, 4 hold
-buffers and the new wires of their nets) and its later Vt swaps. The ECO
-of `top-r20` has no result yet. Earlier tries: the ECO of `top-r19s`
-(`top-eco-r19s`) routed one X tap net round a tile and missed setup by
-273 ps; `top-eco-r19b` (this ECO top with the skew stage of `c27f6df`)
-missed by 5.2 ps on sample-input port paths. The run records give the
-steps that made each.
+The current ECO top, run `top-eco-r21` (`runs/aeq_top_r20.rst`): the
+kit-update ECO of `top-r20` by `make top-eco` (swap with the repair cells
+padded by two sites a side, two routes with no marker, trim, the skew
+stage of `19bf6b9`, final). Its report reads setup +0.2 ps at SS and hold
++2.5 ps, 49,030 cells, 8,095 added; `make top-eco-check` passes against
+`top-r20`, and its recorded sign-off run reads setup +5.0 ps and hold
++2.5 ps. The ECO top before it, `top-eco-r20`, was the ECO of
+`top-r19` (`top-eco-r19b` with the skew stage of `19bf6b9`), and its
+recorded sign-off run ended `SIGNOFF OPEN aeq_eco (not signed off): 26
+passed; open: ir, electrical, constrained, goals` (setup +3.5 ps). Earlier
+tries: the ECO of `top-r19s` (`top-eco-r19s`) routed one X tap net round
+a tile and missed setup by 273 ps; `top-eco-r19b` missed by 5.2 ps on
+sample-input port paths. The run records give the steps that made each.
 
 The tops of the earlier RTL, each with its run record:
 
@@ -157,26 +157,26 @@ Frozen kit: the tile from `tile-r7` (= `tile-r3`, `tile-r6`) and its
 sign-off run, the top from `top-r20` (RTL of `f058798`) and its recorded
 sign-off run. Updated kit: the tile's ECO `tile-eco-r7` (= `tile-eco-r6`)
 and its recorded sign-off run (SIGNOFF PASS, 29 checks), the top's ECO
-`top-eco-r20` and its recorded sign-off run. Bench figures
+`top-eco-r21` and its recorded sign-off run. Bench figures
 come from sign-off's bench at the commit of this README. `runs/runs.rst`
 lists every run.
 
 | target | specification | frozen kit | updated kit (ECO) | from |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile +4.8 ps setup, signed off; top -5.0 ps on 7 endpoints of the X step register (TNS -0.020 ns); flat timing across the hierarchy -78.4 ps (own check) | tile +6.9 ps, signed off; top +3.5 ps, met | `tile-r7`, `top-r20`, `tile-eco-r7`, `top-eco-r20` |
-| fabric clock | 400 MHz | top: hclk met at every corner (the misses are all on clk) | top: hclk met | `top-r20` and `top-eco-r20` sign-off `slack` |
-| hold | 8 ps uncertainty | tile +11.8 ps at FF, signed off; top met (+3.1 ps at FF), in both modes | tile +10.9 ps at FF, signed off; top met in both modes (+2.1 ps) | `tile-r7`, `top-r20`, `tile-eco-r7`, `top-eco-r20` |
-| `scan_en` in shift | 20% of the shift period outside | timed in the shift mode against each domain; no path from it misses; its launch into the other domain is cut (`aeq:constrained:crossings/shift`) | the same SDC and the same cut (`aeq_eco:constrained:crossings/shift`) | `top-r20`, `top-eco-r20` sign-off `slack`, `constrained` |
+| core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | tile +4.8 ps setup, signed off; top -5.0 ps on 7 endpoints of the X step register (TNS -0.020 ns); flat timing across the hierarchy -78.4 ps (own check) | tile +6.9 ps, signed off; top +5.0 ps, met | `tile-r7`, `top-r20`, `tile-eco-r7`, `top-eco-r21` |
+| fabric clock | 400 MHz | top: hclk met at every corner (the misses are all on clk) | top: hclk met | `top-r20` and `top-eco-r21` sign-off `slack` |
+| hold | 8 ps uncertainty | tile +11.8 ps at FF, signed off; top met (+3.1 ps at FF), in both modes | tile +10.9 ps at FF, signed off; top met (+2.5 ps) in both modes | `tile-r7`, `top-r20`, `tile-eco-r7`, `top-eco-r21` |
+| `scan_en` in shift | 20% of the shift period outside | timed in the shift mode against each domain; no path from it misses; its launch into the other domain is cut (`aeq:constrained:crossings/shift`) | the same SDC and the same cut (`aeq_eco:constrained:crossings/shift`) | `top-r20`, `top-eco-r21` sign-off `slack`, `constrained` |
 | throughput | 4 symbols per cycle | 4.0 symbols per cycle and polarization (`bench_symbols_per_cycle`) | 4 (the ECO tile's sign-off bench) | sign-off `bench` |
 | tap update loop | at most 10 core cycles | 9, by an RTL assertion in every bench run and counted in the netlists | not measured | bench, `make check-metrics` |
-| SLVT share | at most 28% of cells | tile 0.5%, top 27.0% | tile 0.6%, top 25.4% | `make check-metrics` (`top-r20`), final reports, `eco/report.tcl` |
+| SLVT share | at most 28% of cells | tile 0.5%, top 27.0% | tile 0.6%, top 25.1% | `make check-metrics` (`top-r20`), final reports, `eco/report.tcl` |
 | partition utilization | 54% (routed) | 54.2% routed | 65.4%: the ECO keeps the outline and the full-drive cells add 25% of cell area (`signoff/pending`) | `tile-r7`, `tile-eco-r7` |
 | top channels | at most 12 um wide | 11.880 um (H), 11.340 um (H1 east of V0), 11.928 and 12.000 um (V0, V1) | unchanged | `make check-metrics` |
 | outline | bounding box at most 232,400 um2 (locked goal) | 524.016 x 437.400 um = 229,205 um2 | unchanged | sign-off `goals` |
-| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 42,715 routed | tile 77,461 (8,603 added, 3,282 removed, 49,305 resized); top 49,061 (8,129 added, over the ECO goal of 8,000); no banned cell in either | `tile-r7`, `top-r20`, `tile-eco-r7`, `top-eco-r20` |
-| slew | Liberty limits (320 ps) | tile met, signed off; top 58 pins over at SS, worst 1.375 ns (routes round a tile) | tile met; top 40 pins over at SS, worst 1.154 ns (routes round a tile) | `top-r20`, `top-eco-r20` sign-off `electrical` |
-| static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.95% on VDD and 2.16% on VSS, passed | tile within its limit, signed off; top 2.306% on VDD and 2.553% on VSS, failed | sign-off `ir` (`top-r20`, `top-eco-r20`) |
-| power | | tile 34.97 mW; whole block 304.8 mW (each tile at the 34.97 mW of its own run), on the bench workload at 1.1 GHz | tile 41.3 mW; whole block 357.3 mW (each ECO tile at the 41.27 mW of its own run) | sign-off `power` (`tile-r7`, `top-r20`, `tile-eco-r7`, `top-eco-r20`) |
+| size | about 26,000 cells a tile, 15,000 top (locked 52,000 and 30,000) | tile 72,140 routed; top 42,715 routed | tile 77,461 (8,603 added, 3,282 removed, 49,305 resized); top 49,030 (8,095 added, over the ECO goal of 8,000); no banned cell in either | `tile-r7`, `top-r20`, `tile-eco-r7`, `top-eco-r21` |
+| slew | Liberty limits (320 ps) | tile met, signed off; top 58 pins over at SS, worst 1.375 ns (routes round a tile) | tile met; top 61 pins over at SS, worst 1.034 ns (routes round a tile) | `top-r20`, `top-eco-r21` sign-off `electrical` |
+| static IR drop | tile 0.75%, top 2.25% | tile within its limit, signed off; top 1.95% on VDD and 2.16% on VSS, passed | tile within its limit, signed off; top 2.306% on VDD and 2.553% on VSS, failed | sign-off `ir` (`top-r20`, `top-eco-r21`) |
+| power | | tile 34.97 mW; whole block 304.8 mW (each tile at the 34.97 mW of its own run), on the bench workload at 1.1 GHz | tile 41.3 mW; whole block 357.3 mW (each ECO tile at the 41.27 mW of its own run) | sign-off `power` (`tile-r7`, `top-r20`, `tile-eco-r7`, `top-eco-r21`) |
 | bench coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | the same run | sign-off `mutants` |
 | reset crossings | the interface's reset rules | the four cases of `make reset-bench` pass (660, 213, 18 and 416 sweep points); the first three fail on the RTL before `75aa326`, `core_reset_after_apply` on the RTL before `f058798` (57 of 416) | the same RTL | `make reset-bench` |
@@ -254,15 +254,15 @@ Closed:
   passes hold in both modes.
 * Scan shift through every chain, the four-state reset simulation and the
   metrics pass on `top-r20` (`make own-checks`; top chains of 13,360 and
-  13,361 flops and a fabric chain of 775), and scan shift and the reset
-  simulation on `top-eco-r20`.
+  13,361 flops and a fabric chain of 775), and scan shift and the reset simulation on `top-eco-r21`.
 * Useful skew at both tops (`c27f6df`, `19bf6b9`): a stage after the trim
   plans the shifts of every delay chain at once over the paths between
   chains and makes them by Vt swaps on the chains' stages, reads the
   constraints again (the port budgets follow the mean clock arrival), and
   swaps cells a Vt faster on the paths that still miss where hold has
-  room. It took `top-r19` from -50.5 to -34.8 ps, and the ECO top from
-  -23.1 ps to +3.5 ps at sign-off (`top-eco-r20`), with hold met.
+  room. It took `top-r19` from -50.5 to -34.8 ps, and the ECO of
+  `top-r19` from -23.1 ps to +3.5 ps at sign-off (`top-eco-r20`); on the
+  ECO of `top-r20` it read +0.2 ps in the flow (`top-eco-r21`).
 * Closure ECO of the frozen top by sizing (`2eee70f`, on by default):
   983 cells resized and 4 hold buffers on `top-r19`'s trimmed routes, their
   2,210 nets routed among the kept wires with no marker left; with the trim
@@ -291,29 +291,27 @@ Open:
   Hold in both modes (+3.1 ps), DRC, LVS, routing, IR (1.95% VDD, 2.16%
   VSS), power (304.8 mW), clocks and port skew, crossings, equivalence,
   gate-level simulation, levels and goals pass.
-* **Not signed off: the updated kit's top**, run `top-eco-r20`. Its
-  recorded run (`signoff run signoff/aeq_eco.toml --record`, on the tree of
-  `2eee70f` with the `aeq_eco:slack` row taken out of `signoff/pending`)
-  ends `SIGNOFF OPEN aeq_eco (not signed off): 26 passed; open: ir,
-  electrical, constrained, goals`, each in `signoff/pending`: 40 slew pins
-  at SS; static drop 2.306% on VDD and 2.553% on VSS against 2.25% (each
-  ECO tile draws 18% more than a frozen one, on the frozen grid); the shift
-  mode's `scan_en` cut; 8,129 cells added against the ECO goal of 8,000.
-  Slack (setup +3.5 ps, hold +2.1 ps), DRC, LVS, routing, frozen ports and
-  outline (against `top-r19s`), macros, power (357.3 mW), clocks,
-  crossings, equivalence, gate-level simulation and levels pass.
-* **The ECO top is not the ECO of the current frozen top.** `top-eco-r20`
-  is the kit-update ECO of `top-r19`'s database before the frozen top's
-  skew stage and closure; `top-r20` adds 983 resized cells, 4 hold buffers
-  and the new wires of their nets, and its own Vt swaps. `make top-eco` on
-  the current tree makes the ECO of `top-r20`, which has no result yet.
+* **Not signed off: the updated kit's top**, run `top-eco-r21`, the
+  kit-update ECO of `top-r20`. Its recorded run (`signoff run
+  signoff/aeq_eco.toml --record`, on the tree of `d9bcf91`) ends
+  `SIGNOFF OPEN aeq_eco (not signed off): 26 passed; open: ir,
+  electrical, constrained, goals`, each open item in `signoff/pending`: 61 slew pins at SS (59 at TT and FF); static drop 2.306% on VDD and
+  2.553% on VSS against 2.25% (each ECO tile draws 18% more than a frozen
+  one, on the frozen grid); the shift mode's `scan_en` cut; 8,095 cells
+  added against the ECO goal of 8,000. Slack (setup +5.0 ps, hold
+  +2.5 ps), DRC, LVS, routing, frozen ports and outline (against
+  `top-r20`), macros, power (357.3 mW), clocks, crossings, equivalence,
+  gate-level simulation and levels pass.
 * Own checks: on `tile-r7` and `top-r20`, flat timing fails (setup
   -78.4 ps at SS in function, hold -32.8 ps at SS and -35.4 ps at FF; the
   tiles' Liberty views, by which sign-off times the top, do not show these
   paths), and the clock-group report fails (TOP 68.8/68.4 ps, transport
   68.7/60.9 ps at SS/FF, against 45.5 ps; the skew stage shifts whole
-  groups on purpose). On `tile-eco-r7` and `top-eco-r20`, scan shift and
-  the four-state reset simulation pass; flat timing fails (setup -93.5 ps
+  groups on purpose). On `tile-eco-r7` and `top-eco-r21`, scan shift and the four-state reset simulation pass, and the metrics
+  fail on the ECO tile's utilization alone (65.4%, `eco_utilization`; SLVT
+  25.1% of the top); flat timing and the clock-group report were not run
+  on `top-eco-r21`; on
+  `top-eco-r20` (the ECO of `top-r19`) flat timing fails (setup -93.5 ps
   at SS, hold -48.7 ps at SS and -47.6 ps at FF), the clock-group report
   fails (TOP 111.4/85.5 ps, transport 128.7/87.2 ps), and the metrics fail
   on the ECO tile's utilization (65.4%, `eco_utilization`) while the SLVT
