@@ -2,8 +2,9 @@ aeq: the closure ECO by sizing, and the port budgets in the skew stage
 =====================================================================
 
 Runs ``top-r20``, ``top-eco-r20`` and ``top-eco-r21``, with the scripts of ``2eee70f``
-and the RTL of ``f058798``, on ``tile-r7`` and ``tile-eco-r7``. Neither
-changes the RTL, the floorplan or the first two routes of ``top-r19``.
+and the RTL of ``f058798``, on ``tile-r7`` and ``tile-eco-r7``. None
+changes the RTL or the floorplan; ``top-r20`` keeps ``top-r19``'s routes
+but for the nets of its closure.
 
 What held ``top-r19s`` at -34.8 ps
 ----------------------------------
